@@ -1,0 +1,117 @@
+=========================
+clarkia-RTU design review
+=========================
+
+The plan was reviewed before design work by reviewers who had taken no part
+in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show.
+Rows R1 to R6 come from that review, and S1 to S3 from a second review of
+the same kind. Every fix is part of the clarkia-RTU
+specification and the clarkia-RTU interface specification. The runs named
+in the last column are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The tmax store told a current update from a stale one by a one-bit
+       launch generation. Slot 5 is launched, updated to 0.5 and launched
+       twice more without an update. The bit then matches again, and the
+       third ray is clipped to 0.5. After reset the bit and the store are
+       unknown, and the bit needed a read of the ray store that no cycle
+       allowed.
+     - serious
+     - 64 flops mark the slots that hold an update. The core reset clears
+       them all, a launch clears its slot, an update sets it, and a launch
+       wins over an update of its slot at the same edge.
+     - Runs tmax (launch, update, launch, launch, test, also with a core
+       reset between the update and the last launch) and first (the first
+       test of all 64 slots after reset, from four-state and from random
+       start states).
+   * - R2
+     - The plan gave the tile schedule 42 cycles. With two units only two
+       of the nine translates can issue in a cycle, and a solved schedule
+       needs 45 cycles at an FMA latency of five and 54 at six. At six the
+       record arrives 65 cycles after the request, over the limit of 64.
+     - serious
+     - Two units with a latency of five. The schedule is solved once,
+       published with the product that each edge function holds exact, and
+       checked by a script. A record arrives 55 cycles after a request
+       accepted at once.
+     - The schedule check, which prints ``schedule length 45`` and must
+       fail on the broken table kept with the test cases. Run latency,
+       which prints ``latency_cycles`` against the limit of 64.
+   * - R3
+     - Flushing the held exact product loses the exact sign. With
+       C'x = 1.5 x 2^-64, B'y = 2^-63, C'y = -1.5 x 2^-64 and B'x = 2^-63,
+       the product C'y B'x = -1.5 x 2^-127 flushes to -0 and U rounds to +0,
+       where the true U is the normal 1.5 x 2^-126. With an 8-bit exponent,
+       2^65 x 2^65 overflows where U is finite.
+     - serious
+     - The exact product keeps a 10-bit exponent and is never flushed or
+       saturated. Only FP32 operands and rounded results are flushed.
+     - The FMA unit vectors (these values, products near 2^-126, 2^126,
+       2^-130 and 2^130). Runs arith (common edges of two triangles with
+       sheared coordinates near 2^-63 in both vertex orders) and random.
+   * - R4
+     - The ready outputs were plain registers. With ``rst_n`` falling
+       300 ps after an edge, ``req_ready`` stays 1 to the next edge, a
+       request is taken there and the same edge resets the request
+       register. The test is lost and its scoreboard entry waits for ever.
+       Launches and fills can be lost alike.
+     - serious
+     - The three ready outputs and ``hit_valid`` are ANDed with the core
+       reset synchronizer after their port registers.
+     - Run reset_core (``rst_n`` asserted at several cycles of an issue
+       phase and a write phase with every valid held at 1).
+   * - R5
+     - The update port carries no tag. Ray A's last record leaves, slot 5
+       is relaunched with ray B, and A's update of 5.0 arrives 12 cycles
+       later and clips ray B.
+     - serious where the outer units relaunch early
+     - The interface requires a ray's last update before its slot is
+       relaunched, and states that a later update applies to the ray in the
+       slot when it is written.
+     - Run tmax (relaunch one cycle after the last record, then the late
+       update, with the outcome checked on ray B).
+   * - R6
+     - The plan's size table read as the size bar, but the size check
+       allows 1.5 times the locked cell count.
+     - minor
+     - The specification names the locked cell count, twice the estimate,
+       and the bar of 1.5 times that.
+     - The size check at the first synthesis.
+   * - S1
+     - An edge value below 2^-126 was flushed to zero and then treated as
+       an exact zero, so the top-left rule instead of its true sign decided
+       the edge. A ray passing just beside an edge common to two triangles
+       could then pass through a closed mesh.
+     - serious
+     - The fused difference gives an exact-zero flag, and only a value with
+       the flag set goes to the top-left rule. A flushed value keeps the
+       sign of its exact value and is judged by it.
+     - Run arith, the underflow pair (sheared coordinates of 2^-64 beside a
+       common edge, also with every y negated).
+   * - S2
+     - The top's IR analysis had no load for the eight tiles, so the top's
+       drop would have been judged without most of the power.
+     - serious
+     - No change to the design. Sign-off takes the power of a hardened
+       block from the block's own workload run by default, and the top's IR
+       run must show the eight tile loads.
+     - The top's IR check at the first full sign-off run. Open until that
+       run.
+   * - S3
+     - Asynchronous assertion of ``rst_n`` changed the ready outputs and
+       ``hit_valid`` at any time, also inside the setup window of the
+       neighbouring units' registers.
+     - serious
+     - The assertion is synchronized as well as the release, so the gates
+       on the ready outputs and ``hit_valid`` are driven by a flop.
+     - The port budgets in the top's timing, and run reset_core.

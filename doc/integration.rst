@@ -1,0 +1,128 @@
+=============================
+clarkia-RTU integration notes
+=============================
+
+``rtu_top`` is a hard macro in ASAP7 for the ray-tracing core of a GPU. The
+traversal unit connects to its west edge and the hit-record unit to its
+east edge. It contains eight copies of the hardened tile ``rtu_tile`` and
+seven SRAM macros, and it needs two clocks, two resets, one supply pair and
+the scan connections from the chip. The ports are defined in the clarkia-RTU
+interface specification and the design in the clarkia-RTU specification.
+
+Clocks and resets
+=================
+
+``clk`` is the core clock at 1.0625 GHz (941.176 ps) and enters on the west
+edge. ``pclk`` is the APB clock at 100 MHz and enters on the north edge. The
+two need no relation of frequency or phase. In the shift mode both run at
+10 ns.
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
+may be asserted and released at any time and in either order, and are
+synchronized inside the macro. Each must stay low for the minimum length
+given in the clarkia-RTU specification, section Minimum lengths. A core
+reset that is shorter can leave an APB access waiting. A core reset of 36
+core cycles or more also makes the response of an APB write that overlaps
+it reliable.
+
+A core reset keeps the contents of the ray store, the triangle buffer and
+the tmax store, but clears every tmax update, so each slot falls back to the
+launch tmax of its ray. Tests in flight when ``rst_n`` is asserted are
+aborted without a record, and the scoreboard of the traversal unit must be
+cleared with the same reset. After power-up the memories hold no defined
+data, so every slot must be launched and every index filled before it is
+tested.
+
+The valid inputs can stay high across a reset. The ready outputs are 0
+while the logic behind them is in reset, so no transfer is taken and lost.
+
+Fixed latency and the scoreboard
+================================
+
+Every accepted test returns one record exactly 54 clock edges after the edge
+that accepted it. The latency does not depend on the data, the tile, the
+other traffic or the APB, so the traversal unit can track outstanding tests
+by slot and cycle alone. Records leave in the order of acceptance, at most
+one in a cycle, and the record port cannot be stalled. The receiver must
+take a record in every cycle in which ``hit_valid`` is 1.
+
+Requests are accepted in eight of every 15 cycles, which is the unit's
+throughput. ``req_ready`` does not depend on ``req_valid``, and a request
+presented to an idle port waits at most one cycle. Clearing ``CTRL.enable``
+stops acceptance without losing the records of tests already accepted.
+
+Relaunch rule
+=============
+
+The tmax update port carries a slot number but no ray tag. An update
+applies to whichever ray holds the slot when the update is written. The
+last update for a ray must therefore be sent before its slot is launched
+again. An update is sent after the record that caused it, so the traversal
+unit must not relaunch a slot until the hit-record unit has sent every
+update for the ray's records. A late update clips the new ray
+in that slot, as stated in the clarkia-RTU interface specification, section
+Ordering and hazards.
+
+Port budgets
+============
+
+The macro is closed against the budgets of the clarkia-RTU interface
+specification, section Top ports: 380 ps on the west-edge ports (the ready
+outputs included), 470 ps on the east-edge ports in both directions and 4 ns
+on the APB ports against ``pclk``. The budgets are counted from the mean
+clock arrival at the macro's port registers, and inputs may change from
+0 ps after the clock. The ready outputs and ``hit_valid`` pass one AND gate
+after their port registers, which the timing views include. The delivered
+Liberty views give every arc from the ``clk`` and ``pclk`` pins, so the
+chip's tree only has to deliver the two clocks to those pins.
+
+Scan
+====
+
+``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]`` are on the south edge.
+The 20 chains are listed in the clarkia-RTU specification, section Scan.
+Chain 19 shifts on ``pclk``, the other 19 on ``clk``. ``scan_en`` must be 0
+in functional operation, and both clocks run at 10 ns while it is 1. Capture
+uses the functional clock.
+
+The chains are inserted in the layout. In RTL simulation ``scan_out`` is 0
+and ``scan_in`` is ignored, so patterns must be generated and simulated on
+the delivered netlist. The scan flop of the kit has an inverted output only,
+so the data can be inverted between two flops of a chain. The chain lengths
+are reported with each stitched netlist.
+
+Delivered views
+===============
+
+==============  =============================================================
+view            content
+==============  =============================================================
+GDS             layout of ``rtu_top`` with the eight tiles merged, and of
+                ``rtu_tile``
+LEF             abstract of ``rtu_top`` and of ``rtu_tile``
+Liberty         timing views of ``rtu_top`` and of ``rtu_tile``, one per
+                corner, slow and fast
+netlist         Verilog netlists of both levels, with the scan chains
+SPEF            extracted parasitics of both levels
+SDC             constraints of ``rtu_top`` for the ``func`` and ``shift``
+                modes
+==============  =============================================================
+
+The views are built by the repository's Makefile from its own sources. The
+SRAMs are the kit's ``fakeram`` and ``fakeregfile`` macros, which have an
+abstract layout and a timing view at the typical corner only. Their paths
+are timed with a 10% derate, and every figure that depends on them is an
+estimate.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` of ``rtu_top`` are on M9. The tiles'
+supply pins on M6 are connected inside the macro and are not seen at the
+top.
+
+The macro uses 3% of the supply for its own static IR drop, 1% inside each
+tile and 2% in the top's grid, as derived in the clarkia-RTU specification,
+section Power grid. The chip's grid must keep its own drop up to the M9 pins
+within the rest of the chip's budget. The top's analysis counts 4 mW for
+each SRAM macro and each tile's power from the tile's own workload run.

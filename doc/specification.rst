@@ -1,0 +1,828 @@
+=========================
+clarkia-RTU specification
+=========================
+
+Overview
+========
+
+clarkia-RTU is the ray-triangle intersection unit of a GPU ray-tracing core.
+It holds 64 rays and 256 triangles, accepts test requests from the traversal
+unit and returns one hit record for every accepted test, a fixed number of
+cycles after acceptance, because the traversal unit tracks its outstanding
+tests in a slot scoreboard.
+
+A test follows the watertight method. The triangle is translated to the ray
+origin, its axes are permuted so that the ray's dominant axis becomes z, and
+it is sheared so that the ray runs along z. Three edge functions in the
+sheared plane then decide the hit. Each edge function is the difference of
+two exact products rounded once, so its sign is exact. A zero edge value is
+resolved by a top-left rule that is oriented by the sign of the determinant,
+and a ray through an edge or vertex common to two or more triangles of a
+closed mesh hits exactly one of them.
+
+The unit is a two-level hard macro in ASAP7 at 1.0625 GHz. The tile
+``rtu_tile`` is hardened once and placed eight times. It holds two pipelined
+FMA units that run a fixed modulo schedule and start a new test every 15
+cycles. The top ``rtu_top`` holds the eight tiles, seven SRAM macros, the
+feeder that issues tests to the tiles in turn, result collection and the APB
+registers. Eight tests are accepted every 15 cycles.
+
+=======================  =====  ===============================================
+module                   level  function
+=======================  =====  ===============================================
+``rtu_top``              top    ports, reset synchronizers, instances, scan
+``rtu_feeder``           top    frame, ready outputs, port registers, SRAM
+                                addressing, update flags, operand bus
+``rtu_result_collect``   top    two OR stages and the hit port registers
+``rtu_apb_bridge``       top    APB slave and the handshake to the core domain
+``rtu_regs``             top    registers and counters in the core domain
+``rtu_ray_store``        top    wrapper of the ray store macro
+``rtu_tmax_store``       top    wrapper of the tmax store macro
+``rtu_tri_store``        top    wrapper of one triangle buffer macro
+``rtu_reset_sync``       top    reset synchronizer
+``rtu_sync``             top    two-flop synchronizer
+``rtu_clock_gate``       both   wrapper of the ``ICGx1_ASAP7_75t_L`` clock gate
+``rtu_tile``             tile   port registers and the datapath of one tile
+``rtu_tile_schedule``    tile   start history and operand selects
+``rtu_operand_buffer``   tile   flop-based operand buffer
+``rtu_fma``              tile   one five-stage FMA unit
+``rtu_fma_*``            tile   multiply, align, add, count and round steps
+``rtu_hit_compare``      tile   top-left flags, inside tests, distance compare
+``rtu_pkg``              both   package with ``NUM_FMA`` and common widths
+=======================  =====  ===============================================
+
+In ``rtu_top`` the tiles are ``u_tile_0`` to ``u_tile_7`` and the SRAM
+wrappers are ``u_ray_store``, ``u_tmax_store`` and ``u_tri_store_0`` to
+``u_tri_store_4``. Inside each wrapper the macro instance is ``u_macro``.
+The ports and the handshakes are defined in the clarkia-RTU interface
+specification.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=======  ==========  ===============================  ==========
+port     SDC clock   period in ``func``               in ``shift``
+=======  ==========  ===============================  ==========
+clk      core_clk    941.176 ps (1.0625 GHz)          10 ns
+pclk     apb_clk     10 ns (100 MHz)                  10 ns
+=======  ==========  ===============================  ==========
+
+The two clocks are asynchronous to each other. Every clock is timed with a
+setup uncertainty of 28 ps and a hold uncertainty of 8 ps in both modes.
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners.
+
+Modes
+-----
+
+The functional mode ``func`` holds ``scan_en`` at 0 by case analysis. The
+mode ``shift`` holds ``scan_en`` at 1 and runs both clocks at 10 ns. Capture
+uses the functional clock and is timed in ``func``.
+
+Resets
+------
+
+Both resets are active low and are synchronous inside the macro, on assertion
+as well as on release. Each passes through a two-flop synchronizer of plain
+flops (``rtu_reset_sync``) in its own clock domain. In the core domain the
+flops are ``rst_sync1`` and ``rst_sync2``, and ``core_reset`` is the inverse
+of ``rst_sync2``. The top registers ``core_reset`` once more as
+``tile_reset`` and drives it into every tile's ``rst_sync`` port, so the
+tiles are reset one edge after the top. Every other flop has a synchronous
+reset or none, because the kit's scan flop has no asynchronous reset. Data
+registers have no reset. The reset synchronizers stay out of the scan chains.
+
+The ready outputs ``req_ready``, ``ray_ready`` and ``tri_ready`` and the
+record strobe ``hit_valid`` are each the AND of their port register and
+``rst_sync2``. They fall one edge before any register is reset, so no port
+takes a transfer at an edge at which the logic behind it is in reset.
+
+Core reset
+~~~~~~~~~~
+
+In the table below, n is the first rising edge of ``clk`` that samples
+``rst_n`` low, and m is the first one that samples it high again.
+
+=====  ========================================================================
+edge   effect
+=====  ========================================================================
+n      ``rst_sync1`` falls.
+n+1    ``rst_sync2`` falls. A transfer taken at this edge is accepted. The
+       ready outputs and ``hit_valid`` are 0 from just after this edge.
+n+2    First edge at which ``core_reset`` acts in the top.
+n+3    First edge at which ``tile_reset`` acts in the tiles.
+m      ``rst_sync1`` rises.
+m+1    ``rst_sync2`` rises. Last edge at which ``core_reset`` acts. The cycle
+       after this edge is phase 0 of the frame, and the ready outputs follow
+       the frame from this cycle on.
+m+2    First edge at which a transfer or a tmax update is taken. Last edge at
+       which ``tile_reset`` acts.
+=====  ========================================================================
+
+The ready port registers are reset to their values for phase 0 with
+``CTRL.enable`` at 1, so ``req_ready`` is 1 in the first cycle after edge m+1
+and ``ray_ready`` and ``tri_ready`` are 0.
+
+A core reset on its own has these effects:
+
+* The update flags, every valid and start pipeline, the valids of the
+  request, launch, fill and update port registers, the frame counter, the
+  counters, ``CTRL`` (to its reset value), ``ERROR`` and the core side of
+  the APB bridge are cleared.
+* The contents of the ray store, the triangle buffer and the tmax store are
+  kept.
+* A launch or fill accepted at edge n+1 or earlier is written.
+* A test accepted at edge n-53 to n+1 is aborted and gives no record. A test
+  accepted at edge n-54 or earlier gives its record as usual, the last of
+  them in the cycle after edge n.
+* Every tmax update sampled before edge m+2 is void after the reset, because
+  the update flags are cleared. Until a new update arrives, each slot uses
+  the launch tmax of its ray.
+* The APB side keeps running. An access that it makes while it sees the core
+  in reset ends with ``pslverr`` = 1 and ``prdata`` = 0, and a write is
+  dropped. The outcomes at the ports are listed in the clarkia-RTU interface
+  specification, section Ordering and hazards.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` acts in the APB domain only. With p the first rising edge of
+``pclk`` that samples it low, the APB side runs normally up to edge p+1 and
+is reset from edge p+2 on. With q the first edge that samples ``presetn``
+high again, the last edge of reset is q+1. The reset leaves any access in
+progress and returns the APB side to idle. The core keeps running, and no
+core port sees the APB reset.
+
+The held address, control and data registers of the bridge have no reset.
+They are qualified by the request level, so a request that the core side has
+already seen is performed once in the core. After its reset the APB side
+waits until the core has dropped its acknowledge before it starts a new
+access.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets asserted, each domain behaves as described above. After
+both are released, an APB access ends with ``pslverr`` = 1 until the APB side
+sees the core out of reset, and is performed normally after that.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+=========  ==================================================================
+reset      minimum low time
+=========  ==================================================================
+rst_n      32 core clock cycles and 30 ns (three ``pclk`` periods)
+presetn    30 ns (three ``pclk`` periods)
+=========  ==================================================================
+
+The core itself needs four edges: two synchronizer stages, the
+``tile_reset`` register and one edge of reset in the tiles. One edge of
+synchronous reset clears every valid, start and counter register, since none
+of them is cleared by a sequence. The APB side must also see every core
+reset. A core reset can drop an access that the APB side is waiting for, and
+the APB side ends such an access with an error when it sees the reset. A
+reset that it missed would leave the access waiting. The APB side sees the
+core reset through its own two-flop synchronizer, which catches a level for
+certain only if it lasts three ``pclk`` edges, that is 30 ns. At
+941.176 ps, 30 ns is 31.9 core cycles, so 32 core cycles meet both rules in
+``func``.
+
+The APB side learns of the assertion of ``rst_n`` up to two core cycles and
+three ``pclk`` periods (31.9 ns) late and can raise a request in that time.
+The core sees such a request up to three core cycles later. If ``rst_n``
+stays low for less than 30 ns plus four core cycles (33.8 ns, 36 core
+cycles), the request can therefore reach the core after its reset has
+ended, and a write is then performed although the APB side ends it with an
+error. Holding ``rst_n`` low for 36 core cycles or more rules this out.
+
+``presetn`` needs two synchronizer stages and one edge of reset in the APB
+domain, which is three ``pclk`` periods. The core does not need to see the
+APB reset, since its side of the handshake follows the request level alone.
+
+Data flow
+=========
+
+Frame
+-----
+
+The feeder counts a frame of 15 cycles, phases 0 to 14, and the counter is
+reset to 0. Tests are issued in the even phases, one to each tile, and
+launches and fills are taken in the odd phases. Each ready output is a
+register loaded one cycle ahead from the next phase and ``CTRL.enable``.
+Every transfer reaches its SRAMs at the edge after the one that took it. A
+read for a test and a write for a launch or fill therefore never fall on the
+same SRAM edge.
+
+===============  ===========  ====================  ==============================
+phase            req_ready    ray_ready, tri_ready  SRAM edge ending this phase
+===============  ===========  ====================  ==============================
+0                1, tile 0    0                     read for the test of phase 14
+2k, k = 1..7     1, tile k    0                     write for the transfer of
+                                                    phase 2k-1
+2k+1, k = 0..6   0            1                     read for the test of phase 2k
+===============  ===========  ====================  ==============================
+
+``req_ready`` is 1 in an even phase only while ``CTRL.enable`` is 1. The test
+accepted in phase 2k goes to ``u_tile_k``. Phases 14 and 0 are both even, so
+a request presented to an idle port waits at most one cycle. With requests
+always valid, 1,000 tests are accepted in 1,875 cycles. Launches and fills
+go to different SRAMs and can each be taken in every odd phase, seven of
+each per frame.
+
+Test
+----
+
+A test is accepted at edge E0, where ``req_valid`` and ``req_ready`` are both
+1, and the request port register takes ``req_slot`` and ``req_tri``.
+
+* At E1 the ray store and the tmax store take the slot as read address and
+  the five triangle SRAMs take the index. The slot's update flag is read, and
+  an update written at the same edge is bypassed into the flag and the value.
+* At E2 the read data is registered.
+* At E3 the tmax is selected (the tmax store's value if the slot's flag is
+  set, otherwise the launch tmax from the ray store), and the operand word is
+  loaded into the operand bus register with ``op_start`` set for the tile
+  that owns the phase.
+* At E4 the tile's port register takes the operand word.
+
+The operand word carries the slot, the triangle ID, the three vertices, the
+origin, the shear constants, the permutation, the cull flag and the tmax,
+557 bits in all. The tile returns its record on a 200-bit result bus, and
+result collection gathers the eight buses into the hit port registers. The
+edges from E4 to the record are given in section Latency.
+
+Launch and fill
+---------------
+
+A launch accepted at edge L0 is written into the ray store at edge L0+1, and
+the slot's update flag is cleared at the same edge. A fill accepted at edge
+L0 is written into the five triangle SRAMs at edge L0+1. A test reads its
+SRAMs at E0+1, which comes after the write of every launch and fill accepted
+at an earlier edge and before the write of any accepted later. A test
+therefore sees every launch and fill accepted before it and none after it.
+
+A launch whose ``ray_kx``, ``ray_ky`` and ``ray_kz`` are not a permutation of
+0, 1 and 2 sets bit 0 of ``ERROR``. It is stored all the same, and tests of
+the slot run with the selection rule of section Operations of one test.
+
+tmax update
+-----------
+
+An update is sampled at edge U, where ``tmax_valid`` is 1. At edge U+1 its
+value is written into the low 32 bits of the tmax store at ``tmax_slot``
+through the write mask, and the slot's update flag is set. When a launch and
+an update of one slot are written at the same edge, the launch clears the
+flag and wins.
+
+A test accepted at edge E0 uses the update if the slot's flag is set as seen
+at edge E0+1, and otherwise the launch tmax. An update sampled at edge E0 or
+earlier is therefore seen by the test, and one sampled later is not. The
+tmax value is sampled once, when the test is issued. An update applies to
+whichever ray holds the slot when the update is written. At most one update
+can be presented in a cycle, since the port has no ready output.
+
+Arithmetic
+==========
+
+Number format
+-------------
+
+FP32 is IEEE binary32 with rounding to nearest, ties to even. An FP32
+operand whose exponent field is 0 is taken as a zero of its own sign, and
+its fraction is ignored. A rounded result below the normal range is flushed
+to a zero of its own sign. Every NaN result is the canonical NaN
+``0x7FC00000``.
+
+Exact product
+-------------
+
+The exact product P is a 61-bit word ``{nan, inf, sign, E[9:0], sig[47:0]}``
+with the value (-1)^sign x sig x 2^(E - 46), where E is a 10-bit two's
+complement integer.
+
+* A finite nonzero P has sig in [2^46, 2^48).
+* A zero P has sig = 0 and E = 0, and its sign is the sign of the product,
+  including the product sign s of the operation.
+* An infinite P has inf = 1, sig = 0 and E = 0, and its sign is valid.
+* A NaN P has nan = 1 and every other field 0.
+
+For normal operands a = ma x 2^(ea - 150) and b = mb x 2^(eb - 150), where
+ma and mb are the 24-bit significands, the product has sig = ma x mb and
+E = ea + eb - 254. E then lies between -252 and 254, so P is never rounded,
+flushed or saturated, and it covers every product of two FP32 numbers. An
+FP32 addend c is brought into the same form with E = ec - 127 and
+sig = mc x 2^23, or sig = 0 and E = 0 for a zero.
+
+FMA unit operations
+-------------------
+
+======  ====  ==========================================  ====================
+op      code  result                                      zero_exact
+======  ====  ==========================================  ====================
+FMA     0     r = round(s x a x b + c), c in FP32         from the exact sum
+XP      1     P = s x a x b, exact                        0
+FX      2     r = round(s x a x b + P), P from an XP      from the exact sum
+======  ====  ==========================================  ====================
+
+The product sign s is -1 when ``neg_product`` is 1 and +1 otherwise. With
+``abs_b`` = 1 the sign bit of b is cleared before use. The unit's ``p_out``
+carries P after an XP and is 0 after FMA and FX.
+
+An exact nonzero sum x is rounded to 24 significant bits with unbounded
+exponent, giving y. If abs(y) >= 2^128 the result is an infinity. If
+abs(y) < 2^-126 the result is a zero with the sign of x. Otherwise the result
+is y. The flush test is made on the rounded value.
+
+When x is exactly zero and both terms are finite, the result is -0 only if
+both terms are zeros and both are negative, counting the product sign with s
+and the sign of c or P. Otherwise it is +0, as for IEEE rounding to nearest.
+
+``zero_exact`` is 1 after FMA or FX exactly when the exact sum x is zero,
+finite and not NaN. A flushed result therefore has ``zero_exact`` = 0 and
+keeps the sign of its exact value.
+
+The special cases are decided in this order:
+
+1. The result is NaN (P has nan = 1 after XP) if an FP32 input that the
+   operation uses is NaN, if the product is an infinity times a zero, if the
+   P input has nan = 1, or if two infinities of opposite sign are added.
+2. Otherwise the result is an infinity (P has inf = 1 after XP) if the
+   product or the addend is infinite, with the sign of the infinite term.
+
+Operations of one test
+----------------------
+
+The permutation maps each vertex and the origin onto the ray's axes. For a
+point V, V_x is V[kx], V_y is V[ky] and V_z is V[kz], where a k value of 0
+selects the x coordinate, 1 selects y, and 2 or 3 select z. The vertices v0,
+v1 and v2 give A, B and C, and o is the ray origin. Sx, Sy and Sz are the
+shear constants of the ray. The constant 1.0 is ``0x3F800000`` and -0 is
+``0x80000000``.
+
+======  ====  =====  =====  ========  ========  =====  ========================
+name    op    a      b      c or P    neg_prod  abs_b  value
+======  ====  =====  =====  ========  ========  =====  ========================
+tAx     FMA   o_x    1.0    v0_x      1         0      A_x = v0_x - o_x
+tAy     FMA   o_y    1.0    v0_y      1         0      A_y = v0_y - o_y
+tAz     FMA   o_z    1.0    v0_z      1         0      A_z = v0_z - o_z
+tBx     FMA   o_x    1.0    v1_x      1         0      B_x = v1_x - o_x
+tBy     FMA   o_y    1.0    v1_y      1         0      B_y = v1_y - o_y
+tBz     FMA   o_z    1.0    v1_z      1         0      B_z = v1_z - o_z
+tCx     FMA   o_x    1.0    v2_x      1         0      C_x = v2_x - o_x
+tCy     FMA   o_y    1.0    v2_y      1         0      C_y = v2_y - o_y
+tCz     FMA   o_z    1.0    v2_z      1         0      C_z = v2_z - o_z
+sAx     FMA   Sx     tAz    tAx       1         0      A'x = A_x - Sx A_z
+sAy     FMA   Sy     tAz    tAy       1         0      A'y = A_y - Sy A_z
+sAz     FMA   Sz     tAz    -0        0         0      A'z = Sz A_z
+sBx     FMA   Sx     tBz    tBx       1         0      B'x = B_x - Sx B_z
+sBy     FMA   Sy     tBz    tBy       1         0      B'y = B_y - Sy B_z
+sBz     FMA   Sz     tBz    -0        0         0      B'z = Sz B_z
+sCx     FMA   Sx     tCz    tCx       1         0      C'x = C_x - Sx C_z
+sCy     FMA   Sy     tCz    tCy       1         0      C'y = C_y - Sy C_z
+sCz     FMA   Sz     tCz    -0        0         0      C'z = Sz C_z
+xU      XP    sCx    sBy              0         0      PU = C'x B'y
+U       FX    sCy    sBx    PU        1         0      U = C'x B'y - C'y B'x
+xV      XP    sAy    sCx              1         0      PV = -(A'y C'x)
+V       FX    sAx    sCy    PV        0         0      V = A'x C'y - A'y C'x
+xW      XP    sBx    sAy              0         0      PW = B'x A'y
+W       FX    sBy    sAx    PW        1         0      W = B'x A'y - B'y A'x
+uv      FMA   U      1.0    V         0         0      U + V
+det     FMA   uv     1.0    W         0         0      det = (U + V) + W
+t1      FMA   U      sAz    -0        0         0      U A'z
+t2      FMA   V      sBz    t1        0         0      V B'z + t1
+T       FMA   W      sCz    t2        0         0      T = W C'z + t2
+D       FMA   tmax   det    -0        0         1      D = tmax abs(det)
+======  ====  =====  =====  ========  ========  =====  ========================
+
+The column neg_prod is the ``neg_product`` input of the unit. The names of
+the table are the names of the operand buffer entries and of the values in
+the reference model.
+
+Hit decision
+------------
+
+The hit decision is made by comparators, not by the FMA units. The sheared
+vertices are the points A' = (sAx, sAy), B' = (sBx, sBy) and C' = (sCx, sCy).
+W belongs to the directed edge A' to B', U to the edge B' to C' and V to the
+edge C' to A'. Comparisons are IEEE comparisons, in which +0 equals -0.
+
+::
+
+    sigma          = sign bit of det
+    det_zero       = det is +0 or -0
+    any_nan        = U, V, W, det, T or D is NaN
+    topleft(P, Q)  = (Q.y > P.y) or (Q.y == P.y and Q.x < P.x)
+    zero_ok(P, Q)  = topleft(P, Q) if sigma == 0, else topleft(Q, P)
+    inside(e)      = zero_ok(edge of e) if zero_exact(e) is 1,
+                     else (sign bit of e == sigma)
+    Tp             = T with its sign bit inverted if sigma == 1, else T
+    hit            = not any_nan and not det_zero
+                     and inside(U) and inside(V) and inside(W)
+                     and not (cull and sigma == 1)
+                     and Tp >= 0 and Tp <= D
+
+Only an exact zero goes to the top-left rule. A nonzero edge value that was
+flushed keeps its exact sign and is judged by it. The rule is antisymmetric
+in the direction of the edge and is oriented by the determinant, so for a
+ray through a common edge or vertex exactly one triangle of a closed mesh
+hits, whether its neighbours are wound the same way or not.
+
+With the ray's cull flag set, a triangle whose determinant has its sign bit
+set is a miss. The distance test compares T, corrected by the sign of the
+determinant, against tmax x abs(det), so no division is needed. -0 >= 0
+holds, so a hit at distance zero counts.
+
+The record carries the hit flag, the slot, the triangle ID and the raw FP32
+bits of T, det, U, V and W as computed, also for a miss. T is not sign
+corrected.
+
+Known limit
+-----------
+
+A triangle whose determinant in the sheared plane is below 2^-126 in
+magnitude gives det = +0 or -0 after the flush and is a miss. Such a
+triangle covers an area below 2^-127 in the sheared plane.
+
+Tile
+====
+
+A tile starts a test at an edge n where ``op_start`` is 1, and its port
+register takes the 557-bit operand word there. The test time t counts cycles
+from the cycle after edge n, which is t = 0. The next start can come at edge
+n+15 at the earliest, so the port register holds the test from t = 0 to
+t = 14. The permutation is applied between the port register and the operand
+selects.
+
+An operation issues at time t when its operands are selected into the
+unit's input register, which takes them at the end of cycle t. The unit has
+five registers, the input register, three middle stages and the result
+register, so the result is in the result register in cycle t+5. The operand
+buffer takes it at the end of cycle t+5, and it can be read from t+6.
+
+Modulo schedule
+---------------
+
+===  =======  ======  ======
+t    residue  unit 0  unit 1
+===  =======  ======  ======
+0    0        tAy     tCx
+1    1        tAz     tBz
+2    2        tBy     tCz
+4    4        tAx     -
+6    6        tBx     tCy
+7    7        sAy     sAz
+8    8        sBy     sCx
+10   10       sAx     -
+12   12       sCy     sCz
+13   13       sBx     sBz
+14   14       xU      xV
+19   4        -       xW
+20   5        U       V
+25   10       -       W
+26   11       uv      t1
+33   3        det     t2
+39   9        D       T
+===  =======  ======  ======
+
+The residue is t modulo 15. Each unit uses each residue 0 to 14 once, so the
+tests of successive starts never compete for a unit, and both units are busy
+in every cycle. Every operation that reads the port register (the
+translates, and the shears and scales through Sx, Sy and Sz) issues at
+t = 14 or earlier. Every consumer issues at least six cycles after its
+producer. The last operations issue at t = 39, and T and D can be read at
+t = 45, which is the schedule length. A table check reads this table,
+verifies every dependence and residue and prints the length.
+
+The edge functions hold different products exact, and U and V hold opposite
+terms. That lets xU and xV both read the sheared value sCx at t = 14, and
+gives a schedule of 45 cycles, one shorter than with the same term held in
+both.
+
+=====  ===================  ==================
+edge   held exact by XP     added by FX
+=====  ===================  ==================
+U      +C'x B'y             -C'y B'x
+V      -A'y C'x             +A'x C'y
+W      +B'x A'y             -B'y A'x
+=====  ===================  ==================
+
+Operand buffer
+--------------
+
+The operand buffer holds one register for every value of a test
+(``buf_<value>_reg``). A value written at the end of cycle w can be read
+from w+1 to w+15, because the next test writes the same register at the end
+of w+15. A value that is still needed later gets a second register
+(``buf_<value>_copy_reg``), loaded from the first at the end of w+15, which
+is modulo variable expansion. The exact products PU, PV and PW are held as
+61-bit entries. The values below need the second register. The column
+written gives the test time at whose end the first register is loaded, and
+last read the latest test time at which the value is used.
+
+======================  ============  ==========  ============================
+value                   written       last read   registers
+======================  ============  ==========  ============================
+sCz                     17            39          buffer and copy
+U, V                    25            45          buffer and copy
+zero flags of U, V      25            45          buffer and copy
+top-left flags          19 to 27      45          buffer and copy
+tmax                    14            39          buffer and copy
+id, slot, cull          14            45          buffer, copy and final
+======================  ============  ==========  ============================
+
+The six top-left flags are topleft(P, Q) and topleft(Q, P) for the three
+edges. They are taken from the sheared values in a cycle from t = 19 to
+t = 27, when all six values are held. tmax, id, slot and the cull flag come
+from the port register into their first buffer register at the end of
+t = 14 and into the copy at the end of t = 29, which holds them up to t = 44.
+id, slot and cull are still needed at t = 45, so they pass into a third
+register (``buf_<value>_final_reg``) at the end of t = 44.
+
+Compare and output
+------------------
+
+The hit decision is computed in cycle t = 45 and stored in the compare
+register at the end of t = 45 with the record fields. The tile output
+register takes the record at the end of t = 46, that is at edge n+47, and
+``res_valid`` is 1 in the one cycle after it. While ``res_valid`` is 0 every
+result output is 0, so the top can combine the tiles by OR. ``rst_sync``
+clears the start history and ``res_valid``.
+
+Latency
+=======
+
+=====  ======================================================================
+edge   event
+=====  ======================================================================
+E0     The test is accepted. The request port register takes slot and index.
+E1     The ray store, the tmax store and the triangle SRAMs take the read
+       address. The update flag is read with bypass.
+E2     Read register.
+E3     tmax select, operand bus register, ``op_start``.
+E4     Tile port register. The test time t = 0 starts after this edge.
+E50    Compare register, at the end of t = 45.
+E51    Tile output register.
+E52    First OR stage, tiles 0 to 3 and tiles 4 to 7.
+E53    Second OR stage.
+E54    Hit port registers. ``hit_valid`` is 1 in the cycle after E54.
+=====  ======================================================================
+
+The record of every test appears 54 edges after its acceptance. A request
+whose first valid cycle ends at E0, so that it is accepted at once, has its
+record 55 cycles after that cycle. A request that waits one cycle has it 56
+cycles after its first valid cycle. The limit from a request's first valid
+cycle to its record is 64 cycles.
+
+SRAMs
+=====
+
+=======================  =================  =========  ======================
+instance                 macro              words      ports
+=======================  =================  =========  ======================
+``u_ray_store``          fakeram7_64x256    64 x 256   one port
+``u_tmax_store``         fakeregfile_64x64  64 x 64    one read, one masked
+                                                       write
+``u_tri_store_0`` to 4   fakeram_256x64     256 x 64   one port
+=======================  =================  =========  ======================
+
+The macros have no reset, and their contents are unknown after power-up. A
+behavioural model of each macro is kept with the RTL for simulation and is
+never read by synthesis, because the kit ships none with the right ports.
+
+Ray store word
+--------------
+
+=========  ==========
+bits       field
+=========  ==========
+31:0       org_x
+63:32      org_y
+95:64      org_z
+127:96     sx
+159:128    sy
+191:160    sz
+223:192    tmax
+225:224    kx
+227:226    ky
+229:228    kz
+230        cull
+255:231    0
+=========  ==========
+
+Triangle buffer
+---------------
+
+=========  ==========  ==========
+SRAM       bits 31:0   bits 63:32
+=========  ==========  ==========
+store 0    v0_x        v0_y
+store 1    v0_z        v1_x
+store 2    v1_y        v1_z
+store 3    v2_x        v2_y
+store 4    v2_z        id
+=========  ==========  ==========
+
+tmax store
+----------
+
+The tmax store holds an update in bits 31:0 of the slot's word. Every write
+sets the write mask on the low 32 bits. A read and a write of one address at
+the same edge return the old word, which is why the feeder bypasses an
+update written at a test's read edge. Next to the store, 64 flops mark the
+slots that hold an update.
+
+APB register map
+================
+
+The registers are in the core clock domain. The APB side of the bridge takes
+an access in its access phase (``psel`` and ``penable``), loads the held
+address, direction and data registers and then raises a request level. The
+core side synchronizes the level with two flops and performs the access once,
+on the rising edge of the synchronized level. It holds the read data and the
+response in registers and raises an acknowledge level. The APB side
+synchronizes the acknowledge with two flops, completes the access with
+``pready`` = 1 for one cycle and drops the request, and the core drops the
+acknowledge when it sees the request low. This four-phase handshake carries
+one access at a time, and ``pready`` is 0 while it runs.
+
+The core's reset status (``rst_sync2``) is synchronized into the APB domain
+in the same way. While that status shows the core in reset, the APB side
+raises no request and ends every access with an error, also one that is
+waiting for the acknowledge. The core side keeps its delayed copy of the
+synchronized request level up to date during its own reset, and performs an
+access only on a rise that it sees outside the reset. A request that rises
+while the core is in reset is therefore never performed, and the APB side
+ends it with an error once it sees the reset. The limit of this scheme at
+the shortest core reset is given in section Minimum lengths.
+
+The address is a 12-bit byte address of 32-bit registers.
+
+======  ============  ======  ==========  ==================================
+offset  name          access  reset       content
+======  ============  ======  ==========  ==================================
+0x000   ID            RO      0x52545501  identifier
+0x004   CTRL          RW      0x00000001  bit 0 enables test acceptance
+0x008   ERROR         W1C     0x00000000  bit 0 illegal permutation at a
+                                          launch, sticky
+0x010   TEST_COUNT    RO      0x00000000  tests accepted
+0x014   HIT_COUNT     RO      0x00000000  records with ``hit_flag`` = 1
+0x018   LAUNCH_COUNT  RO      0x00000000  launches accepted
+0x01C   FILL_COUNT    RO      0x00000000  fills accepted
+======  ============  ======  ==========  ==================================
+
+The counters are 32 bits wide and wrap. Unused bits read 0. An access to any
+other address, or a write to a read-only register, ends with ``pslverr`` = 1
+and ``prdata`` = 0 and has no effect. When the core performs a write of 0 to
+``CTRL.enable``, the feeder uses the new value for the next ready it
+computes, so ``req_ready`` is 0 from the second cycle after that edge.
+
+Floorplan and clocking
+======================
+
+Tile floorplan
+--------------
+
+A tile is estimated at 26,000 cells, about 4,200 um2 of cell area. At 58%
+utilization that needs a core of about 7,200 um2, which is laid out as a
+rectangle of about 120 um by 60 um (222 rows of 0.27 um). Operands enter on
+the west edge and results leave on the east edge. The pins are in bit order,
+so bit i of every operand word enters in the same row band, and the datapath
+runs west to east through the input port registers, the operand buffer, the
+FMA stage registers, the compare logic and the output port registers. With
+32 bands of 1.875 um each, a band carries one bit of each of the 17 operand
+words on about 39 M4 tracks. The narrow fields (slot, permutation and cull)
+follow the same rule, so the lowest bands carry a few more pins. ``clk``,
+``rst_sync`` and the scan pins are also on the west edge.
+
+A placement script puts the port registers (``in_*_reg``, ``out_*_reg``),
+the operand buffer (``buf_*_reg``) and the FMA stage registers
+(``stage1_*`` to ``stage5_*``) at computed sites in bit-ordered slices, at
+least 85% of the tile's flops. A check after routing compares every scripted
+register with its site. The tile routes on M1 to M6.
+
+Top floorplan
+-------------
+
+The eight tiles stand in one column in R0, ``u_tile_0`` at the north to
+``u_tile_7`` at the south, with plain channels of at most 12 um between
+them. The column is 8 x 60 + 7 x 12 = 564 um tall.
+
+The SRAMs stand in one column west of the tiles. Their pins are all on the
+west edge of each macro (M4), so the macros are mirrored to face east. The
+stack is 46.8 + 28.0 + 5 x 42.0 = 284.8 um tall, about half the tile column,
+and the widest macro is 33.25 um. The feeder lies between the SRAM column
+and the tiles. Its operand bus register sits at the vertical centre, and the
+bus runs north and south along the tiles' west edges, so the farthest
+operand pin is about 300 um from it. Result collection runs along the
+tiles' east edges, with a first OR stage beside each half of the column and
+the hit registers at the middle of the east edge. The tmax update path
+enters on the east and crosses the column in the channel between
+``u_tile_3`` and ``u_tile_4``, which is at the vertical centre. The APB
+logic sits at the north edge. The top routes on M1 to M7 and crosses a tile
+only on M7.
+
+Power grid
+----------
+
+================  =============================  ============================
+level             grid                           supply pins
+================  =============================  ============================
+tile              M1 and M2 rails, M5 and M6      M6
+                  straps
+top               M1 and M2 rails, M7 straps      M9
+                  over tiles and macros, M8 and
+                  M9 mesh
+================  =============================  ============================
+
+The static IR drop budget is 3% of the supply, split as 1% inside the tile
+and 2% in the top's grid, because the drops of the two levels add. At the
+typical 0.7 V supply that is 7 mV and 14 mV. The top is analysed with 4 mW
+for each of the seven SRAMs and with each tile's power from the tile's own
+workload run.
+
+Clocking
+--------
+
+``clk`` enters on the west edge of the top. The top's tree drives its own
+registers, the SRAMs' clock pins and the eight tiles' ``clk`` pins, and each
+tile has its own tree from its west-edge ``clk`` pin. The top's tree allows
+for the insertion delay that the tile's timing views give, so that a tile's
+registers are clocked with the top's registers. ``pclk`` has a small
+tree at the north edge. Clock gates (``rtu_clock_gate``) on the tile's port
+register and operand buffer entries use their load enables.
+
+Tile port budgets
+-----------------
+
+The tile is timed alone with port budgets that follow from the top's wiring.
+A budget is counted from the mean clock arrival at the registers. A cycle
+of 941.2 ps less 28 ps of setup uncertainty leaves 913 ps for every path
+between a top register and a tile register.
+
+=====================  ============  ============
+ports                  max           min
+=====================  ============  ============
+op_* and rst_sync in   450 ps        20 ps
+res_* out              450 ps        20 ps
+=====================  ============  ============
+
+On ``op_*`` the 450 ps outside the tile carry the clock-to-output of the
+operand bus register, about 90 ps for a DFFHQN at the slow corner, and up
+to about 300 um of buffered bus. A repeated M5 wire costs about 70 ps per
+100 um at the slow corner (a buffer stage of about 50 ps every 100 um and
+17 ps of wire at 19 ohm/um and 0.17 fF/um), so the bus takes about 210 ps.
+The rest covers the fan-out to eight tiles, skew and detours through the pin
+bands. The 463 ps inside the tile carry the input wire to the port register
+slice and its setup, and leave room for hold buffers.
+
+On ``res_*`` the 450 ps outside the tile carry the wire from the east pins
+to the first OR stage, at most about 140 um beside a half column of four
+tiles (about 100 ps), and the OR gates and setup of that stage. Inside, the
+output register sits at the east edge, and its clock-to-output and the short
+wire to the pin use a small part of the 463 ps.
+
+The minimum of 20 ps on ``op_*`` stands for the fastest clock-to-output of
+the operand bus register with no wire, which is about 26 ps at the fast
+corner. On ``res_*`` it stands for the least delay of the wire and OR gate
+in front of the first OR stage.
+
+Scan
+====
+
+The top has 20 scan chains. Chain 2k + j (k = 0 to 7, j = 0 or 1) is chain j
+of ``u_tile_k``, chains 16 to 18 hold the top's own core clock flops, and
+chain 19 holds its APB clock flops. The top RTL wires ``scan_in[2k+j]`` to
+``u_tile_k.scan_in[j]`` and ``u_tile_k.scan_out[j]`` to ``scan_out[2k+j]``.
+In the RTL the tile ties its ``scan_out`` low, ``scan_out[19:16]`` are tied
+low at the top and ``scan_in`` is unread. The chains are inserted in the
+layout.
+
+Flops are swapped for SDFH scan flops after the floorplan. The chains are
+stitched by location after a first global placement, separately for each
+clock domain, and the two chains of a tile have equal length. The clock
+gates' test enable is wired to ``scan_en``, so every gated register shifts.
+No chain ends on the first stage of a synchronizer. The kit's scan flop has
+an inverted output only, so the data may be inverted from one flop of a
+chain to the next.
+
+Number of FMA units
+===================
+
+``NUM_FMA`` is 2, with a latency L of five stages. A test has 30 operations,
+so two units start one test every 15 cycles with both units busy in every
+cycle, and eight tiles give the required eight tests every 15 cycles. The
+schedule is 45 cycles long, which puts the record 55 cycles after a request
+against the limit of 64. Three units would start a test every 10 cycles,
+beyond the requirement, for about half again the FMA area. The schedule
+table is solved for two units, and the RTL implements that case only.
+
+The estimate is 26,000 cells per tile and 12,000 of the top's own, about
+220,000 placed cells in all. The locked size of a tile is 52,000 cells and
+that of the top's own logic 24,000, twice the estimates, and a synthesized
+netlist may hold up to 1.5 times the locked size.
+
+**Cell count:** The first synthesis gave TBD-CELLS cells per tile.
