@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -64,14 +63,17 @@ def read_table(path):
     return rows[0], rows[1:]
 
 
-def check(path, latency):
+def check(path, latency, frame=None, port_copies=()):
     header, rows = read_table(path)
     faults = []
     expected = ["t", "residue"]
     units = [name for name in header[2:]]
     if [name.lower() for name in header[:2]] != expected or not all(re.fullmatch(r"unit \d+", name) for name in units):
         raise ValueError(f"unexpected columns {header}")
-    frame = math.ceil(len(OPERATIONS) / len(units))
+    if frame is None:
+        frame = max(int(row[1]) for row in rows) + 1
+    if frame * len(units) < len(OPERATIONS):
+        faults.append(f"{len(units)} units in a frame of {frame} cycles can't issue {len(OPERATIONS)} operations")
 
     issue = {}
     slots = {}
@@ -103,24 +105,33 @@ def check(path, latency):
         for operand in (operation.a, operation.b, operation.c):
             if operand in known and operand in issue and t < issue[operand] + latency + 1:
                 faults.append(f"{operation.name} at t = {t} reads {operand} from t = {issue[operand]} (ready at t = {issue[operand] + latency + 1})")
-            if operand in PORT_OPERANDS and t >= frame:
+            # a copy loads in the last cycle of the frame and holds the operand for one more frame
+            if operand in PORT_OPERANDS and operand in port_copies and t >= 2 * frame:
+                faults.append(f"{operation.name} at t = {t} reads the copy of {operand} after the next test may "
+                              "load it")
+            elif operand in PORT_OPERANDS and operand not in port_copies and t >= frame:
                 faults.append(f"{operation.name} at t = {t} reads the port register after the next test may load it")
 
     length = max(issue.values()) + latency + 1
-    return length, faults
+    return len(units), frame, length, faults
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("document", nargs="?", default=str(ROOT / "doc" / "specification.rst"))
     parser.add_argument("--latency", type=int, default=5)
+    parser.add_argument("--frame", type=int, help="cycles between starts, else the largest residue plus one")
+    parser.add_argument("--port-copy", action="append", default=[], choices=sorted(PORT_OPERANDS),
+                        help="a port operand that the operand buffer copies for one more frame")
     arguments = parser.parse_args()
 
     try:
-        length, faults = check(Path(arguments.document), arguments.latency)
+        units, frame, length, faults = check(Path(arguments.document), arguments.latency, arguments.frame,
+                                             arguments.port_copy)
     except (OSError, ValueError) as error:
         print(f"FAIL {arguments.document}: {error}")
         return 1
+    print(f"{units} units, frame {frame}")
     print(f"schedule length {length}")
     for fault in faults:
         print(f"FAIL {fault}")
