@@ -6,9 +6,10 @@ The plan was reviewed before design work by reviewers who had taken no part
 in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show.
 Rows R1 to R6 come from that review, and S1 to S3 from a second review of
-the same kind. Every fix is part of the clarkia-RTU
-specification and the clarkia-RTU interface specification. The runs named
-in the last column are runs of the top-level testbench.
+the same kind. Row C1 records the change to three FMA units that followed
+the first synthesis. Every fix is part of the clarkia-RTU specification and
+the clarkia-RTU interface specification. The runs named in the last column
+are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +44,9 @@ in the last column are runs of the top-level testbench.
      - Two units with a latency of five. The schedule is solved once,
        published with the product that each edge function holds exact, and
        checked by a script. A record arrives 55 cycles after a request
-       accepted at once.
-     - The schedule check, which prints ``schedule length 45`` and must
+       accepted at once. Since C1 the tile has three units, a schedule of
+       44 cycles and a record 54 cycles after such a request.
+     - The schedule check, which prints ``schedule length 44`` and must
        fail on the broken table kept with the test cases. Run latency,
        which prints ``latency_cycles`` against the limit of 64.
    * - R3
@@ -115,3 +117,16 @@ in the last column are runs of the top-level testbench.
      - The assertion is synchronized as well as the release, so the gates
        on the ready outputs and ``hit_valid`` are driven by a flop.
      - The port budgets in the top's timing, and run reset_core.
+   * - C1
+     - The first synthesis of the two-unit tile gave 13,475 cells against
+       the planned 26,000. Eight such tiles leave the macro at about half
+       of its planned size.
+     - serious
+     - Three FMA units in every tile and a frame of 10 cycles. A tile
+       starts a test every 10 cycles, and eight tests are accepted every 10
+       cycles at the top. The tile gave 17,796 cells at its first
+       synthesis.
+     - The tile testbench with the tile vectors. The workload run, which
+       prints ``kilotest_cycles`` (1,250 by design, against the goal of
+       1,875). Run latency (54 cycles for a request accepted at once, 55
+       after one wait).

@@ -20,10 +20,9 @@ two need no relation of frequency or phase. In the shift mode both run at
 ``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
 may be asserted and released at any time and in either order, and are
 synchronized inside the macro. Each must stay low for the minimum length
-given in the clarkia-RTU specification, section Minimum lengths. A core
-reset that is shorter can leave an APB access waiting. A core reset of 36
-core cycles or more also makes the response of an APB write that overlaps
-it reliable.
+given in the clarkia-RTU specification, section Minimum lengths. A shorter
+core reset can leave an APB access waiting, or perform an APB write that
+the APB side ends with an error.
 
 A core reset keeps the contents of the ray store, the triangle buffer and
 the tmax store, but clears every tmax update, so each slot falls back to the
@@ -39,14 +38,14 @@ while the logic behind them is in reset, so no transfer is taken and lost.
 Fixed latency and the scoreboard
 ================================
 
-Every accepted test returns one record exactly 54 clock edges after the edge
+Every accepted test returns one record exactly 53 clock edges after the edge
 that accepted it. The latency does not depend on the data, the tile, the
 other traffic or the APB, so the traversal unit can track outstanding tests
 by slot and cycle alone. Records leave in the order of acceptance, at most
 one in a cycle, and the record port cannot be stalled. The receiver must
 take a record in every cycle in which ``hit_valid`` is 1.
 
-Requests are accepted in eight of every 15 cycles, which is the unit's
+Requests are accepted in eight of every 10 cycles, which is the unit's
 throughput. ``req_ready`` does not depend on ``req_valid``, and a request
 presented to an idle port waits at most one cycle. Clearing ``CTRL.enable``
 stops acceptance without losing the records of tests already accepted.

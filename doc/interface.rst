@@ -112,10 +112,10 @@ The operand ports carry 557 bits besides ``op_start``, and the result ports
 200 bits. ``rst_sync`` is an active-high synchronous reset, driven by the
 top's registered ``tile_reset``.
 
-The top may raise ``op_start`` only at an edge that lies a multiple of 15
+The top may raise ``op_start`` only at an edge that lies a multiple of 10
 cycles after the previous edge at which it was 1. The tile takes the operand
 ports into its port register at an edge n at which ``op_start`` is 1. Its
-record is in the output register from edge n+47 to edge n+48, and
+record is in the output register from edge n+46 to edge n+47, and
 ``res_valid`` is 1 in exactly that cycle. Every result output is 0 in a cycle
 in which ``res_valid`` is 0.
 
@@ -130,8 +130,10 @@ test request port (``req_*``) each have a valid input and a ready output. A
 transfer takes place at every rising edge of ``clk`` at which valid and ready
 are both 1, and the port register takes the data inputs there. The data
 inputs are read only at that edge. Ready does not depend on valid. It follows
-the frame of the clarkia-RTU specification, section Frame, so a source may
-raise or drop valid in any cycle and need not wait for ready.
+the frame of the clarkia-RTU specification, section Frame, in which
+``req_ready`` is 1 in eight cycles of every 10 (while ``CTRL.enable`` is 1)
+and ``ray_ready`` and ``tri_ready`` in the other two. A source may raise or
+drop valid in any cycle and need not wait for ready.
 
 Each ray slot (``ray_slot``, ``req_slot``) and triangle index (``tri_index``,
 ``req_tri``) addresses one entry directly. Every accepted test returns one
@@ -300,7 +302,7 @@ that samples it high again.
    * - First cycle after the core reset
      - The cycle after edge m+1 is phase 0 of the frame, with ``req_ready``
        at 1. A request presented there is accepted at edge m+2, and a launch
-       or fill in the first odd phase after it.
+       or fill in phase 4, the first write phase after it.
    * - APB access while ``rst_n`` is low
      - An access whose access phase starts 32 ns (two core cycles and three
        ``pclk`` periods) or more after ``rst_n`` falls, and which completes
@@ -310,13 +312,10 @@ that samples it high again.
      - Any other access that overlaps the time from ``rst_n`` falling to
        32 ns after it rises ends either normally or with ``pslverr`` = 1
        and ``prdata`` = 0, and a write among them takes effect at most
-       once. With ``rst_n`` low for 36 core cycles or more, a write in
-       progress when ``rst_n`` falls has no effect after the reset, and a
-       write that starts later takes effect exactly when it ends normally.
-       With ``rst_n`` low for less, such a write can also take effect after
-       the reset while it ends with ``pslverr`` = 1 (the clarkia-RTU
-       specification, section Minimum lengths). An access that starts
-       32 ns or more after ``rst_n`` rises is performed normally.
+       once. A write in progress when ``rst_n`` falls has no effect after
+       the reset, and a write that starts later takes effect exactly when it
+       ends normally. An access that starts 32 ns or more after ``rst_n``
+       rises is performed normally.
    * - APB access in progress when ``presetn`` is asserted
      - The access is abandoned, and the master must not rely on a response.
        ``pready`` may still be 1 up to the fourth ``pclk`` edge after

@@ -21,11 +21,11 @@ and a ray through an edge or vertex common to two or more triangles of a
 closed mesh hits exactly one of them.
 
 The unit is a two-level hard macro in ASAP7 at 1.0625 GHz. The tile
-``rtu_tile`` is hardened once and placed eight times. It holds two pipelined
-FMA units that run a fixed modulo schedule and start a new test every 15
-cycles. The top ``rtu_top`` holds the eight tiles, seven SRAM macros, the
-feeder that issues tests to the tiles in turn, result collection and the APB
-registers. Eight tests are accepted every 15 cycles.
+``rtu_tile`` is hardened once and placed eight times. It holds three
+pipelined FMA units that run a fixed modulo schedule and start a new test
+every 10 cycles. The top ``rtu_top`` holds the eight tiles, seven SRAM
+macros, the feeder that issues tests to the tiles in turn, result collection
+and the APB registers. Eight tests are accepted every 10 cycles.
 
 =======================  =====  ===============================================
 module                   level  function
@@ -135,9 +135,10 @@ A core reset on its own has these effects:
 * The contents of the ray store, the triangle buffer and the tmax store are
   kept.
 * A launch or fill accepted at edge n+1 or earlier is written.
-* A test accepted at edge n-53 to n+1 is aborted and gives no record. A test
-  accepted at edge n-54 or earlier gives its record as usual, the last of
-  them in the cycle after edge n.
+* A test accepted at edge n-52 to n+1 is aborted and gives no record. A test
+  accepted at edge n-53 or earlier gives its record as usual, the last of
+  them in the cycle after edge n. A test accepted at edge k is therefore
+  aborted if ``rst_n`` is sampled low at any edge from k-1 to k+52.
 * Every tmax update sampled before edge m+2 is void after the reset, because
   the update flags are cleared. Until a new update arrives, each slot uses
   the launch tmax of its ray.
@@ -175,29 +176,19 @@ Minimum lengths
 =========  ==================================================================
 reset      minimum low time
 =========  ==================================================================
-rst_n      32 core clock cycles and 30 ns (three ``pclk`` periods)
+rst_n      36 core clock cycles (33.9 ns)
 presetn    30 ns (three ``pclk`` periods)
 =========  ==================================================================
 
-The core itself needs four edges: two synchronizer stages, the
-``tile_reset`` register and one edge of reset in the tiles. One edge of
-synchronous reset clears every valid, start and counter register, since none
-of them is cleared by a sequence. The APB side must also see every core
-reset. A core reset can drop an access that the APB side is waiting for, and
-the APB side ends such an access with an error when it sees the reset. A
-reset that it missed would leave the access waiting. The APB side sees the
-core reset through its own two-flop synchronizer, which catches a level for
-certain only if it lasts three ``pclk`` edges, that is 30 ns. At
-941.176 ps, 30 ns is 31.9 core cycles, so 32 core cycles meet both rules in
-``func``.
-
-The APB side learns of the assertion of ``rst_n`` up to two core cycles and
-three ``pclk`` periods (31.9 ns) late and can raise a request in that time.
-The core sees such a request up to three core cycles later. If ``rst_n``
-stays low for less than 30 ns plus four core cycles (33.8 ns, 36 core
-cycles), the request can therefore reach the core after its reset has
-ended, and a write is then performed although the APB side ends it with an
-error. Holding ``rst_n`` low for 36 core cycles or more rules this out.
+The APB side sees the assertion of ``rst_n`` through its own two-flop
+synchronizer up to two core cycles and three ``pclk`` periods late, and a
+request that it raises in that time reaches the core up to three core cycles
+later. Such a request falls inside the core reset, and is never performed,
+only if ``rst_n`` stays low for 30 ns plus four core cycles (33.8 ns), which
+rounds up to 36 core cycles. This also covers the four edges that the core
+needs for itself (two synchronizer stages, the ``tile_reset`` register and
+one edge of reset in the tiles) and the three ``pclk`` periods that the APB
+synchronizer needs to catch the reset at all.
 
 ``presetn`` needs two synchronizer stages and one edge of reset in the APB
 domain, which is three ``pclk`` periods. The core does not need to see the
@@ -209,29 +200,39 @@ Data flow
 Frame
 -----
 
-The feeder counts a frame of 15 cycles, phases 0 to 14, and the counter is
-reset to 0. Tests are issued in the even phases, one to each tile, and
-launches and fills are taken in the odd phases. Each ready output is a
+The feeder counts a frame of 10 cycles, phases 0 to 9, and the counter is
+reset to 0. Tests are issued in eight phases, one to each tile, and
+launches and fills are taken in phases 4 and 9. Each ready output is a
 register loaded one cycle ahead from the next phase and ``CTRL.enable``.
-Every transfer reaches its SRAMs at the edge after the one that took it. A
-read for a test and a write for a launch or fill therefore never fall on the
-same SRAM edge.
+Every transfer reaches its SRAMs at the edge after the one that took it.
+As the table shows, a read for a test and a write for a launch or fill
+therefore never fall on the same SRAM edge.
 
-===============  ===========  ====================  ==============================
-phase            req_ready    ray_ready, tri_ready  SRAM edge ending this phase
-===============  ===========  ====================  ==============================
-0                1, tile 0    0                     read for the test of phase 14
-2k, k = 1..7     1, tile k    0                     write for the transfer of
-                                                    phase 2k-1
-2k+1, k = 0..6   0            1                     read for the test of phase 2k
-===============  ===========  ====================  ==============================
+=====  ==========  ====================  ==================================
+phase  req_ready   ray_ready, tri_ready  SRAM edge ending this phase
+=====  ==========  ====================  ==================================
+0      1, tile 0   0                     write for the transfer of phase 9
+1      1, tile 1   0                     read for the test of phase 0
+2      1, tile 2   0                     read for the test of phase 1
+3      1, tile 3   0                     read for the test of phase 2
+4      0           1                     read for the test of phase 3
+5      1, tile 4   0                     write for the transfer of phase 4
+6      1, tile 5   0                     read for the test of phase 5
+7      1, tile 6   0                     read for the test of phase 6
+8      1, tile 7   0                     read for the test of phase 7
+9      0           1                     read for the test of phase 8
+=====  ==========  ====================  ==================================
 
-``req_ready`` is 1 in an even phase only while ``CTRL.enable`` is 1. The test
-accepted in phase 2k goes to ``u_tile_k``. Phases 14 and 0 are both even, so
-a request presented to an idle port waits at most one cycle. With requests
-always valid, 1,000 tests are accepted in 1,875 cycles. Launches and fills
-go to different SRAMs and can each be taken in every odd phase, seven of
-each per frame.
+``req_ready`` is 1 in an issue phase only while ``CTRL.enable`` is 1. Tiles
+0 to 3 take the tests of phases 0 to 3, and tiles 4 to 7 those of phases 5
+to 8. Each write phase is followed by an issue phase, so a request presented
+to an idle port waits at most one cycle. With requests always valid, 1,000
+tests are accepted in 1,250 cycles. Launches and fills go to different SRAMs
+and can each be taken in both write phases, two of each per frame.
+
+With ``NUM_FMA`` = 2 the frame is 15 cycles. Tests are then issued in the
+even phases (tile k in phase 2k), launches and fills are taken in the odd
+phases, and 1,000 tests take 1,875 cycles.
 
 Test
 ----
@@ -452,10 +453,10 @@ Tile
 
 A tile starts a test at an edge n where ``op_start`` is 1, and its port
 register takes the 557-bit operand word there. The test time t counts cycles
-from the cycle after edge n, which is t = 0. The next start can come at edge
-n+15 at the earliest, so the port register holds the test from t = 0 to
-t = 14. The permutation is applied between the port register and the operand
-selects.
+from the cycle after edge n, which is t = 0. A start may only come a
+multiple of 10 cycles after the previous one, so the port register holds the
+test from t = 0 to t = 9. The permutation is applied between the port
+register and the operand selects.
 
 An operation issues at time t when its operands are selected into the
 unit's input register, which takes them at the end of cycle t. The unit has
@@ -466,41 +467,48 @@ buffer takes it at the end of cycle t+5, and it can be read from t+6.
 Modulo schedule
 ---------------
 
-===  =======  ======  ======
-t    residue  unit 0  unit 1
-===  =======  ======  ======
-0    0        tAy     tCx
-1    1        tAz     tBz
-2    2        tBy     tCz
-4    4        tAx     -
-6    6        tBx     tCy
-7    7        sAy     sAz
-8    8        sBy     sCx
-10   10       sAx     -
-12   12       sCy     sCz
-13   13       sBx     sBz
-14   14       xU      xV
-19   4        -       xW
-20   5        U       V
-25   10       -       W
-26   11       uv      t1
-33   3        det     t2
-39   9        D       T
-===  =======  ======  ======
+===  =======  ======  ======  ======
+t    residue  unit 0  unit 1  unit 2
+===  =======  ======  ======  ======
+0    0        tCx     tCz     \-
+1    1        tBy     tBz     \-
+2    2        tAy     tAz     \-
+3    3        tBx     tCy     \-
+5    5        tAx     \-      \-
+6    6        sCx     sCz     \-
+7    7        sBy     sBz     \-
+8    8        sAy     sAz     \-
+9    9        sBx     sCy     \-
+13   3        \-      \-      xU
+14   4        sAx     xV      \-
+15   5        \-      xW      \-
+19   9        \-      \-      U
+20   0        \-      \-      V
+24   4        \-      \-      W
+25   5        \-      \-      t1
+26   6        \-      \-      uv
+31   1        \-      \-      t2
+32   2        \-      \-      det
+37   7        \-      \-      T
+38   8        \-      \-      D
+===  =======  ======  ======  ======
 
-The residue is t modulo 15. Each unit uses each residue 0 to 14 once, so the
-tests of successive starts never compete for a unit, and both units are busy
-in every cycle. Every operation that reads the port register (the
-translates, and the shears and scales through Sx, Sy and Sz) issues at
-t = 14 or earlier. Every consumer issues at least six cycles after its
-producer. The last operations issue at t = 39, and T and D can be read at
-t = 45, which is the schedule length. A table check reads this table,
-verifies every dependence and residue and prints the length.
+The residue is t modulo 10. Each unit uses each residue 0 to 9 once, so the
+tests of successive starts never compete for a unit, and all three units are
+busy in every cycle. The translates and every shear and scale but sAx read
+the port register at t = 9 or earlier, before the next start can load it at
+the end of t = 9. Sx is copied into the operand buffer at the end of t = 9
+because sAx issues at t = 14. Every consumer issues at least six cycles
+after its producer. The last operation issues at t = 38, and T and D can be
+read at t = 44, which is the schedule length. The table check
+``checks/check_schedule.py`` reads this table with the option
+``--port-copy sx``, verifies every dependence and residue and prints
+``schedule length 44``.
 
 The edge functions hold different products exact, and U and V hold opposite
-terms. That lets xU and xV both read the sheared value sCx at t = 14, and
-gives a schedule of 45 cycles, one shorter than with the same term held in
-both.
+terms. With two units this lets xU and xV both read the sheared value sCx
+at t = 14 and gives a schedule one cycle shorter than with the same term
+held in both. The three-unit schedule keeps the same assignment.
 
 =====  ===================  ==================
 edge   held exact by XP     added by FX
@@ -510,44 +518,89 @@ V      -A'y C'x             +A'x C'y
 W      +B'x A'y             -B'y A'x
 =====  ===================  ==================
 
+Schedule with two units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``NUM_FMA`` remains a parameter of ``rtu_pkg``. With ``NUM_FMA`` = 2 the
+tile uses the table below, with a frame of 15 cycles and a schedule length
+of 45. Every operation that reads the port register issues at t = 14 or
+earlier, so Sx needs no copy. The design is built and tested with
+three units.
+
+===  =======  ======  ======
+t    residue  unit 0  unit 1
+===  =======  ======  ======
+0    0        tAy     tCx
+1    1        tAz     tBz
+2    2        tBy     tCz
+4    4        tAx     \-
+6    6        tBx     tCy
+7    7        sAy     sAz
+8    8        sBy     sCx
+10   10       sAx     \-
+12   12       sCy     sCz
+13   13       sBx     sBz
+14   14       xU      xV
+19   4        \-      xW
+20   5        U       V
+25   10       \-      W
+26   11       uv      t1
+33   3        det     t2
+39   9        D       T
+===  =======  ======  ======
+
 Operand buffer
 --------------
 
 The operand buffer holds one register for every value of a test
 (``buf_<value>_reg``). A value written at the end of cycle w can be read
-from w+1 to w+15, because the next test writes the same register at the end
-of w+15. A value that is still needed later gets a second register
-(``buf_<value>_copy_reg``), loaded from the first at the end of w+15, which
-is modulo variable expansion. The exact products PU, PV and PW are held as
-61-bit entries. The values below need the second register. The column
-written gives the test time at whose end the first register is loaded, and
-last read the latest test time at which the value is used.
+from w+1 to w+10, because the next test writes the same register at the end
+of w+10. A value that is needed later is passed on once a frame into
+further registers, each loaded from the one before at the end of the
+frame, which is modulo variable expansion. These registers are
+``buf_<value>_copy_reg``, ``buf_<value>_second_copy_reg`` and
+``buf_<value>_final_reg``. The exact products PU, PV and PW are held as
+61-bit entries.
 
-======================  ============  ==========  ============================
+The values in the table below are held past the frame in which they are
+written. The column written gives the test time at whose end the first
+register is loaded, and last read the latest test time at which the value
+is used. Sx comes from the port register into ``buf_sx_reg``, and tmax, id,
+slot and cull come from the port register at the end of t = 9.
+
+======================  ============  ==========  ==============================
 value                   written       last read   registers
-======================  ============  ==========  ============================
-sCz                     17            39          buffer and copy
-U, V                    25            45          buffer and copy
-zero flags of U, V      25            45          buffer and copy
-top-left flags          19 to 27      45          buffer and copy
-tmax                    14            39          buffer and copy
-id, slot, cull          14            45          buffer, copy and final
-======================  ============  ==========  ============================
+======================  ============  ==========  ==============================
+Sx                      9             14          buffer
+sBy                     12            24          buffer and copy
+sBz                     12            31          buffer and copy
+sAz                     13            25          buffer and copy
+sCz                     11            37          buffer, copy and final
+U                       24            45          buffer, copy and final
+V                       25            45          buffer and copy
+W                       29            45          buffer and copy
+zero flags of U, V, W   24 to 29      44          buffer and copy
+top-left flags          20            44          buffer, copy and final
+tmax                    9             38          buffer, copy and final
+id, slot, cull          9             45          buffer, copy, second copy and
+                                                  final
+======================  ============  ==========  ==============================
 
 The six top-left flags are topleft(P, Q) and topleft(Q, P) for the three
-edges. They are taken from the sheared values in a cycle from t = 19 to
-t = 27, when all six values are held. tmax, id, slot and the cull flag come
-from the port register into their first buffer register at the end of
-t = 14 and into the copy at the end of t = 29, which holds them up to t = 44.
-id, slot and cull are still needed at t = 45, so they pass into a third
-register (``buf_<value>_final_reg``) at the end of t = 44.
+edges. They are taken from the sheared values at t = 20, the first cycle in
+which all six values are held, because sAx is written at the end of t = 19.
+
+With ``NUM_FMA`` = 2 a value can be read from w+1 to w+15. The values that
+then need a copy are sCz, U, V, the zero flags of U and V, the top-left
+flags (taken at t = 19) and tmax. id, slot and cull get a copy and a final
+register.
 
 Compare and output
 ------------------
 
-The hit decision is computed in cycle t = 45 and stored in the compare
-register at the end of t = 45 with the record fields. The tile output
-register takes the record at the end of t = 46, that is at edge n+47, and
+The hit decision is computed in cycle t = 44 and stored in the compare
+register at the end of t = 44. The tile output register takes the hit flag
+and the record fields at the end of t = 45, that is at edge n+46, and
 ``res_valid`` is 1 in the one cycle after it. While ``res_valid`` is 0 every
 result output is 0, so the top can combine the tiles by OR. ``rst_sync``
 clears the start history and ``res_valid``.
@@ -564,18 +617,21 @@ E1     The ray store, the tmax store and the triangle SRAMs take the read
 E2     Read register.
 E3     tmax select, operand bus register, ``op_start``.
 E4     Tile port register. The test time t = 0 starts after this edge.
-E50    Compare register, at the end of t = 45.
-E51    Tile output register.
-E52    First OR stage, tiles 0 to 3 and tiles 4 to 7.
-E53    Second OR stage.
-E54    Hit port registers. ``hit_valid`` is 1 in the cycle after E54.
+E49    Compare register, at the end of t = 44.
+E50    Tile output register.
+E51    First OR stage, tiles 0 to 3 and tiles 4 to 7.
+E52    Second OR stage.
+E53    Hit port registers. ``hit_valid`` is 1 in the cycle after E53.
 =====  ======================================================================
 
-The record of every test appears 54 edges after its acceptance. A request
+The record of every test appears 53 edges after its acceptance. A request
 whose first valid cycle ends at E0, so that it is accepted at once, has its
-record 55 cycles after that cycle. A request that waits one cycle has it 56
+record 54 cycles after that cycle. A request that waits one cycle has it 55
 cycles after its first valid cycle. The limit from a request's first valid
 cycle to its record is 64 cycles.
+
+With ``NUM_FMA`` = 2 the tile output register is loaded at E51 and the hit
+port registers at E54, one edge later than above.
 
 SRAMs
 =====
@@ -656,8 +712,9 @@ waiting for the acknowledge. The core side keeps its delayed copy of the
 synchronized request level up to date during its own reset, and performs an
 access only on a rise that it sees outside the reset. A request that rises
 while the core is in reset is therefore never performed, and the APB side
-ends it with an error once it sees the reset. The limit of this scheme at
-the shortest core reset is given in section Minimum lengths.
+ends it with an error once it sees the reset. The minimum length of
+``rst_n`` in section Minimum lengths allows for the time that the reset
+takes to reach the APB side.
 
 The address is a 12-bit byte address of 32-bit registers.
 
@@ -812,17 +869,28 @@ chain to the next.
 Number of FMA units
 ===================
 
-``NUM_FMA`` is 2, with a latency L of five stages. A test has 30 operations,
-so two units start one test every 15 cycles with both units busy in every
-cycle, and eight tiles give the required eight tests every 15 cycles. The
-schedule is 45 cycles long, which puts the record 55 cycles after a request
-against the limit of 64. Three units would start a test every 10 cycles,
-beyond the requirement, for about half again the FMA area. The schedule
-table is solved for two units, and the RTL implements that case only.
+``NUM_FMA`` is 3, with a latency L of five stages. A test has 30 operations,
+so three units start one test every 10 cycles with every unit busy in every
+cycle, and eight tiles accept eight tests every 10 cycles. The schedule is
+44 cycles long, which puts the record 54 cycles after a request against the
+limit of 64. Two units would start a test every 15 cycles, which still meets
+the required rate, and the schedule for two units is kept in section
+Schedule with two units.
 
-The estimate is 26,000 cells per tile and 12,000 of the top's own, about
+The estimate was 26,000 cells per tile and 12,000 of the top's own, about
 220,000 placed cells in all. The locked size of a tile is 52,000 cells and
 that of the top's own logic 24,000, twice the estimates, and a synthesized
 netlist may hold up to 1.5 times the locked size.
 
-**Cell count:** The first synthesis gave TBD-CELLS cells per tile.
+The first synthesis of the tile gave the counts below. With two units the
+tile reached only half of its planned size, so the third unit was added. The
+first synthesis of the top gave 8,705 cells of its own against the planned
+12,000. These counts are taken from synthesis, before scan insertion, clock
+tree synthesis and repair, which add cells.
+
+=========  ======  =====  =======
+NUM_FMA    cells   flops  planned
+=========  ======  =====  =======
+2          13,475  3,634  26,000
+3          17,796  4,435  26,000
+=========  ======  =====  =======

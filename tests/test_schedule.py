@@ -6,15 +6,16 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "checks" / "check_schedule.py"
 
 
-def run_check(document):
-    return subprocess.run([sys.executable, str(CHECK), str(document)], capture_output=True, text=True)
+def run_check(document, *options):
+    return subprocess.run([sys.executable, str(CHECK), *options, str(document)], capture_output=True, text=True)
 
 
+# sAx reads Sx at t = 14, after the next start, from its operand buffer copy
 def test_specification_passes(document=ROOT / "doc" / "specification.rst"):
-    result = run_check(document)
+    result = run_check(document, "--port-copy", "sx")
     print(result.stdout, end="")
     assert result.returncode == 0
-    assert "schedule length 45" in result.stdout
+    assert "schedule length 44" in result.stdout
 
 
 def test_bad_table_fails():
