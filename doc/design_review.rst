@@ -7,7 +7,8 @@ in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults that they could show.
 Rows R1 to R6 come from that review, and S1 to S3 from a second review of
 the same kind. Row C1 records the change to three FMA units that followed
-the first synthesis. Every fix is part of the clarkia-RTU specification and
+the first synthesis, and C2 to C7 come from a review of that change of the
+same kind, given the requirements and the changed specification. Every fix is part of the clarkia-RTU specification and
 the clarkia-RTU interface specification. The runs named in the last column
 are runs of the top-level testbench.
 
@@ -130,3 +131,53 @@ are runs of the top-level testbench.
        prints ``kilotest_cycles`` (1,250 by design, against the goal of
        1,875). Run latency (54 cycles for a request accepted at once, 55
        after one wait).
+   * - C2
+     - sBz is written at the end of t = 12 and read by t2 at t = 31. Read as
+       loading every copy at the end of t = 9, 19, 29 and 39, the copy list
+       lets the next test's sBz reach t2, and the record's T is wrong.
+     - serious as read
+     - No change to the design. Each copy is loaded at the end of w+10,
+       just before the register before it takes the next test's value, so
+       sBz stays readable up to t = 32. The specification now gives the
+       load edges of the copies.
+     - The tile testbench, which starts a test in every frame and matches
+       every record. Runs workload and random, which start tests in every
+       frame of every tile.
+   * - C3
+     - V and the zero flags of U and V are written at the end of t = 25 and
+       t = 24 and read at t = 44 and 45. Under the same reading the next
+       test's values reach the hit decision.
+     - serious as read
+     - No change to the design, for the same reason as C2 (V's copy holds it
+       from t = 36 to 45).
+     - As C2.
+   * - C4
+     - With two units the list of copies left out W, which is read at
+       t = 46 and is overwritten at the end of t = 45.
+     - minor
+     - The list now includes W. The two-unit build had the copy already.
+     - The tile testbench at ``NUM_FMA`` = 2.
+   * - C5
+     - The specification did not say whether the synchronizers of the APB
+       handshake are reset. If the core status copy in the APB domain were
+       reset to "in reset", the first access after an APB reset would end
+       with ``pslverr`` while the core runs.
+     - moderate
+     - The specification now states that these synchronizers have no reset
+       and follow their inputs through either reset, as the design has it.
+     - Runs reset_apb and reset_both, and the bridge's unit testbench.
+   * - C6
+     - A core reset in the middle of a tile's traffic breaks the rule that
+       starts come a multiple of 10 cycles apart.
+     - minor
+     - The rule now counts from the last cycle of ``rst_sync``, which clears
+       the start history.
+     - Run reset_core, in which the feeder's frame restarts after each core
+       reset and the tiles' starts resume at new offsets.
+   * - C7
+     - The specification gave the size alone as the reason for the third
+       unit, while the requirements exclude logic added to reach a size.
+     - minor
+     - The specification now gives the plan's rule (the value nearer the
+       estimate) and the rate that the third unit adds.
+     - None needed.

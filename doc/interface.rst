@@ -113,7 +113,8 @@ The operand ports carry 557 bits besides ``op_start``, and the result ports
 top's registered ``tile_reset``.
 
 The top may raise ``op_start`` only at an edge that lies a multiple of 10
-cycles after the previous edge at which it was 1. The tile takes the operand
+cycles after the previous edge at which it was 1, counted since ``rst_sync``
+was last 1. The tile takes the operand
 ports into its port register at an edge n at which ``op_start`` is 1. Its
 record is in the output register from edge n+46 to edge n+47, and
 ``res_valid`` is 1 in exactly that cycle. Every result output is 0 in a cycle

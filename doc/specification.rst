@@ -94,6 +94,10 @@ of ``rst_sync2``. The top registers ``core_reset`` once more as
 tiles are reset one edge after the top. Every other flop has a synchronous
 reset or none, because the kit's scan flop has no asynchronous reset. Data
 registers have no reset. The reset synchronizers stay out of the scan chains.
+The synchronizers of the APB handshake (the request and its delayed copy in
+the core domain, the acknowledge and the core reset status in the APB
+domain) have no reset either. They follow their inputs through either reset,
+so the first access after an APB reset sees the true state of the core.
 
 The ready outputs ``req_ready``, ``ray_ready`` and ``tri_ready`` and the
 record strobe ``hit_valid`` are each the AND of their port register and
@@ -454,8 +458,9 @@ Tile
 A tile starts a test at an edge n where ``op_start`` is 1, and its port
 register takes the 557-bit operand word there. The test time t counts cycles
 from the cycle after edge n, which is t = 0. A start may only come a
-multiple of 10 cycles after the previous one, so the port register holds the
-test from t = 0 to t = 9. The permutation is applied between the port
+multiple of 10 cycles after the previous one since ``rst_sync`` was last 1,
+so the port register holds the test from t = 0 to t = 9. A reset clears the
+start history, so the first start after a reset may come at any edge. The permutation is applied between the port
 register and the operand selects.
 
 An operation issues at time t when its operands are selected into the
@@ -556,8 +561,11 @@ The operand buffer holds one register for every value of a test
 (``buf_<value>_reg``). A value written at the end of cycle w can be read
 from w+1 to w+10, because the next test writes the same register at the end
 of w+10. A value that is needed later is passed on once a frame into
-further registers, each loaded from the one before at the end of the
-frame, which is modulo variable expansion. These registers are
+further registers, which is modulo variable expansion. Each further
+register is loaded from the one before at the end of cycle w+10 (w+20 for
+the next one, and so on), the edge at which the register before it takes
+the next test's value, so a value written at w stays readable up to
+w+20 in its copy and up to w+30 in its final register. These registers are
 ``buf_<value>_copy_reg``, ``buf_<value>_second_copy_reg`` and
 ``buf_<value>_final_reg``. The exact products PU, PV and PW are held as
 61-bit entries.
@@ -591,8 +599,8 @@ edges. They are taken from the sheared values at t = 20, the first cycle in
 which all six values are held, because sAx is written at the end of t = 19.
 
 With ``NUM_FMA`` = 2 a value can be read from w+1 to w+15. The values that
-then need a copy are sCz, U, V, the zero flags of U and V, the top-left
-flags (taken at t = 19) and tmax. id, slot and cull get a copy and a final
+then need a copy are sCz, U, V, W, the zero flags of U and V, the top-left
+flags (taken at t = 19) and tmax, each loaded at the end of w+15. id, slot and cull get a copy and a final
 register.
 
 Compare and output
@@ -882,8 +890,10 @@ The estimate was 26,000 cells per tile and 12,000 of the top's own, about
 that of the top's own logic 24,000, twice the estimates, and a synthesized
 netlist may hold up to 1.5 times the locked size.
 
-The first synthesis of the tile gave the counts below. With two units the
-tile reached only half of its planned size, so the third unit was added. The
+The first synthesis of the tile gave the counts below. The plan sets
+``NUM_FMA`` to the value whose tile comes nearer the estimate, and that is 3.
+The third unit is not idle logic: it raises the rate from eight tests every
+15 cycles to eight every 10 and shortens the schedule by one cycle. The
 first synthesis of the top gave 8,705 cells of its own against the planned
 12,000. These counts are taken from synthesis, before scan insertion, clock
 tree synthesis and repair, which add cells.
