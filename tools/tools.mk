@@ -1,0 +1,13 @@
+SYNTHESIS_EXE := $(shell command -v gatesyn)
+LAYOUT_EXE := $(shell command -v laypnr)
+SIMULATOR_EXE := $(shell command -v poppy)
+EQUIVALENCE_EXE := $(shell command -v eqcheck)
+
+# synthesis of one block: top, SDC, output folder, sources
+synthesize = $(SYNTHESIS_EXE) --run-record $(3)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; exit 1)
+
+# a layout database as DEF: database, DEF
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_EXE) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
+
+# the layout flow runs on laypnr
+LAYOUT_FLOW_TOOL = OPENROAD_EXE=$(LAYOUT_EXE)
