@@ -14,6 +14,14 @@ sdc = ["constraints/rtu_tile.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_tile_shift.sdc"]
 
+# the top's buffers drive the tile and its first OR stage loads it
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+input_ns = [0.02, 0.45]
+output_ns = [0.02, 0.45]
+
 # budgets of the operand bus and result collection, derived in the specification (Floorplan and clocking)
 [[timing.port]]
 name = ["op_*", "rst_sync"]
