@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from rtu_fp import bits_to_float, float_to_bits
+from rtu_fp import bits_to_float, float_to_bits, sign_bit
 from rtu_model import (
     DRAIN,
     END,
@@ -29,6 +29,7 @@ POSITIVE_INF = 0x7F800000
 NEGATIVE_INF = 0xFF800000
 QUIET_NAN = 0x7FC00000
 ONE = 0x3F800000
+TILES = 8
 
 
 def fp32(value):
@@ -413,6 +414,17 @@ class Directed:
             assert record.flag == expected, f"directed case {len(self.stream.commands)}: flag {record.flag}"
         return record
 
+    # the top deals tests to the tiles in turn, and TILES back-to-back tests reach every tile
+    def every_tile(self, ray, triangles):
+        slot = self.add_ray(ray)
+        indices = [self.add_triangle(triangle) for triangle in triangles]
+        records = []
+        for index in indices:
+            for _ in range(TILES):
+                self.stream.test(slot, index)
+                records.append(self.unit.test(slot, index))
+        return records
+
     def group(self, ray, triangles, label):
         slot = self.add_ray(ray)
         flags = []
@@ -590,6 +602,34 @@ def arithmetic(directory):
 
     # illegal permutation selects z
     cases.single(Ray(0, 0, 0, 0, 1, 3, 0, 0, ONE, 0, fp32(100.0)), base, 1)
+
+    # horizontal zero edge in every position
+    horizontal = []
+    for third in ((0.0, 1.0), (0.0, -1.0)):
+        for vertices in ([(-1.0, 0.0), (1.25, 0.0), third], [(1.25, 0.0), (-1.0, 0.0), third]):
+            for rotation in range(3):
+                horizontal.append(sheared_triangle(*rotations(vertices)[rotation], 1.0, 0xB0000000 | len(horizontal)))
+    records = cases.every_tile(sheared_ray(), horizontal)
+    assert {sign_bit(record.det) for record in records} == {0, 1}
+    assert {record.flag for record in records} == {0, 1}
+
+    # zero product below a nonzero addend
+    low = 2.0 ** -118
+    flat = sheared_triangle((-1.0, -low), (1.0, -low), (0.0, low), 1.0, 0xB1000001)
+    shallow = sheared_triangle(*unit_triangle, 2.0 ** -115, 0xB1000002)
+    deep = sheared_triangle(*unit_triangle, 2.0 ** 110, 0xB1000003)
+    cases.every_tile(sheared_ray(math.inf), [flat, shallow, deep])
+
+    # rounding carry into infinity
+    # the product (1 + 2^-23)(2 - 2^-22) = 2 - 2^-45 rounds up to 2, so T and D overflow only through the carry
+    wide = 0x7F000001
+    slope = 0x3FFFFFFE
+    carry = Triangle(ONE, 0, wide, 0, slope, wide, 0, 0, wide, 0xB2000001)
+    records = cases.every_tile(sheared_ray(), [carry])
+    assert records[0].t == NEGATIVE_INF, hex(records[0].t)
+    carry = replace(carry, v0_z=ONE, v1_z=ONE, v2_z=ONE, id=0xB2000002)
+    records = cases.every_tile(Ray(0, 0, 0, 0, 1, 2, 0, 0, ONE, 0, wide), [carry])
+    assert records[0].det == slope | 0x80000000 and records[0].flag == 1
 
     cases.stream.drain()
     print(f"arith.hex: {cases.groups} watertight groups of {cases.group_tests} tests, each with exactly one hit")
