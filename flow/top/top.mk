@@ -1,0 +1,64 @@
+TOP_BUILD := build/rtu_top
+TOP_WORK := $(TOP_BUILD)/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/rtu_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/rtu_top/base
+TOP_TILE_RTL := rtl/rtu_tile.sv rtl/rtu_tile_schedule.sv rtl/rtu_operand_buffer.sv rtl/rtu_hit_compare.sv $(wildcard rtl/rtu_fma*.sv)
+TOP_RTL := rtl/rtu_pkg.sv $(sort $(filter-out rtl/rtu_pkg.sv $(TOP_TILE_RTL),$(wildcard rtl/rtu_*.sv)))
+TOP_SDC := constraints/rtu_top.sdc
+TOP_SCRIPTS := $(addprefix flow/top/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl place_report.tcl)
+
+# The tile's views come from its own flow; until it has run, a planned outline can stand in by these three names.
+TILE_LEF ?= build/rtu_tile/views/rtu_tile.lef
+TILE_SLOW_LIB ?= build/rtu_tile/views/rtu_tile_slow.lib
+TILE_FAST_LIB ?= build/rtu_tile/views/rtu_tile_fast.lib
+TOP_TILE_VIEWS := TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB))
+TOP_MACRO_LEFS := $(foreach memory,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
+                  $(TILE_LEF)
+
+# DFFHQx4 has no scan twin; the platform sets this list, so it is given on the command line
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+           WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_TILE_VIEWS) \
+           $(LAYOUT_FLOW_TOOL)
+
+.PHONY: top-synth top-floorplan top-place top-image top-check
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/place.odb
+top-image: $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(TILE_SLOW_LIB) tools/synth_top.tcl
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	$(call synthesize_top,rtu_top,$(TOP_SDC),$(TOP_BUILD),$(TILE_SLOW_LIB),$(TOP_RTL))
+
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def &: $(TOP_BUILD)/floorplan.inputs
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan.odb
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan.sdc
+	$(call write_def,$(TOP_BUILD)/floorplan.odb,$(TOP_BUILD)/floorplan.def)
+
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def &: $(TOP_BUILD)/place.inputs
+	cp $(TOP_BUILD)/floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/place.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/top/place_report.tcl) CORNERS=slow
+	cp $(TOP_REPORTS)/3_top_slow.rpt $(TOP_BUILD)/place_timing.rpt
+	$(call write_def,$(TOP_BUILD)/place.odb,$(TOP_BUILD)/place.def)
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS='$(abspath $(TOP_MACRO_LEFS))' DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=$@ \
+	  openroad -exit flow/top/image.tcl > $(TOP_BUILD)/place.png.log 2>&1
+
+top-check: $(TOP_BUILD)/place.def
+	python3 checks/check_top_floorplan.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(TOP_MACRO_LEFS)) --config flow/top/config.mk
