@@ -8,7 +8,11 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # the supply grid would hide the cells
-save_image -resolution 0.15 \
+set resolution 0.15
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
