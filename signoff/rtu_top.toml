@@ -1,6 +1,10 @@
 include = "signoff/rtu_top.limits.toml"
 design = "designs/rtu_top.json"
 
+# the routed tile's views; CI points this at the views of the placed tile
+[vars]
+tile_views = "build/rtu_tile/views"
+
 [files]
 synth = "build/rtu_top/synth.v"
 def = "build/rtu_top/final.def"
@@ -28,9 +32,9 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rtu_tile"
-lef = "build/rtu_tile/views/rtu_tile.lef"
+lef = "$tile_views/rtu_tile.lef"
 gds = "build/rtu_tile/final.gds"
-lib = { slow = "build/rtu_tile/views/rtu_tile_slow.lib", typical = "build/rtu_tile/views/rtu_tile_typical.lib", fast = "build/rtu_tile/views/rtu_tile_fast.lib" }
+lib = { slow = "$tile_views/rtu_tile_slow.lib", typical = "$tile_views/rtu_tile_typical.lib", fast = "$tile_views/rtu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,68 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+include tools/top.mk
+include flow/tile/tile.mk
+include flow/top/top.mk
+include tools/eqcheck/eqcheck.mk
+
+.PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff clean-build
+
+all: tile-place top-place
+
+# model, vectors and schedule
+test:
+	$(PYTHON) -m pytest -q tests
+
+cases:
+	$(PYTHON) model/gen_fma_vectors.py
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) tb/unit/gen_tile_vectors.py
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_tile
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_top
+
+mutants:
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_rtu_top
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
+tile-place-check: $(TILE_BUILD)/place.odb
+	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/tile/place_checks.tcl) CORNERS=slow RUN_LOG_NAME_STEM=3_place_checks > $(TILE_BUILD)/place_checks.log 2>&1
+	! grep -E 'STA-0366|not found|unconstrained endpoints|missing set_|PLACE CHECK FAIL' $(TILE_BUILD)/place_checks.log
+	grep -q '^PLACE CHECK PASS' $(TILE_BUILD)/place_checks.log
+
+# views of the placed tile, so that the top can be synthesized and held to its constraints before the tile is routed
+TILE_EARLY_VIEWS := $(TILE_BUILD)/early_views
+TOP_EARLY_VIEWS := TILE_LEF=$(TILE_EARLY_VIEWS)/rtu_tile.lef TILE_SLOW_LIB=$(TILE_EARLY_VIEWS)/rtu_tile_slow.lib \
+                   TILE_FAST_LIB=$(TILE_EARLY_VIEWS)/rtu_tile_fast.lib
+tile-early-views: $(TILE_BUILD)/place.odb
+	mkdir -p $(TILE_EARLY_VIEWS)
+	for corner in slow fast; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/tile/early_views.tcl) VIEW_CORNER=$$corner VIEW_FOLDER=$(abspath $(TILE_EARLY_VIEWS)) \
+	    RUN_LOG_NAME_STEM=3_early_views_$$corner > $(TILE_EARLY_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	test -s $(TILE_EARLY_VIEWS)/rtu_tile.lef -a -s $(TILE_EARLY_VIEWS)/rtu_tile_slow.lib -a -s $(TILE_EARLY_VIEWS)/rtu_tile_fast.lib
+
+# constraints and taps before routing; the top is synthesized against the placed tile's views
+early: tile-place tile-early-views
+	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_BUILD)/place.def
+	$(MAKE) --no-print-directory top-synth $(TOP_EARLY_VIEWS)
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_EARLY_VIEWS) --early $(TOP_BUILD)/synth.v
+
+tile-floorplan-check: tile-place
+	$(PYTHON) checks/check_floorplan.py $(TILE_BUILD)/place.def --config flow/tile/config.mk
+	$(PYTHON) checks/check_slvt.py $(TILE_BUILD)/place.def
+
+floorplan-check: tile-floorplan-check tile-early-views
+	$(MAKE) --no-print-directory top-place top-check $(TOP_EARLY_VIEWS)
+
+ci: test bench mutants tile-place tile-place-check tile-eqcheck early floorplan-check
+
+clean-build:
+	rm -rf build/rtu_tile build/rtu_top build/signoff

@@ -44,7 +44,7 @@ in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Python 3.11 and th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` and mutants, the tile through global placement, its equivalence proof, `signoff run --early` on both levels, and the floorplan checks |
+| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` and mutants, the tile through global placement, its equivalence proof, `signoff run --early` on both levels, and the floorplan checks |
 | `make tile-place`, `make top-place` | each level through global placement, stage by stage under `build/` |
 | `make cases` | regenerates the vector files in `tests/cases/` from the reference model |
 
