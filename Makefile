@@ -29,7 +29,8 @@ bench:
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_top
 
 mutants:
-	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_rtu_top
+	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_tile
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_top
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
 tile-place-check: $(TILE_BUILD)/place.odb

@@ -751,10 +751,12 @@ Floorplan and clocking
 Tile floorplan
 --------------
 
-A tile is estimated at 26,000 cells, about 4,200 um2 of cell area. At 58%
-utilization that needs a core of about 7,200 um2, which is laid out as a
-rectangle of about 120 um by 60 um (222 rows of 0.27 um). Operands enter on
-the west edge and results leave on the east edge. The pins are in bit order,
+The three-unit tile synthesized to 2,789 um2 of cell area (17,796 cells).
+Scan flops, the clock tree and repair add about 3% before routing, so the
+core is sized for 58% utilization with that allowance: 93.04 um by 60.48 um
+(224 rows of 0.27 um), inside a die of 97.36 um by 62.64 um. The tile is
+wider than tall. Operands enter on the west edge and results leave on the
+east edge. The pins are in bit order,
 so bit i of every operand word enters in the same row band, and the datapath
 runs west to east through the input port registers, the operand buffer, the
 FMA stage registers, the compare logic and the output port registers. With
@@ -773,8 +775,12 @@ Top floorplan
 -------------
 
 The eight tiles stand in one column in R0, ``u_tile_0`` at the north to
-``u_tile_7`` at the south, with plain channels of at most 12 um between
-them. The column is 8 x 60 + 7 x 12 = 564 um tall.
+``u_tile_7`` at the south, with plain channels of 10.128 um between them
+(10 um rounded up so that every tile's M4 and M6 pins stay on their
+tracks). The column is 8 x 62.64 + 9 x 10.128 = 592.2 um tall with a
+channel above and below it, 592.65 um in whole rows. The top's die is
+196.94 um by 596.97 um: the widest SRAM (33.25 um) and its halo, about 36 um
+of feeder, the tile (97.36 um) and a 24 um strip for result collection.
 
 The SRAMs stand in one column west of the tiles. Their pins are all on the
 west edge of each macro (M4), so the macros are mirrored to face east. The
