@@ -29,6 +29,7 @@ POSITIVE_INF = 0x7F800000
 NEGATIVE_INF = 0xFF800000
 QUIET_NAN = 0x7FC00000
 ONE = 0x3F800000
+NEGATIVE_ONE = 0xBF800000
 TILES = 8
 
 
@@ -519,6 +520,89 @@ def general_edge_groups(cases, generator, count):
         made += 1
 
 
+def pack_fp32(sign, field, significand):
+    return (sign << 31) | (field << 23) | (significand & 0x7FFFFF)
+
+
+def exposed_triangle(axis, value, depth, position, identifier, scale=ONE):
+    # the other vertices lie at depth 0 with a cross coordinate of scale, so two edge values are value * scale
+    special = [0, 0, depth]
+    special[axis] = value
+    vertices = [special]
+    for side in (ONE, NEGATIVE_ONE):
+        vertex = [0, 0, 0]
+        vertex[axis] = side
+        vertex[1 - axis] = scale
+        vertices.append(vertex)
+    vertices = rotations(vertices)[position]
+    return Triangle(*[coordinate for vertex in vertices for coordinate in vertex], identifier)
+
+
+def shear_pair(zeros, generator):
+    # depth * (1 + 2^-23) lies above offset by a difference of 49 - zeros bits, both in [1, 2)
+    length = 49 - zeros
+    if length <= 23:
+        steps = 0
+        low = generator.randrange(1 << (length - 1), min(1 << length, (1 << 23) - 2))
+    else:
+        steps = (1 << (length - 24)) | generator.getrandbits(length - 24)
+        low = generator.randrange(steps, (1 << 23) - 2)
+    depth = (1 << 23) | low
+    return pack_fp32(0, 127, depth), pack_fp32(0, 127, depth + 1 - steps)
+
+
+def leading_zero_groups(cases, generator):
+    tmax = fp32(100.0)
+    for axis in (0, 1):
+        positions = (0, 1, 2) if axis == 0 else (0, 2)
+
+        # translates against an origin of 1.0
+        # a vertex steps * 2^-24 below the origin leaves 27 - bit_length(steps) leading zeros
+        origin = [0, 0, 0]
+        origin[axis] = ONE
+        ray = Ray(*origin, 0, 1, 2, 0, 0, ONE, 0, tmax)
+        triangles = []
+        for zeros in range(1, 27):
+            if zeros == 1:
+                value = fp32(-1.5)
+            elif zeros == 2:
+                value = 0
+            else:
+                length = 27 - zeros
+                steps = min(generator.randrange(1 << (length - 1), 1 << length), 1 << 23)
+                value = pack_fp32(0, 126, (1 << 24) - steps)
+            position = positions[zeros % len(positions)]
+            triangles.append(exposed_triangle(axis, value, ONE, position, 0xC1000000 | axis << 8 | zeros))
+        cases.every_tile(ray, triangles)
+
+        # shears with a slope of 1 + 2^-23
+        slopes = [0, 0]
+        slopes[axis] = 0x3F800001
+        ray = Ray(0, 0, 0, 0, 1, 2, *slopes, ONE, 0, tmax)
+        terms = {1: (fp32(-1.25), fp32(1.5)), 2: (fp32(1.25), 0)}
+        for zeros in range(3, 49):
+            depth, offset = shear_pair(zeros, generator)
+            terms[zeros] = (depth ^ (zeros & 1) << 31, offset ^ (zeros & 1) << 31)
+        triangles = []
+        for zeros, (depth, offset) in terms.items():
+            position = positions[zeros % len(positions)]
+            triangles.append(exposed_triangle(axis, offset, depth, position, 0xC2000000 | axis << 8 | zeros))
+        cases.every_tile(ray, triangles)
+
+        # carry out of the top bit
+        slopes[axis] = fp32(-1.5)
+        ray = Ray(0, 0, 0, 0, 1, 2, *slopes, ONE, 0, tmax)
+        cases.every_tile(ray, [exposed_triangle(axis, fp32(1.75), fp32(1.5), 0, 0xC3000000 | axis << 8)])
+
+        # (2^24 - 3) * 0xAAAAAB is one below a multiple of 2^24, so an offset one binade up leaves 2^-46
+        product = ((1 << 24) - 3) * 0xAAAAAB
+        slopes[axis] = pack_fp32(0, 127, (1 << 24) - 3)
+        ray = Ray(0, 0, 0, 0, 1, 2, *slopes, ONE, 0, tmax)
+        depth = pack_fp32(0, 127, 0xAAAAAB)
+        offset = pack_fp32(0, 128, (product + 1) >> 24)
+        cases.every_tile(ray, [exposed_triangle(axis, offset, depth, positions[-1], 0xC3000000 | axis << 8 | 49)])
+
+
 def arithmetic(directory):
     cases = Directed()
     generator = random.Random(16)
@@ -630,6 +714,64 @@ def arithmetic(directory):
     carry = replace(carry, v0_z=ONE, v1_z=ONE, v2_z=ONE, id=0xB2000002)
     records = cases.every_tile(Ray(0, 0, 0, 0, 1, 2, 0, 0, ONE, 0, wide), [carry])
     assert records[0].det == slope | 0x80000000 and records[0].flag == 1
+
+    # every leading-zero count in translates and shears
+    leading_zero_groups(cases, random.Random(17))
+
+    # translates and shears at the top of the exponent range
+    # origins of -2^102 and -2^103 are a quarter or a half of the vertex ulp, so the sum rounds down or carries
+    cross_scale = fp32(2.0 ** -100)
+    near_top = [
+        (0, 0x7F400000),
+        (0, 0xFF400000),
+        (0xF2800000, 0x7F400001),
+        (0xF2800000, 0x7EFFFFFF),
+        (0xF3000000, 0x7F7FFFFF),
+        (0xFF400000, 0x7F400000),
+    ]
+    for axis in (0, 1):
+        for origin_value, value in near_top:
+            origin = [0, 0, 0]
+            origin[axis] = origin_value
+            ray = Ray(*origin, 0, 1, 2, 0, 0, ONE, 0, fp32(100.0))
+            cases.every_tile(ray, [exposed_triangle(axis, value, ONE, 0, 0xC4000000 | value >> 8, cross_scale)])
+        slopes = [0, 0]
+        slopes[axis] = fp32(2.0 ** 64)
+        ray = Ray(0, 0, 0, 0, 1, 2, *slopes, ONE, 0, fp32(100.0))
+        cases.every_tile(ray, [exposed_triangle(axis, 0, depth, 2, 0xC5000000 | depth >> 8, cross_scale)
+                               for depth in (0x5F400000, 0xDF7FFFFF)])
+
+    # infinite edge values whose own product is zero, each one deciding the hit through its sign
+    infinite_edges = [
+        [(1.0, 1.0), (0.0, -1.0), (-math.inf, -2.0)],
+        [(-1.0, 1.0), (0.0, -1.0), (math.inf, 1.0)],
+        [(0.0, 1.0), (1.0, -1.0), (-math.inf, 1.0)],
+        [(0.0, 1.0), (-1.0, -1.0), (math.inf, 1.0)],
+        [(0.0, 1.0), (-math.inf, 1.0), (1.0, -1.0)],
+        [(0.0, 1.0), (math.inf, 0.0), (-1.0, -1.0)],
+        [(0.0, 1.0), (0.0, -1.0), (math.inf, 0.0)],
+        [(0.0, math.inf), (1.0, 0.0), (-1.0, -1.0)],
+        [(0.0, -math.inf), (1.0, 0.0), (-1.0, 1.0)],
+        [(0.0, math.inf), (1.0, 0.0), (-1.0, 0.0)],
+    ]
+    triangles = [sheared_triangle(*vertices, 1.0, 0xC6000000 | position)
+                 for position, vertices in enumerate(infinite_edges)]
+    records = cases.every_tile(sheared_ray(), triangles)
+    assert all(record.flag == 1 for record in records)
+
+    # one source of nan at a time: U, V, W, det, T, then D through tmax
+    # a nan in U, V or W always reaches det, T and D as well, and one in det reaches D
+    nan_sources = [
+        [(0.0, 1.0, 1.0), (math.inf, 0.0, 1.0), (0.0, 0.0, 1.0)],
+        [(math.inf, 0.0, 1.0), (0.0, -1.0, 1.0), (0.0, 0.0, 1.0)],
+        [(math.inf, 0.0, 1.0), (0.0, 0.0, 1.0), (0.0, 1.0, 1.0)],
+        [(math.inf, 0.0, 1.0), (0.0, 1.0, 1.0), (0.0, 1.0, 1.0)],
+        [(math.inf, 0.0, 1.0), (0.0, 1.0, 1.0), (0.0, -1.0, 0.0)],
+    ]
+    triangles = [triangle_of(vertices, 0xC7000000 | position) for position, vertices in enumerate(nan_sources)]
+    records = cases.every_tile(sheared_ray(), triangles)
+    records += cases.every_tile(Ray(0, 0, 0, 0, 1, 2, 0, 0, ONE, 0, QUIET_NAN), [base])
+    assert not any(record.flag for record in records)
 
     cases.stream.drain()
     print(f"arith.hex: {cases.groups} watertight groups of {cases.group_tests} tests, each with exactly one hit")
