@@ -44,11 +44,11 @@ TOP_EARLY_VIEWS := TILE_LEF=$(TILE_EARLY_VIEWS)/rtu_tile.lef TILE_SLOW_LIB=$(TIL
                    TILE_FAST_LIB=$(TILE_EARLY_VIEWS)/rtu_tile_fast.lib
 tile-early-views: $(TILE_BUILD)/place.odb
 	mkdir -p $(TILE_EARLY_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/tile/early_views.tcl) VIEW_CORNER=$$corner VIEW_FOLDER=$(abspath $(TILE_EARLY_VIEWS)) \
 	    RUN_LOG_NAME_STEM=3_early_views_$$corner > $(TILE_EARLY_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
-	test -s $(TILE_EARLY_VIEWS)/rtu_tile.lef -a -s $(TILE_EARLY_VIEWS)/rtu_tile_slow.lib -a -s $(TILE_EARLY_VIEWS)/rtu_tile_fast.lib
+	test -s $(TILE_EARLY_VIEWS)/rtu_tile.lef -a -s $(TILE_EARLY_VIEWS)/rtu_tile_slow.lib -a -s $(TILE_EARLY_VIEWS)/rtu_tile_typical.lib -a -s $(TILE_EARLY_VIEWS)/rtu_tile_fast.lib
 
 # constraints and taps before routing; the top is synthesized against the placed tile's views
 early: tile-place tile-early-views

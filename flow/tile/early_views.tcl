@@ -2,7 +2,11 @@ set corner $::env(VIEW_CORNER)
 set folder $::env(VIEW_FOLDER)
 
 # one corner in the session, as for the hand-off views
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+set libraries [string toupper $corner]_LIB_FILES
+if {$corner eq "typical" && ![info exists ::env($libraries)]} {
+  set libraries TC_NLDM_LIB_FILES
+}
+foreach library $::env($libraries) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
