@@ -11,3 +11,8 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT_EXE) -no_init -exit $(FLOW_HOME
 
 # the layout flow runs on laypnr
 LAYOUT_FLOW_TOOL = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# tree options for the tile
+# laypnr's tree builder bounds skew (ps) only with its own -max_skew. CTS_ARGS replaces every tree option of
+# the flow, so the cells are named here too.
+TILE_TREE_OPTIONS = CTS_ARGS='-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 25'
