@@ -5,8 +5,10 @@ Runs
 Every run that reached a stage of the layout flow, newest last. Slacks are at
 the slow corner (setup) and the fast corner (hold) as the flow's own report
 gives them, with ideal clocks before the clock tree. Overflow is the placer's
-final overflow before routing and the router's after it. Area is the
-standard-cell area.
+final overflow before routing and the router's after it, counted in gcell
+edges over the router's adjusted capacity. Area is the standard-cell area.
+Routed slacks come from extracted parasitics, and those of a run that passed
+sign-off are sign-off's own.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,50 @@ standard-cell area.
      - \-
      - \-
      - 1,333 (synthesis)
+   * - tile-grt-1
+     - \-
+     - rtu_tile, datapath columns packed
+     - global route, failed
+     - +25.4 (CTS)
+     - 0
+     - +10.0 (CTS)
+     - 3,877
+     - \-
+     - 3,431
+   * - tile-grt-2
+     - \-
+     - rtu_tile, columns 1.5 flops apart
+     - global route
+     - +12.9
+     - 0
+     - +9.8
+     - 355
+     - \-
+     - 3,477
+   * - tile-final-3
+     - \-
+     - rtu_tile, columns two flops apart
+     - GDS, sign-off failed
+     - +21.6
+     - 0
+     - +7.3
+     - 44
+     - 0
+     - 3,460
+   * - tile-final-4
+     - \-
+     - rtu_tile, scan buffers renamed
+     - GDS, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +9.5
+     - 44
+     - 0
+     - 3,460
 
 Records of the runs that decided something:
 
 - ``tile_first_synthesis.rst``: the number of FMA units.
+- ``rtu_tile_grt.rst``: the pitch of the tile's datapath columns.
+- ``rtu_tile_cts.rst``: the scan_en tree and the tile's clock tree.
+- ``rtu_tile_signoff.rst``: the tile's sign-off.

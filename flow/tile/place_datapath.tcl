@@ -92,7 +92,10 @@ foreach {group pattern spread} $groups {
 # column widths
 # Each group takes a block of columns as wide as its fullest band, and the logic before it gets a share of
 # the free width in proportion to its area. The output buffers get theirs after the last group.
+# Columns stand two flop widths apart, so that the logic next to the flops fits between them. Packed wall to
+# wall, the 1643 operand buffer flops filled 8 um of the core and global routing overflowed across them.
 set flop_width [[$db findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set column_pitch [expr {int(ceil(2.0 * $flop_width / $site_width)) * $site_width}]
 set block_width [dict create]
 set used 0
 foreach {group pattern spread} $groups {
@@ -102,7 +105,7 @@ foreach {group pattern spread} $groups {
     dict incr per_band [band_of $bit [dict get $widths $word] $bands $spread]
   }
   set fullest [tcl::mathfunc::max {*}[dict values $per_band]]
-  dict set block_width $group [expr {int(ceil(double($fullest) / $band_rows) + 1) * $flop_width}]
+  dict set block_width $group [expr {int(ceil(double($fullest) / $band_rows)) * $column_pitch + $flop_width}]
   incr used [dict get $block_width $group]
 }
 set outputs [llength [get_ports -filter "direction == output"]]
@@ -152,7 +155,8 @@ foreach {group pattern spread} $groups {
     foreach inst $insts {
       lassign [lindex $rows [expr {$band * $band_rows + $index % $band_rows}]] y row
       set width [[$inst getMaster] getWidth]
-      set left [free_site [dict get $occupied $y] $x $width [$core xMin] $site_width]
+      set column_x [expr {$x + ($index / $band_rows) * $column_pitch}]
+      set left [free_site [dict get $occupied $y] $column_x $width [$core xMin] $site_width]
       if {$left + $width > [$core xMax]} {
         error "datapath: [$inst getName] does not fit in its band"
       }

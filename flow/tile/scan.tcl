@@ -64,10 +64,12 @@ foreach chain {0 1} {
   }
 
   # scan_in buffer
+  # New names carry no brackets. Sign-off read scan_in_buffer[0] back from the SPEF as a bus bit and lost
+  # the parasitics of its nets.
   set first [lindex $order 0]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set input [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer\[$chain\]"]
+  set input [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect [$scan_in getNet]
   [$buffer findITerm Y] connect $input
   $buffer setLocation {*}[$first getLocation]
@@ -85,9 +87,9 @@ foreach chain {0 1} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set unread [list [$scan_out getNet]]
   $scan_out disconnect
-  set output [odb::dbNet_create $block "scan_out_buffered\[$chain\]"]
+  set output [odb::dbNet_create $block "scan_out_buffered_$chain"]
   $scan_out connect $output
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $output
   $buffer setLocation {*}[$last getLocation]

@@ -1,0 +1,20 @@
+set corner $::env(VIEW_CORNER)
+set folder $::env(VIEW_FOLDER)
+
+# one corner in the session
+# With several corners loaded, every view gets the slow corner's clock to output, which hides hold at the top.
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(VIEW_DATABASE)
+read_sdc constraints/rtu_tile_views.sdc
+read_spef $::env(VIEW_PARASITICS)
+set_propagated_clock [all_clocks]
+
+# the tree's latency is inside the model, the source latency is the top's
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name rtu_tile_$corner $folder/rtu_tile_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $folder/rtu_tile.lef
+}
