@@ -72,15 +72,30 @@ set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # scan ports, timed by the shift mode
-set_input_delay {*}$core_outside 2000 [get_ports scan_in*]
-set_output_delay {*}$core_outside 2000 [get_ports scan_out*]
+# Chains 0 to 18 shift on core_clk and chain 19 on apb_clk, so each port is given the clock of its chain.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set_input_delay {*}$core_outside -max 2000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[19]}]
 # In func, scan_en = 0 deselects every scan input, so scan_in changes no functional state: the RTL never reads it,
-# and the equivalence proof of the stitched tile with scan_en held at 0 shows the same for the netlist. These paths
-# get ten core cycles, the shift period, which keeps them bounded without timing them at speed.
-set_multicycle_path -setup 10 -from [get_ports scan_in*]
+# and the equivalence proof of the stitched tile with scan_en held at 0 shows the same for the netlist. The core
+# chains' ports get ten core cycles, the shift period, which keeps them bounded without timing them at speed.
+set_multicycle_path -setup 10 -from $core_scan_inputs
 # hold stays at the launch edge of the ten-cycle window
-set_multicycle_path -hold 9 -from [get_ports scan_in*]
+set_multicycle_path -hold 9 -from $core_scan_inputs
 # scan_out is tied low in the RTL and carries chain data that only the shift mode samples, so it gets the same window.
-set_multicycle_path -setup 10 -to [get_ports scan_out*]
+set_multicycle_path -setup 10 -to $core_scan_outputs
 # hold stays at the launch edge of the ten-cycle window
-set_multicycle_path -hold 9 -to [get_ports scan_out*]
+set_multicycle_path -hold 9 -to $core_scan_outputs

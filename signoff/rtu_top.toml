@@ -18,6 +18,15 @@ sdc = ["constraints/rtu_top.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_top_shift.sdc"]
 
+# the neighbours' drivers and loads; the west budget is the tightest of the locked ones, and the
+# locked entries bind their own ports in func
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
@@ -41,3 +50,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, sampled by the two plain flops of u_core_reset_sync in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "apb reset, sampled by the two plain flops of u_apb_reset_sync in the apb domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request$*"]
+reason = "request level of the bridge, raised after the held registers are loaded, into u_apb_bridge.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge$*"]
+reason = "acknowledge level of the bridge, raised after the response is held, into u_apb_bridge.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.reset_n_out$*"]
+reason = "core reset state as seen by the apb side, into u_apb_bridge.u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.pwrite_port_reg*", "u_apb_bridge.paddr_port_reg*", "u_apb_bridge.pwdata_port_reg*"]
+reason = "held access registers, used in the core domain only on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data*", "u_apb_bridge.response_error*"]
+reason = "held response, taken into prdata and pslverr only once the synchronized acknowledge is seen"
