@@ -9,10 +9,11 @@ include tools/top.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include tools/eqcheck/eqcheck.mk
+include flow/checks.mk
 
-.PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff clean-build
+.PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks clean-build
 
-all: tile-place top-place
+all: tile-final tile-views top-final
 
 # model, vectors and schedule
 test:
@@ -64,6 +65,25 @@ floorplan-check: tile-floorplan-check tile-early-views
 	$(MAKE) --no-print-directory top-place top-check $(TOP_EARLY_VIEWS)
 
 ci: test bench mutants tile-place tile-place-check tile-eqcheck early floorplan-check
+
+# every level from the sources to GDS, the full sign-off of each, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top-final
+	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(PYTHON) -m pytest -q tests
+	$(PYTHON) checks/check_floorplan.py $(TILE_BUILD)/place.def --config flow/tile/config.mk
+	$(PYTHON) checks/check_datapath_sites.py $(TILE_BUILD)/datapath_sites.txt $(TILE_BUILD)/final.def
+	$(PYTHON) checks/check_slvt.py $(TILE_BUILD)/final.def
+	$(PYTHON) checks/check_slvt.py $(TOP_BUILD)/final.def
+	$(MAKE) --no-print-directory top-check
+	bash checks/check_xprop.sh
+	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
+	$(MAKE) --no-print-directory flat-timing
 
 clean-build:
 	rm -rf build/rtu_tile build/rtu_top build/signoff

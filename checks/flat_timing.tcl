@@ -1,0 +1,73 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set report $::env(FLAT_REPORT)
+
+suppress_msg 1212
+
+# cells and SRAMs of the corner
+# The SRAMs have a typical view only, which the top SDC derates.
+set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [glob $library/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] 0]
+  }
+}
+foreach memory {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
+  read_liberty $library/$memory.lib
+}
+
+# both levels, linked at the top
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rtu_top
+
+# parasitics of the top and of each tile copy
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == rtu_tile" *] {get_full_name $cell}]]
+set top_parasitics $::env(FLAT_TOP_PARASITICS)
+set tile_parasitics $::env(FLAT_TILE_PARASITICS)
+if {$top_parasitics ne ""} {
+  read_spef $top_parasitics/$process.spef
+}
+if {$tile_parasitics ne ""} {
+  foreach tile $tiles {
+    read_spef -path $tile $tile_parasitics/$process.spef
+  }
+}
+
+# A placed level has no clock tree yet, so clocks stay ideal unless both levels come with parasitics.
+set propagated [expr {$top_parasitics ne "" && $tile_parasitics ne ""}]
+set ::clock_tree_built $propagated
+
+# constraints of the mode
+set sdc [dict get {func constraints/rtu_top.sdc shift constraints/rtu_top_shift.sdc} $mode]
+read_sdc $sdc
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# slack and paths
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set total [total_negative_slack -max]
+set hold_total [total_negative_slack -min]
+set parasitics [format "top %s, tiles %s, %s clocks" [expr {$top_parasitics eq "" ? "without parasitics" : "extracted"}] \
+  [expr {$tile_parasitics eq "" ? "without parasitics" : "extracted"}] [expr {$propagated ? "propagated" : "ideal"}]]
+set setup_count [sta::endpoint_violation_count max]
+set hold_count [sta::endpoint_violation_count min]
+set summary [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends), %d tiles, %s" \
+  $mode $corner $setup $total $setup_count $hold $hold_total $hold_count [llength $tiles] $parasitics]
+set status [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
+
+set channel [open $report w]
+puts $channel "$status $summary"
+close $channel
+report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+
+puts "$status $summary"
+if {$status eq "FAIL"} {
+  exit 1
+}
