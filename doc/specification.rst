@@ -910,3 +910,12 @@ NUM_FMA    cells   flops  planned
 2          13,475  3,634  26,000
 3          17,796  4,435  26,000
 =========  ======  =====  =======
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 76e50b3, after the first full pass of both levels
+to GDS and sign-off, with the testbench's coverage of every line and branch
+of the tile and the bars of the mutant draws met at both levels. A later
+change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, which its commit message names.
