@@ -103,6 +103,56 @@ sign-off are sign-off's own.
      - 44
      - 0
      - 3,460
+   * - top-place-2
+     - \-
+     - rtu_top, scan chains, chain 19 ports on core_clk
+     - global placement
+     - -2,204
+     - -4,353
+     - +19.6
+     - 0.0986
+     - \-
+     - 2,543
+   * - top-final-1
+     - \-
+     - rtu_top, one scan_en root, SRAM clocks on register leaves
+     - GDS, scan_en slew failed
+     - +40.8
+     - 0
+     - +4.2
+     - 76
+     - 0
+     - \-
+   * - top-final-2
+     - \-
+     - rtu_top, scan_en spine
+     - GDS, sign-off failed
+     - +76.4
+     - 0
+     - +1.0
+     - 233
+     - 0
+     - 3,936
+   * - top-final-3
+     - \-
+     - rtu_top, SRAM leaf buffers, straps over the tmax store
+     - GDS, sign-off failed
+     - +104.4
+     - 0
+     - +8.9
+     - 65
+     - 0
+     - \-
+   * - top-final-4
+     - \-
+     - rtu_top, M7 offset, own via names
+     - GDS, SIGNOFF PASS
+     - +78.7
+     - 0
+     - +9.4
+     - 39
+     - 0
+     - 3,949
 
 Records of the runs that decided something:
 
@@ -110,3 +160,5 @@ Records of the runs that decided something:
 - ``rtu_tile_grt.rst``: the pitch of the tile's datapath columns.
 - ``rtu_tile_cts.rst``: the scan_en tree and the tile's clock tree.
 - ``rtu_tile_signoff.rst``: the tile's sign-off.
+- ``rtu_top_cts.rst``: the top's scan chains, detailed placement beside the SRAMs and clock tree.
+- ``rtu_top_signoff.rst``: the top's sign-off.

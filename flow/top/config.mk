@@ -18,8 +18,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_FAST_LIB)
 
-# floorplan: column of tiles, SRAM column, pins, power grid
+# floorplan: column of tiles, scan flops, SRAM column, pins, power grid
 export PRE_FLOORPLAN_TCL = flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/top/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/top/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/top/pins.tcl
 export PDN_TCL = flow/top/pdn.tcl
@@ -35,5 +36,6 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# global placement
+# global placement, then the scan chains
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/top/scan.tcl

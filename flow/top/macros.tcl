@@ -138,8 +138,28 @@ foreach wrapper $column_order {
 set memory_bottom [expr {$cursor + $spacing}]
 
 # no cells beside or between the SRAMs
-create_blockage -region [microns [list $core_left [expr {$memory_bottom - $keepout_y}] \
-  [expr {$memory_east + $keepout_x}] [expr {$memory_top + $keepout_y}]]]
+set column_right [expr {$memory_east + $keepout_x}]
+set column_bottom [expr {$memory_bottom - $keepout_y}]
+set column_top [expr {$memory_top + $keepout_y}]
+create_blockage -region [microns [list $core_left $column_bottom $column_right $column_top]]
+
+# Rows west of the narrower SRAMs would get end caps under that blockage, which detailed placement rejects, so
+# every row beside the column starts east of it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $column_bottom || [$box yMin] >= $column_top || [$box xMin] >= $column_right} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set cut [expr {($column_right - [$box xMin] + $spacing - 1) / $spacing}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {[$row getSiteCount] - $cut}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {[$box xMin] + $cut * $spacing}] $y $orientation HORIZONTAL $sites $spacing
+}
 
 # Soft blockages keep global placement out of the channels and ends of the column, while buffers may still go there.
 set tile_right [expr {$tile_x + $tile_width}]

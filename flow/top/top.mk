@@ -5,12 +5,13 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/rtu_top/base
 TOP_TILE_RTL := rtl/rtu_tile.sv rtl/rtu_tile_schedule.sv rtl/rtu_operand_buffer.sv rtl/rtu_hit_compare.sv $(wildcard rtl/rtu_fma*.sv)
 TOP_RTL := rtl/rtu_pkg.sv $(sort $(filter-out rtl/rtu_pkg.sv $(TOP_TILE_RTL),$(wildcard rtl/rtu_*.sv)))
 TOP_SDC := constraints/rtu_top.sdc
-TOP_SCRIPTS := $(addprefix flow/top/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl place_report.tcl)
+TOP_SCRIPTS := $(addprefix flow/top/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl place_report.tcl)
 
 # The tile's views come from its own flow; until it has run, a planned outline can stand in by these three names.
 TILE_LEF ?= build/rtu_tile/views/rtu_tile.lef
 TILE_SLOW_LIB ?= build/rtu_tile/views/rtu_tile_slow.lib
 TILE_FAST_LIB ?= build/rtu_tile/views/rtu_tile_fast.lib
+TILE_GDS ?= build/rtu_tile/final.gds
 TOP_TILE_VIEWS := TILE_LEF=$(abspath $(TILE_LEF)) TILE_SLOW_LIB=$(abspath $(TILE_SLOW_LIB)) TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB))
 TOP_MACRO_LEFS := $(foreach memory,fakeram7_64x256 fakeregfile_64x64 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
                   $(TILE_LEF)
@@ -18,18 +19,33 @@ TOP_MACRO_LEFS := $(foreach memory,fakeram7_64x256 fakeregfile_64x64 fakeram_256
 # DFFHQx4 has no scan twin; the platform sets this list, so it is given on the command line
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) \
-           WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_TILE_VIEWS) \
+           WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_TILE_VIEWS) \
            $(LAYOUT_FLOW_TOOL)
 
-.PHONY: top-synth top-floorplan top-place top-image top-check
+# From detailed placement on, the flow reads backend.mk, which adds the later stages' settings to config.mk.
+TOP_BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/backend.mk) \
+                WORK_HOME=$(abspath $(TOP_WORK)) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_TILE_VIEWS) \
+                TILE_GDS=$(abspath $(TILE_GDS)) $(LAYOUT_FLOW_TOOL)
+TOP_BACK_SETTINGS := flow/top/config.mk flow/top/backend.mk flow/top/wire_rc.tcl tools/top.mk $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-check
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
-top-image: $(TOP_BUILD)/place.png
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.gds
+top-image: $(TOP_BUILD)/place.png $(TOP_BUILD)/final.png
 
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(TILE_SLOW_LIB) tools/synth_top.tcl
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_BACK_SETTINGS) \
+                         $(addprefix flow/top/,scan_enable.tcl memory_clocks.tcl post_cts.tcl)
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.def $(TOP_BACK_SETTINGS)
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.def $(TOP_BACK_SETTINGS)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.def $(TOP_BACK_SETTINGS) $(TILE_GDS)
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -56,9 +72,43 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def &: $(TOP_BUILD)/place.inputs
 	cp $(TOP_REPORTS)/3_top_slow.rpt $(TOP_BUILD)/place_timing.rpt
 	$(call write_def,$(TOP_BUILD)/place.odb,$(TOP_BUILD)/place.def)
 
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def flow/top/image.tcl
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS='$(abspath $(TOP_MACRO_LEFS))' DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=$@ \
-	  openroad -exit flow/top/image.tcl > $(TOP_BUILD)/place.png.log 2>&1
+# detailed placement, scan_en tree and clock tree
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.inputs
+	cp $(TOP_BUILD)/place.odb $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $(TOP_BUILD)/floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_BACK_FLOW) $(TOP_TREE_OPTIONS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/cts.odb
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
+	$(call write_def,$(TOP_BUILD)/cts.odb,$(TOP_BUILD)/cts.def)
+
+# global route with repair
+$(TOP_BUILD)/grt.odb $(TOP_BUILD)/grt.def &: $(TOP_BUILD)/grt.inputs
+	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_BACK_FLOW) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/grt.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
+	$(call write_def,$(TOP_BUILD)/grt.odb,$(TOP_BUILD)/grt.def)
+
+# detailed route, antennas and filler cells
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs
+	cp $(TOP_BUILD)/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_BUILD)/grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
+	$(call write_def,$(TOP_BUILD)/route.odb,$(TOP_BUILD)/route.def)
+
+# final database, DEF, netlist, parasitics and GDS with the tiles merged in
+$(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.inputs
+	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/route.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for name in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$name $(TOP_BUILD)/final.$$name; done
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS='$(abspath $(TOP_MACRO_LEFS))' DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -exit flow/top/image.tcl > $@.log 2>&1
 
 top-check: $(TOP_BUILD)/place.def
 	python3 checks/check_top_floorplan.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(TOP_MACRO_LEFS)) --config flow/top/config.mk
