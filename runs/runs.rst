@@ -64,7 +64,7 @@ sign-off are sign-off's own.
      - \-
      - 1,333 (synthesis)
    * - tile-grt-1
-     - \-
+     - scripts before 7a7a33f
      - rtu_tile, datapath columns packed
      - global route, failed
      - +25.4 (CTS)
@@ -74,7 +74,7 @@ sign-off are sign-off's own.
      - \-
      - 3,431
    * - tile-grt-2
-     - \-
+     - scripts before 7a7a33f
      - rtu_tile, columns 1.5 flops apart
      - global route
      - +12.9
@@ -84,7 +84,7 @@ sign-off are sign-off's own.
      - \-
      - 3,477
    * - tile-final-3
-     - \-
+     - scripts before 7a7a33f
      - rtu_tile, columns two flops apart
      - GDS, sign-off failed
      - +21.6
@@ -94,7 +94,7 @@ sign-off are sign-off's own.
      - 0
      - 3,460
    * - tile-final-4
-     - \-
+     - 7a7a33f
      - rtu_tile, scan buffers renamed
      - GDS, SIGNOFF PASS
      - +30.9
@@ -104,7 +104,7 @@ sign-off are sign-off's own.
      - 0
      - 3,460
    * - top-place-2
-     - \-
+     - scripts before db788d6
      - rtu_top, scan chains, chain 19 ports on core_clk
      - global placement
      - -2,204
@@ -114,7 +114,7 @@ sign-off are sign-off's own.
      - \-
      - 2,543
    * - top-final-1
-     - \-
+     - scripts before db788d6
      - rtu_top, one scan_en root, SRAM clocks on register leaves
      - GDS, scan_en slew failed
      - +40.8
@@ -124,7 +124,7 @@ sign-off are sign-off's own.
      - 0
      - \-
    * - top-final-2
-     - \-
+     - scripts before db788d6
      - rtu_top, scan_en spine
      - GDS, sign-off failed
      - +76.4
@@ -134,7 +134,7 @@ sign-off are sign-off's own.
      - 0
      - 3,936
    * - top-final-3
-     - \-
+     - scripts before db788d6
      - rtu_top, SRAM leaf buffers, straps over the tmax store
      - GDS, sign-off failed
      - +104.4
@@ -144,7 +144,7 @@ sign-off are sign-off's own.
      - 0
      - \-
    * - top-final-4
-     - \-
+     - db788d6
      - rtu_top, M7 offset, own via names
      - GDS, SIGNOFF PASS
      - +78.7
@@ -153,6 +153,14 @@ sign-off are sign-off's own.
      - 39
      - 0
      - 3,949
+
+The project's own checks on tile-final-4 and top-final-4 (commit db788d6):
+the flat timing of the top with the eight tiles gave +33.6 ps setup at the
+slow corner and +3.4 ps hold at the fast corner in func, +388.7 ps and
++4.4 ps in shift; the scan shift check passed all 2 chains of the tile and all
+20 of the top; the SLVT shares are 9.6% (tile) and 23.1% (top); every
+scripted register is at its site; the X check and both floorplan checks
+passed.
 
 Records of the runs that decided something:
 
