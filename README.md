@@ -39,8 +39,8 @@ level that sign-off asks for has not been made. The RTL is frozen at commit 76e5
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels; the tile's draw 30/30 and 19/20 | db788d6 |
 
 The runs table (`runs/runs.rst`) lists every layout run with its figures, and the records beside it give the
-causes and fixes, with excerpts of the sign-off reports. No sign-off check is open, so `signoff/pending` is
-empty. What the checks leave out is listed in the verification notes.
+causes and fixes, with excerpts of the sign-off reports. No sign-off check is open, so there is no
+`signoff/pending`. What the checks leave out is listed in the verification notes.
 
 ## Using the repository
 
