@@ -11,7 +11,6 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-TOP = 'rtu_tile'
 SCAN_PORTS = ['scan_out']
 PHYSICAL_ONLY = re.compile(r'^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\n', re.MULTILINE)
 
@@ -45,10 +44,10 @@ def remove_physical_cells(path):
         netlist.write(PHYSICAL_ONLY.sub('', text))
 
 
-def remove_ports(path, ports):
+def remove_ports(path, top, ports):
     with open(path) as netlist:
         text = netlist.read()
-    split = text.index(';', text.index('module ' + TOP))
+    split = text.index(';', text.index('module ' + top + ' '))
     header = text[:split]
     body = text[split:]
     for port in ports:
@@ -64,6 +63,9 @@ def remove_ports(path, ports):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument('--top', default='rtu_tile')
+    parser.add_argument('--blackbox', action='append', default=[], help='module compared at its pins')
+    parser.add_argument('--macro-lib', action='append', default=[], help='Liberty of a macro, read after the cells')
     parser.add_argument('--netlist', required=True, help='Verilog netlist or layout database (.odb)')
     parser.add_argument('--stages', help='folder of inner synthesis stages, used as hints')
     parser.add_argument('--work', required=True)
@@ -88,7 +90,7 @@ def main():
     # Taps and fill have no pins and are removed here, so any instance that the checker still drops is a fault.
     remove_physical_cells(netlist)
     if arguments.scan:
-        remove_ports(netlist, SCAN_PORTS)
+        remove_ports(netlist, arguments.top, SCAN_PORTS)
 
     hints = os.path.join(inputs, 'stages')
     if arguments.stages:
@@ -96,18 +98,20 @@ def main():
     else:
         os.makedirs(hints)
 
-    libraries = liberty_files()
-    reference = ['gatesyn', 'ref', '--top', TOP, '-o', os.path.join(inputs, 'reference.v'),
+    libraries = liberty_files() + [os.path.realpath(library) for library in arguments.macro_lib]
+    reference = ['gatesyn', 'ref', '--top', arguments.top, '-o', os.path.join(inputs, 'reference.v'),
                  '--findings', os.path.join(inputs, 'reference.findings')]
     for library in libraries:
         reference += ['--lib', library]
+    for box in arguments.blackbox:
+        reference += ['--blackbox', box]
     if arguments.scan:
         for port in SCAN_PORTS:
             reference += ['--remove-port', port]
     with open(os.path.join(work, 'reference.log'), 'w') as log:
         subprocess.run(reference + arguments.sources, check=True, stdout=log, stderr=subprocess.STDOUT)
 
-    with open(os.path.join(HERE, 'rtu_tile.job')) as template:
+    with open(os.path.join(HERE, arguments.top + '.job')) as template:
         job = string.Template(template.read()).substitute(
             liberty=', '.join(f"'{library}'" for library in libraries),
             threads=arguments.threads,
@@ -138,7 +142,7 @@ def main():
         reason = report.get('why') or report.get('claim') or ''
         dropped = report.get('counted', {}).get('instances_dropped', [])
 
-    print(f'{TOP}: {verdict} (exit {code}) in {seconds:.1f} s, {arguments.netlist}')
+    print(f'{arguments.top}: {verdict} (exit {code}) in {seconds:.1f} s, {arguments.netlist}')
     if reason:
         print(f'  {reason}')
 
