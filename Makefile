@@ -84,6 +84,7 @@ own-checks:
 	bash checks/check_xprop.sh
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory top-eqcheck
 
 clean-build:
 	rm -rf build/rtu_tile build/rtu_top build/signoff
