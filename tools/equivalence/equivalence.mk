@@ -1,16 +1,16 @@
 TILE_EQUIVALENCE := $(TILE_BUILD)/eqcheck
 EQUIVALENCE_BUDGET ?= 1800
-prove_tile = python3 tools/eqcheck/prove.py --budget $(EQUIVALENCE_BUDGET) --threads 4 --stages $(TILE_BUILD)/stages
+prove_tile = python3 tools/equivalence/prove.py --budget $(EQUIVALENCE_BUDGET) --threads 4 --stages $(TILE_BUILD)/stages
 
-.PHONY: tile-eqcheck tile-eqcheck-synth tile-eqcheck-place
-tile-eqcheck: tile-eqcheck-synth tile-eqcheck-place
+.PHONY: tile-equivalence tile-equivalence-synth tile-equivalence-place
+tile-equivalence: tile-equivalence-synth tile-equivalence-place
 
-tile-eqcheck-synth: $(TILE_BUILD)/synth.v
+tile-equivalence-synth: $(TILE_BUILD)/synth.v
 	$(prove_tile) --netlist $< --work $(TILE_EQUIVALENCE)/synth $(TILE_RTL)
 
 # The placed netlist holds scan flops and stitched chains, so it is proved in functional mode with
 # scan_en held low and scan_out left out on both sides.
-tile-eqcheck-place: $(TILE_BUILD)/place.odb
+tile-equivalence-place: $(TILE_BUILD)/place.odb
 	$(prove_tile) --scan --netlist $< --work $(TILE_EQUIVALENCE)/place $(TILE_RTL)
 
 TOP_EQUIVALENCE := $(TOP_BUILD)/eqcheck
@@ -19,8 +19,8 @@ TOP_MEMORY_LIBS := $(foreach memory,fakeram7_64x256 fakeregfile_64x64 fakeram_25
 # The tiles are proved at their own level and the SRAMs have no logic here, so both are compared at their pins.
 # The tile sources only declare the box. The routed top holds chains 16 to 19, so scan_en is held low and
 # scan_out is left out on both sides, which covers the multicycle that the top's SDC puts on the scan ports.
-.PHONY: top-eqcheck
-top-eqcheck: $(TOP_BUILD)/final.gds
-	python3 tools/eqcheck/prove.py --top rtu_top --blackbox rtu_tile $(addprefix --macro-lib ,$(TOP_MEMORY_LIBS)) \
+.PHONY: top-equivalence
+top-equivalence: $(TOP_BUILD)/final.gds
+	python3 tools/equivalence/prove.py --top rtu_top --blackbox rtu_tile $(addprefix --macro-lib ,$(TOP_MEMORY_LIBS)) \
 		--scan --budget $(EQUIVALENCE_BUDGET) --threads 4 --netlist $(TOP_BUILD)/final.v --work $(TOP_EQUIVALENCE)/final \
 		$(TOP_RTL) $(TOP_TILE_RTL)
