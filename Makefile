@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/top.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
-include tools/eqcheck/eqcheck.mk
+include tools/equivalence/equivalence.mk
 include flow/checks.mk
 
 .PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks clean-build
@@ -64,7 +64,7 @@ tile-floorplan-check: tile-place
 floorplan-check: tile-floorplan-check tile-early-views
 	$(MAKE) --no-print-directory top-place top-check $(TOP_EARLY_VIEWS)
 
-ci: test bench mutants tile-place tile-place-check tile-eqcheck early floorplan-check
+ci: test bench mutants tile-place tile-place-check tile-equivalence early floorplan-check
 
 # every level from the sources to GDS, the full sign-off of each, then the project's own checks
 signoff:
@@ -84,7 +84,7 @@ own-checks:
 	bash checks/check_xprop.sh
 	$(MAKE) --no-print-directory scan-shift-tile scan-shift-top
 	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory top-eqcheck
+	$(MAKE) --no-print-directory top-equivalence
 
 clean-build:
 	rm -rf build/rtu_tile build/rtu_top build/signoff

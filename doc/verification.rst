@@ -107,7 +107,7 @@ was seen to fail once on a bad input.
      - every scripted register at its site after routing, and the scripted share of the flops
    * - ``checks/clock_tree_report.tcl``
      - skew and insertion delay of a built tree
-   * - ``top-eqcheck``
+   * - ``top-equivalence``
      - the routed top equal to the RTL with the tiles and SRAMs as black
        boxes and ``scan_en`` held at 0
    * - ``checks/flat_timing.tcl``
@@ -119,7 +119,7 @@ Not covered
 Capture through the scan chains and test patterns are not generated or
 simulated; the scan check covers shifting only. The multicycle paths on the
 top's scan ports in ``func`` rest on the equivalence proofs of both levels
-with ``scan_en`` held at 0 (targets ``tile-eqcheck`` and ``top-eqcheck``),
+with ``scan_en`` held at 0 (targets ``tile-equivalence`` and ``top-equivalence``),
 which leave ``scan_in`` free and find every functional output, tile pin and
 SRAM pin equal to the RTL, which never reads ``scan_in``. These proofs do not
 cover glitches, clock-domain crossings or the shift mode. The testbench starts the
