@@ -33,6 +33,9 @@ export MACRO_SPACING = 2
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# no rows from TILE_STRIP um west of the tile column to MOUTH_DEPTH um inside the channels (see macros.tcl)
+export TILE_STRIP = 2
+export MOUTH_DEPTH = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -171,3 +171,38 @@ lappend edges $core_top
 foreach {bottom top} $edges {
   create_blockage -soft -region [microns [list $tile_x $bottom $tile_right $top]]
 }
+
+# No rows in the strip along the tile column's west edge, nor at the channels' mouths. All eight tiles take their
+# operands at that edge, so the operand trees' trunks run up and down beside it. The rows stopped
+# MACRO_ROWS_HALO_X short of each tile, but in a channel they ran on past the tile column's west edge, so the last
+# buffer of a tree was legalized into the mouth beside the corner, and its wire went back along the tile's edge
+# to the pin: in run top-final-5 the global route's two overflowing gcell edges lay there, with 356 such buffers
+# within 2 um of the edge. With the rows cut from TILE_STRIP um west of the column (the halo's width; 3 um moved
+# the overflow into the feeder) to MOUTH_DEPTH um inside the channels, the nearest site to a west pin lies in the
+# feeder at the pin's own height, and the wire reaches the pin straight on M4 or M6.
+set strip_west [expr {$tile_x - round($::env(TILE_STRIP) * $dbu)}]
+set mouth_east [expr {$tile_x + round($::env(MOUTH_DEPTH) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_west || [$box xMin] >= $mouth_east} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  # the part west of the strip, ending on a site of its own
+  set west_sites [expr {($strip_west - [$box xMin]) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site [$box xMin] $y $orientation HORIZONTAL $west_sites $pitch
+  }
+  # the part east of the mouth, from the first whole site
+  set skip [expr {($mouth_east - [$box xMin] + $pitch - 1) / $pitch}]
+  set east_sites [expr {([$box xMax] - [$box xMin]) / $pitch - $skip}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site [expr {[$box xMin] + $skip * $pitch}] $y $orientation HORIZONTAL \
+      $east_sites $pitch
+  }
+}

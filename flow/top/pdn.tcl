@@ -16,7 +16,11 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 
 # The kit's deck wants 45 nm between V6 cuts where pdngen packs them at 34, and V8 cuts farther apart than pdngen's default.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The stack from the rails to each M7 strap is two cuts wide. At the full strap width, its pads on M3 and M5
+# closed every vertical track under the strap, and gcells there kept 3 to 6 of about 30 tracks, where the
+# operand trees' trunks run up the feeder (run top-final-5 and the runs after it). Each stack carries only the
+# current of the top's own cells, which fill 7% of the rows; V5 has one cut in any case.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
