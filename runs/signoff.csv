@@ -15,17 +15,17 @@ rtu_tile,timed_endpoints,18276
 rtu_tile,wire_length_um,165388
 rtu_top,bench_kilotest_cycles,1249
 rtu_top,bench_latency_cycles,55
-rtu_top,cell_area_um2,3001.42
+rtu_top,cell_area_um2,2941.22
 rtu_top,core_area_um2,114155
 rtu_top,die_area_um2,117566
 rtu_top,excepted_endpoints,368
 rtu_top,exceptions,22
-rtu_top,hold_slack_ns,0.005617
+rtu_top,hold_slack_ns,0.007547
 rtu_top,max_delays_ns,0.941176
 rtu_top,multicycles,19
 rtu_top,period_ns,0.941176
-rtu_top,power_mw,119.422
-rtu_top,setup_slack_ns,0.105372
+rtu_top,power_mw,119.198
+rtu_top,setup_slack_ns,0.1102
 rtu_top,synth_cells,8717
 rtu_top,timed_endpoints,22484
-rtu_top,wire_length_um,716897
+rtu_top,wire_length_um,705217
