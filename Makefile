@@ -13,7 +13,7 @@ include flow/checks.mk
 include flow/handoff.mk
 
 .PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
-        cell-accounting pictures clean-build
+        cell-accounting hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
 
@@ -94,6 +94,16 @@ cell-accounting:
 	  --netlist $(TILE_BUILD)/synth.v
 	$(PYTHON) checks/cell_accounting.py $(TOP_BUILD)/synth.v $(TOP_BUILD)/place.def $(TOP_BUILD)/final.def \
 	  --netlist $(TOP_BUILD)/synth.v --lef $(TILE_LEF)
+
+# where the hold buffers of each routed layout lead
+hold-paths:
+	mkdir -p $(CHECKS_BUILD)
+	MACRO_LEFS= DEF_FILE=$(TILE_BUILD)/final.def openroad -exit -threads 1 checks/hold_buffer_paths.tcl \
+	  > $(CHECKS_BUILD)/hold_paths_tile.log 2>&1
+	grep -E '^( +[0-9]|hold|FAIL)' $(CHECKS_BUILD)/hold_paths_tile.log
+	MACRO_LEFS='$(CHECK_MACRO_LEFS)' DEF_FILE=$(TOP_BUILD)/final.def openroad -exit -threads 1 \
+	  checks/hold_buffer_paths.tcl > $(CHECKS_BUILD)/hold_paths_top.log 2>&1
+	grep -E '^( +[0-9]|hold|FAIL)' $(CHECKS_BUILD)/hold_paths_top.log
 
 # pictures for the documents, from the layouts as they stand
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
