@@ -9,10 +9,9 @@ seven SRAM macros, and it needs two clocks, two resets, one supply pair and
 the scan connections from the chip. The ports are defined in the clarkia-RTU
 interface specification and the design in the clarkia-RTU specification.
 
-The figures below come from the layouts of runs top-final-5 and
-tile-final-5, which the top reads, both built at commit a07763f. Both passed
-their full sign-off, and the clean run clean-2 rebuilt them unchanged from a
-fresh clone at that commit. Each table names its run.
+The figures below come from the layouts of runs top-final-6 (commit
+76302d6) and tile-final-5, which the top reads. Both passed their full
+sign-off. Each table names its run.
 
 Outline and pins
 ================
@@ -34,7 +33,7 @@ two need no relation of frequency or phase. In the shift mode both run at
 
 The insertion delay is the mean clock arrival at the top's own registers,
 counted from the clock pin, as sign-off measures it with derates and
-parasitics on the routed top-final-5. The chip's clock tree should take each
+parasitics on the routed top-final-6. The chip's clock tree should take each
 clock pin as a sink with this delay, so that the macro's registers are
 clocked with the chip's.
 
@@ -42,12 +41,12 @@ clocked with the chip's.
 port     SDC clock   ``func``    ``shift``   uncertainty  insertion delay
                      period      period      setup, hold  SS, TT, FF (ps)
 =======  ==========  ==========  ==========  ===========  ==================
-clk      core_clk    941.176 ps  10 ns       28, 8 ps     414.8, 307.1, 245.1
-pclk     apb_clk     10 ns       10 ns       28, 8 ps     166.7, 124.6, 99.9
+clk      core_clk    941.176 ps  10 ns       28, 8 ps     452.9, 334.8, 267.4
+pclk     apb_clk     10 ns       10 ns       28, 8 ps     138.4, 102.2, 81.1
 =======  ==========  ==========  ==========  ===========  ==================
 
-The core clock tree of top-final-5 has a skew of 21.7 ps at the slow corner,
-and no port register is clocked more than 12.6 ps from the mean. The top's
+The core clock tree of top-final-6 has a skew of 15.8 ps at the slow corner,
+and no port register is clocked more than 10.3 ps from the mean. The top's
 tree also drives the eight tiles' ``clk`` pins early enough that the tiles'
 registers are clocked with the top's own.
 
@@ -112,10 +111,10 @@ shift period. In ``func`` the scan ports are given ten core cycles, because
 ``scan_en`` is held constant in each mode and is not timed as a signal (see
 Scan).
 
-On top-final-5 the worst setup slack at the slow corner is 105.4 ps on an
-input path (``tri_valid``) and 194.7 ps on an output path (``hit_valid``).
-At the fast corner the worst hold slack is 5.6 ps on an input path
-(``tmax_value[12]``) and 38.2 ps on an output path (``hit_u[31]``).
+On top-final-6 the worst setup slack at the slow corner is 110.7 ps on an
+input path (``tri_valid``) and 173.7 ps on an output path (``hit_valid``).
+At the fast corner the worst hold slack is 7.5 ps on an input path
+(``tri_v1_y[11]``) and 42.7 ps on an output path (``prdata[8]``).
 
 The constraints assume the neighbours below at every port. The delivered
 Liberty views give every arc from the ``clk`` and ``pclk`` pins, so the chip
@@ -176,7 +175,7 @@ straps cross an M7 strap of each net. The macro's own grid is laid out as
 follows.
 
 =====  ==========================================  =============================
-layer  top-final-5                                 inside each tile
+layer  top-final-6                                 inside each tile
 =====  ==========================================  =============================
 M1     rails on every row                          rails on every row
 M2     rails over the M1 rails                     rails over the M1 rails
@@ -192,6 +191,10 @@ M8     horizontal straps 1.6 um wide, 5.4 um       \-
 M9     vertical straps, the supply pins            \-
 =====  ==========================================  =============================
 
+The via stacks from the top's M2 rails up to its M7 straps are two cuts
+wide, narrower than the strap, so that M3 and M5 keep their vertical tracks
+under each strap.
+
 Routing layers
 --------------
 
@@ -201,15 +204,15 @@ over the macro on M1 to M7. M8 and M9 carry only the supply mesh, but the
 macro's parasitics and timing views include no chip wires over it.
 
 =====  ======================  ========================
-layer  top-final-5 (um)        one tile, tile-final-5
+layer  top-final-6 (um)        one tile, tile-final-5
                                (um)
 =====  ======================  ========================
-M2     26,876                  25,399
-M3     178,380                 40,615
-M4     98,579                  44,050
-M5     224,770                 28,718
-M6     48,531                  26,607
-M7     139,761                 0
+M2     27,208                  25,399
+M3     189,041                 40,615
+M4     92,787                  44,050
+M5     227,590                 28,718
+M6     43,919                  26,607
+M7     124,671                 0
 =====  ======================  ========================
 
 Static IR drop
@@ -229,7 +232,7 @@ the chip.
 ===========  ============  ====================  ====================  =============
 part         limit         VDD                   VSS                   run
 ===========  ============  ====================  ====================  =============
-top's grid   2% (14 mV)    1.312% (9.19 mV)      1.283% (8.98 mV)      top-final-5
+top's grid   2% (14 mV)    1.312% (9.19 mV)      1.283% (8.98 mV)      top-final-6
 each tile    1% (7 mV)     0.286% (2.00 mV)      0.372% (2.61 mV)      tile-final-5
 chip's grid  chip budget   not analysed          not analysed          \-
              less 3%
@@ -241,8 +244,8 @@ and its drop rests on the SRAM power below.
 Power and the SRAMs
 -------------------
 
-The top's analysis uses the workload run at the typical corner, 119.4 mW in
-all on top-final-5, which is an average current of 171 mA at 0.7 V. The
+The top's analysis uses the workload run at the typical corner, 119.2 mW in
+all on top-final-6, which is an average current of 170 mA at 0.7 V. The
 activity comes from a run without cell delays, so glitch power is left out.
 Each tile counts with the 7.01 mW of its own workload run (tile-final-5).
 
@@ -262,7 +265,7 @@ fakeram_256x64      ``u_tri_store_0`` to  3.00 each  4.0    7.00
 all seven SRAMs                           23.85      28.0   51.85
 ==================  ====================  =========  =====  =======
 
-The rest of the 119.4 mW is 56.08 mW in the eight tiles and 11.50 mW in the
+The rest of the 119.2 mW is 56.08 mW in the eight tiles and 11.27 mW in the
 top's own cells.
 
 Scan
@@ -275,7 +278,7 @@ Chains
 and chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Chain 2k + j (k = 0 to 7, j = 0 or 1) is chain j of ``u_tile_k`` and runs
 from the port to the tile's pin with no register of the top. Chains 16 to 18
 hold the top's own core clock flops, and chain 19 its APB clock flops. The
-lengths below are traced from the netlist of the routed top-final-5 with the
+lengths below are traced from the netlist of the routed top-final-6 with the
 tiles of tile-final-5, and the scan shift check on the same netlists passed
 every chain. A bit shifted in at ``scan_in`` comes out at ``scan_out`` after
 exactly the chain's length in shifts, complemented where the table says
@@ -323,11 +326,11 @@ Capture uses the functional clock and is timed in ``func``.
    on the functional clocks, stop them and set ``scan_en`` to 1 again.
 5. Shift the response out while the next pattern is shifted in.
 
-Neither mode times a change of ``scan_en``. On top-final-5 with the tiles
+Neither mode times a change of ``scan_en``. On top-final-6 with the tiles
 of tile-final-5, timed flat at the slow corner outside sign-off and without
-derates, it reaches the last scan enable pin of the top's own cells 0.73 ns
-after the port and the last one inside a tile 0.88 ns after it. The earliest
-pins see it 0.23 ns after the port, before the clock reaches their
+derates, it reaches the last scan enable pin of the top's own cells 0.72 ns
+after the port and the last one inside a tile 0.87 ns after it. The earliest
+pins see it 0.24 ns after the port, before the clock reaches their
 registers. A change of ``scan_en`` must therefore lie
 1 ns or more from every rising edge of either clock at the pins.
 
