@@ -360,19 +360,40 @@ inside their outlines is checked.
 Delivered views
 ===============
 
+``make handoff`` builds the views below for each level from its final
+database, after the ECO stage, into ``build/handoff/rtu_top`` and
+``build/handoff/rtu_tile``, each with a listing of its files, their
+checksums, the commit and the run. Each view is read back in the same
+target: the LEF and Liberty under a wrapper that instantiates the macro,
+the netlists and SPEF by the timer at each corner in both modes, and the GDS
+against the DEF's masters. A view that cannot be read fails the target.
+
 ==============  =============================================================
 view            content
 ==============  =============================================================
 GDS             layout of ``rtu_top`` with the eight tiles merged, and of
                 ``rtu_tile``
 LEF             abstract of ``rtu_top`` and of ``rtu_tile``
-Liberty         timing views of ``rtu_top`` and of ``rtu_tile``, one per
-                corner, slow and fast
-netlist         Verilog netlists of both levels, with the scan chains
-SPEF            extracted parasitics of both levels
-SDC             constraints of ``rtu_top`` for the ``func`` and ``shift``
+Liberty         timing views at the slow, typical and fast corners, each
+                written in a session with that corner alone
+netlist         Verilog netlists of both levels, with and without the
+                physical-only cells (fill, decap, taps)
+SPEF            parasitics of both levels from the layout tool's extraction,
+                one file per corner; the files are identical, because the
+                kit gives one set of extraction rules
+SDC             constraints of each level for the ``func`` and ``shift``
                 modes
 ==============  =============================================================
+
+The views of run clean-3 (commit 76302d6) built and read back at both
+levels. There the top's Liberty views, compared with flat timing of the
+top's netlist and SPEF at every port, are pessimistic by up to 13.3 ps on a
+hold check at the slow corner and 7.7 ps at the fast corner (both on
+``tri_v0_x[12]``), and by up to 6.9 ps on a setup check. They are optimistic
+by at most 0.9 ps (earliest clock to output of ``scan_out[13]``) and 0.3 ps
+on a setup check. The tile's views are within 0.3 ps of flat timing. The
+hand-off SPEF is the layout tool's extraction, which read about 9% more wire
+capacitance than sign-off's extraction on tile-final-4 and top-final-4.
 
 The views are built by the repository's Makefile from its own sources. The
 pin tables above are written from the abstract LEF by ``doc/pin_tables.py``

@@ -763,7 +763,7 @@ At 58% utilization that asks for 5,606 um2. The core is 93.04 um by
 The clock tree, the scan enable tree and the hold buffers come after
 placement and bring the routed tile to 62.5% (62.9% with the tap cells).
 
-.. table:: Cell area of the tile by step, tap cells left out (run clean-2)
+.. table:: Cell area of the tile by step, tap cells left out (run clean-3)
 
    ========================================  ======  =====  ==========
    step                                      cells   um2    of synthesis
@@ -875,12 +875,21 @@ register and operand buffer entries use their load enables.
 Routing and ECO
 ---------------
 
-Global routing keeps the platform's reserve of 25% of the tracks on M2 and
-M3, which reach the cells' pins, and 15% on M4 and above, which carry the
-traffic between register blocks and to the tiles and memories. Every
-register column of the tile cuts M2, because the scan flop has M2 of its
-own, so M4 and M6 carry the east-west traffic across the columns. The
-tile's global route takes every net alike, without priority for timing. The
+Global routing in the tile keeps the platform's reserve of 25% of the
+tracks on M2 and M3, which reach the cells' pins, and 15% on M4 and above,
+which carry the traffic between register blocks. Every register column of
+the tile cuts M2, because the scan flop has M2 of its own, so M4 and M6
+carry the east-west traffic across the columns. The tile's global route
+takes every net alike, without priority for timing. The top's rows are only
+7% full, so the top keeps 15% on every layer.
+
+All eight tiles take their operands at the tile column's west edge, and the
+operand trees' trunks run up and down the feeder beside it. No rows stand
+in the 2 um strip along that edge nor in the first 5 um of each channel, so
+the last buffer of a tree stands in the feeder at its pin's height and
+reaches the pin straight on M4 or M6. The via stacks from the rails to the
+top's M7 straps are two cuts wide, which leaves most of M3 and M5 under
+each strap to the trunks. The
 router's own cures of crosstalk on nets into hardened blocks are off, because
 sign-off holds slew, capacitance and fanout, which repair keeps without them, and at
 the top they placed some 13,000 buffers in front of the tiles' inputs.
@@ -993,40 +1002,40 @@ NUM_FMA    cells   flops  planned
 Cell counts
 -----------
 
-The placed cells of the final layouts (run clean-2), without filler, decap
+The placed cells of the final layouts (run clean-3), without filler, decap
 and tap cells and without macros, are the design's sizes: 22,265 in each
-tile and 24,478 in the top, 202,598 in all.
+tile and 23,887 in the top, 202,007 in all. ``make cell-accounting`` gives
+the classes and ``make hold-paths`` where the hold buffers lead.
 
-.. table:: Placed cells by class (run clean-2)
+.. table:: Placed cells by class (run clean-3)
 
    ===========================  ======  ======  ====================
    class                        tile    top     cause
    ===========================  ======  ======  ====================
-   logic                        13,213   5,786  synthesis, 243 cells
-                                                of the top rebuilt
-                                                by repair
+   logic                        13,213   5,785  synthesis
    flops                         4,435   2,926  synthesis, as scan
                                                 flops
    clock gates and tie cells        66     121
-   clock tree                      330     252
-   scan enable tree and scan       205     137
+   clock tree                      330     220
+   scan enable tree and scan       205     135
    port buffers
-   repeaters and resizing        1,541  10,176  see below
-   hold buffers                  2,475   5,080  see below
-   total                        22,265  24,478
-   tap cells (not counted)         787  10,585
+   repeaters and resizing        1,541  10,419  see below
+   hold buffers                  2,475   4,281  see below
+   total                        22,265  23,887
+   tap cells (not counted)         787  10,888
    ===========================  ======  ======  ====================
 
 At the top the repeaters are the largest class. The operand bus runs from
 one register in the feeder to the pins of eight tiles, up to about 300 um
 away, and every one of its 559 bits needs a buffered tree. Timing-driven
-placement builds these trees, and they account for most of the 10,176
-cells. Of the top's hold buffers, 2,778 lie on paths into the SRAMs'
-inputs, whose hold requirement is the largest in the design, 1,408 on paths
-into flops' D inputs and 213 on scan paths. Of the tile's, 1,458 lie on
-paths into D inputs and 962 on scan paths from one flop's QN to the next
-flop's SI. The top's tap cells are many because its core is 592 um tall and
-the taps stand in every row.
+placement builds these trees, and they account for most of the 10,419
+cells. Of the top's hold buffers, 2,729 lead to the SRAMs' inputs, whose
+hold requirement is the largest in the design (356 of them to logic as
+well), 903 to flops' D inputs, 526 to logic alone and 123 to scan inputs.
+Of the tile's, 1,458 lead to D inputs, 962 to scan inputs from one flop's
+QN to the next flop's SI and 55 to both logic and scan inputs. The top's tap
+cells are many because its core is 592 um tall and the taps stand in every
+row.
 
 RTL freeze
 ==========

@@ -57,3 +57,35 @@ check passed 795 outputs, and the equivalence proof of the top passed.
 ``signoff run --release`` passed at both levels on the stage-by-stage build
 of the same commit, whose layouts are identical. ``make handoff`` was not run
 on these layouts in this session.
+
+clean-3
+-------
+
+The third clean run was made at commit 76302d6, which holds the top's new
+rows at the channels' mouths, the narrow via stacks to the M7 straps and the
+top's layer reserves (Closure of both levels). It took 43 min 0 s of wall
+time and exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat func slow: setup WNS 38.9 ps TNS 0.0 ps (0 ends), hold WNS 5.4 ps TNS 0.0 ps (0 ends), ...
+   PASS flat func fast: setup WNS 283.5 ps TNS 0.0 ps (0 ends), hold WNS 6.4 ps TNS 0.0 ps (0 ends), ...
+   PASS flat shift slow: setup WNS 372.7 ps TNS 0.0 ps (0 ends), hold WNS 4.0 ps TNS 0.0 ps (0 ends), ...
+   PASS flat shift fast: setup WNS 608.8 ps TNS 0.0 ps (0 ends), hold WNS 5.5 ps TNS 0.0 ps (0 ends), ...
+
+Every sign-off figure equals that of tile-final-5 and top-final-6 (only the
+simulator's run time differs): setup +39.0 ps and +110.2 ps at the slow
+corner, hold +8.9 ps and +7.5 ps at the fast corner, IR drop 0.37% and
+1.31%, 22,265 and 23,887 placed cells, and no overflowing gcell edge after
+global route at either level. The record check passed against their rows.
+The scan shift check passed all 22 chains, the X check passed 795 outputs,
+and the equivalence proof of the top passed.
+
+The flat run's worst hold paths enter at the top's input ports, which the
+top's constraints time from the mean clock arrival at the top's registers.
+The worst, +4.0 ps at the slow corner in shift on ``tmax_value[9]``, reads
++17.7 ps in the top's own sign-off, where that reference arrives 13.7 ps
+later (424.8 against 411.1 ps). Between registers the flat run's worst hold
+at the fast corner is +8.9 ps, on the tiles' ``buf_tmax_copy`` registers.

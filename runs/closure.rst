@@ -8,7 +8,7 @@ IR drop at the tmax store 0.3 mV under the top's limit, and +3.4 ps of hold
 in flat timing at the fast corner. This record gives the cause and the fix of
 each, the ECO stage that now follows detailed routing, and the figures
 before and after. The runs were made stage by stage in one build. The
-closing figures are those of tile-final-5 and top-final-5, which clean-2
+closing figures are those of tile-final-5 and top-final-6, which clean-3
 rebuilt from a fresh clone.
 
 Overflow in the tile
@@ -65,14 +65,52 @@ for. With them off and the same layer reserves as the tile, the repair adds
 no buffer at global route, the top's placed cells fall from 35,949 to
 24,478, and the overflow falls to 2 edges.
 
-The two that remain lie one track over at x = 72.4 to 73.5 um, in the last
-gcell before a tile's west edge, at a tile's corner beside the mouth of a
-channel. No cell stands there. A placement blockage of half density over the
-6 um of feeder beside each mouth moved the overflow to other corners (3
-edges), and global route without the critical nets' priority left 2 edges
-and cost 40 ps of setup, so neither was kept. The top is not yet at zero
-overflow before detailed routing, although detailed routing of top-final-5
-ends with no violation.
+The two that remained in top-final-5 lay one track over at x = 72.4 to
+73.5 um, in the last gcell before a tile's west edge, at a tile's corner
+beside the mouth of a channel. No cell stood in those gcells, but 356
+buffers stood within 2 um of the tile column's west edge. The rows stopped
+2 um short of each tile, yet in a channel they ran on past the column's
+edge, so the last buffer of an operand tree was legalized into the mouth,
+and its wire ran back along the tile's edge to the pin. A placement
+blockage of half density over the 6 um of feeder beside each mouth moved the
+overflow to other corners (3 edges), and global route without the critical
+nets' priority left 2 edges and cost 40 ps of setup, so neither was kept.
+
+The changes below were each judged at global route (overflow after the
+repairs that follow the first route, setup by the flow's estimate).
+
+=======================================================  ========  =========
+change (run)                                             overflow  setup at
+                                                         (edges)   grt (ps)
+=======================================================  ========  =========
+top-final-5                                              2         +105.5
+no rows in the channels' mouths (top-grt-6)              1         \-
+and M7 straps clear of the strip (top-grt-7, dropped)    5         +87.6
+and rows 3 um from the tiles (top-grt-8, dropped)        4         +68.5
+and 15% reserve on M2 and M3 (top-grt-9)                 1         +107.3
+and rail-to-M7 via stacks two cuts wide (top-final-6)    0         +94.3
+=======================================================  ========  =========
+
+With the mouths' rows gone no cell stands within 2 um of the tile column,
+and the remaining edge lay beside an M7 strap in the strip. Moving the M7
+straps so that the strip lay between two of them put the overflow under the
+straps inside the feeder, where gcells kept 3 to 6 vertical tracks of about
+30. The via stacks from the rails to each strap were as wide as the strap,
+and their pads on M3 and M5 closed every vertical track beneath it. Moving
+the rows 1 um further from the tiles moved the overflow into the feeder as
+well. The top's rows are 7.4% full (3,562 um2 of cells and taps in
+48,306 um2 of rows), so M2 and M3 need no more reserve for pin access than
+the layers above, and the top now keeps 15% on every layer. The stacks are
+now two cuts wide, which gives back most of M3 and M5 under every strap
+(the router's M3 and M5 resources grew by 6%). V5 has a single cut in every
+stack in any case, and the stacks carry only the current of the top's own
+cells. The first route of top-final-6 leaves 4 edges over (one of them
+short of physical tracks), and the reroute after the timing repair, whose
+guides detailed routing reads, ends with none. Detailed routing ends with
+no violation, and sign-off gives +110.2 ps of setup, +7.5 ps of
+hold at the fast corner (+5.6 ps in top-final-5) and the same IR drop,
+1.31%. The top places 23,887 cells (24,478 before), 4,281 of them hold
+buffers (5,080 before).
 
 IR drop at the tmax store
 -------------------------
@@ -116,7 +154,9 @@ ECO stage
 The ECO stage starts from each level's routed database, extracts it at the
 slow and fast corners, and repairs in both modes at both corners with 5 ps
 of setup margin and 8 ps of hold margin. In tile-final-5 and top-final-5 it
-found nothing to repair and reported no change. In an earlier build of the
+found nothing to repair and reported no change. In top-final-6 it resized 3
+cells and rerouted 6 nets, which raised hold at the fast corner from +7.0 to
++8.3 ps by its own extraction (sign-off reads +7.5 ps). In an earlier build of the
 top, with the tile's new budgets but before the tile's global route lost its
 timing priority, it inserted 10 hold buffers, resized one cell and rerouted
 22 nets, and raised fast-corner hold from +3.6 to +8.2 ps by its own

@@ -223,14 +223,66 @@ sign-off are sign-off's own.
      - 2
      - 0
      - 3,001
+   * - top-grt-6
+     - on 73ae1fe
+     - rtu_top, no rows at the channels' mouths
+     - global route
+     - \-
+     - 0
+     - \-
+     - 1
+     - \-
+     - \-
+   * - top-grt-7
+     - on 73ae1fe
+     - rtu_top, as top-grt-6, M7 straps clear of the strip beside the tiles (dropped)
+     - global route
+     - +87.6
+     - 0
+     - \-
+     - 5
+     - \-
+     - \-
+   * - top-grt-8
+     - on 73ae1fe
+     - rtu_top, as top-grt-6, rows 3 um from the tiles (dropped)
+     - global route
+     - +68.5
+     - 0
+     - \-
+     - 4
+     - \-
+     - \-
+   * - top-grt-9
+     - on 73ae1fe
+     - rtu_top, as top-grt-6, 15% reserve on M2 and M3
+     - global route
+     - +107.3
+     - 0
+     - \-
+     - 1
+     - \-
+     - \-
+   * - top-final-6
+     - 79a2749
+     - rtu_top, as top-grt-9, rail-to-M7 via stacks two cuts wide, on tile-final-5
+     - GDS, SIGNOFF PASS
+     - +110.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 2,941
 
-The project's own checks on tile-final-4 and top-final-4 (commit db788d6):
-the flat timing of the top with the eight tiles gave +33.6 ps setup at the
-slow corner and +3.4 ps hold at the fast corner in func, +388.7 ps and
-+4.4 ps in shift; the scan shift check passed all 2 chains of the tile and all
-20 of the top; the SLVT shares are 9.6% (tile) and 23.1% (top); every
-scripted register is at its site; the X check and both floorplan checks
-passed.
+The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
+commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
+setup at the slow corner and +6.4 ps hold at the fast corner in func (+5.4 ps
+at the slow corner), +372.7 ps and +4.0 ps (slow) in shift; the scan shift
+check passed all 2 chains of the tile and all 20 of the top; the SLVT shares
+are 7.9% (tile) and 1.5% (top); every scripted register is at its site; the
+X check, both floorplan checks and the top's equivalence proof passed. Runs
+marked "on 73ae1fe" were made with their row's change applied to that
+commit and were not committed; the closure record gives each change.
 
 Records of the runs that decided something, each under its title:
 
@@ -242,4 +294,4 @@ Records of the runs that decided something, each under its title:
   clock tree.
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
-- Clean runs of make signoff. clean-1 and clean-2.
+- Clean runs of make signoff. clean-1, clean-2 and clean-3.
