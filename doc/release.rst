@@ -5,7 +5,7 @@ clarkia-RTU release notes
 Release 1.0
 ===========
 
-Release 1.0 of clarkia-RTU is commit a07763f. It is the hard macro
+Release 1.0 of clarkia-RTU is commit 76302d6. It is the hard macro
 ``rtu_top`` in ASAP7 at 1.0625 GHz, with eight copies of the hardened tile
 ``rtu_tile`` and seven SRAM macros, as the clarkia-RTU specification
 describes it. The RTL is frozen at commit 76e50b3 and has not changed since.
@@ -26,8 +26,8 @@ files and are not part of the repository.
 Sign-off
 --------
 
-The clean run clean-2, one ``make signoff`` from a fresh clone at commit
-a07763f, gave these verdicts. The project's own checks passed in the same
+The clean run clean-3, one ``make signoff`` from a fresh clone at commit
+76302d6, gave these verdicts. The project's own checks passed in the same
 run: flat timing of the top with the eight tiles in both modes at both
 corners, scan shift through all 22 chains, the four-state check of the
 control outputs, the SLVT shares, the floorplan checks, the datapath sites
@@ -35,25 +35,33 @@ and the equivalence proof of the top.
 
 .. code-block:: text
 
-   SIGNOFF PASS rtu_tile
-   SIGNOFF PASS rtu_top
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``signoff run --release`` passed at both levels on the stage-by-stage build
-of that commit, whose layouts clean-2 reproduced exactly. The hand-off views
-of these layouts have not yet been built and read back.
+In the same clone, after clean-3, ``signoff run --release`` passed at both
+levels, and ``make handoff`` built every view of both levels and read each
+one back.
+
+.. code-block:: text
+
+   signoff run signoff/rtu_tile.toml --release: SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/rtu_top.toml --release:  SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 =======================================  ==============  ==============
 figure                                   rtu_tile        rtu_top
 =======================================  ==============  ==============
-setup slack, func, SS                    +39.0 ps        +105.4 ps
-hold slack, FF                           +8.9 ps         +5.6 ps
+setup slack, func, SS                    +39.0 ps        +110.2 ps
+hold slack, FF                           +8.9 ps         +7.5 ps
 static IR drop                           0.37% of 1%     1.31% of 2%
-placed cells                             22,265          24,478
+placed cells                             22,265          23,887
+global route overflow                    0               0
 DRC and router violations                0               0
 =======================================  ==============  ==============
 
 Flat timing of the top with the eight tiles gives +38.9 ps of setup at the
-slow corner and +5.7 ps of hold at the fast corner.
+slow corner and +6.4 ps of hold at the fast corner in ``func``. Its worst
+hold, +4.0 ps at the slow corner in ``shift``, lies on the top's input port
+``tmax_value[9]``, which the top's own sign-off reads at +17.7 ps.
 
 Known limitations
 -----------------
@@ -67,19 +75,21 @@ Known limitations
   do not cover glitches, clock domain crossings or the shift mode.
 - Mutants survive that no port can show. They are listed with their
   reasons in the clarkia-RTU verification notes.
-- The hand-off SPEF is extracted by the layout tool, which reads about 9%
-  more wire capacitance than sign-off's extraction, so the hand-off views
-  are slightly pessimistic against sign-off. The top's Liberty hold checks
-  read up to 12.3 ps more than flat timing at its inputs.
+- The hand-off SPEF is extracted by the layout tool, which read about 9%
+  more wire capacitance than sign-off's extraction on the layouts of
+  tile-final-4 and top-final-4, so the hand-off views are slightly
+  pessimistic against sign-off. The kit gives one set of extraction rules,
+  so the three corners' SPEF files are identical. On clean-3 the top's
+  Liberty hold checks read up to 13.3 ps more than flat timing at its inputs
+  (7.7 ps at the fast corner), and no arc reads more than 0.9 ps less.
 - In the top's GDS most cells of the tile's layout are drawn twice with the
   same shapes, once from the tile and once from the cell library, because
   the merge reads both.
+- The ECO stage times with the layout tool's extraction, which read the
+  top's fast-corner hold 0.8 ps higher than sign-off on clean-3, so its
+  8 ps hold margin leaves about 7.5 ps by sign-off.
 
 Open items
 ----------
 
-- Global route of the top leaves two gcell edges one track over capacity
-  at the tiles' corners beside the channels, before detailed routing, which
-  ends with no violation.
-- The top's hold margin at the fast corner is +5.6 ps by sign-off, where
-  the ECO stage's own extraction reads +9.7 ps.
+No sign-off check and no closure finding is open in this release.

@@ -89,3 +89,14 @@ The worst, +4.0 ps at the slow corner in shift on ``tmax_value[9]``, reads
 +17.7 ps in the top's own sign-off, where that reference arrives 13.7 ps
 later (424.8 against 411.1 ps). Between registers the flat run's worst hold
 at the fast corner is +8.9 ps, on the tiles' ``buf_tmax_copy`` registers.
+
+In the same clone after clean-3, ``signoff run --release`` passed at both
+levels (SIGNOFF PASS, release bars applied, no check left out), and
+``make handoff`` built every view of both levels and read each back in
+8 min 56 s. Every other command of the README then ran as written there:
+``make tile-final tile-views`` and ``make top-final`` found nothing to redo,
+``make cell-accounting`` and ``make hold-paths`` gave the figures of the
+specification, and ``make pictures`` and ``make cases`` rewrote the
+committed pictures and vector files byte for byte. ``.ci/run`` (the test
+command, ``make ci`` step by step) passed all 8 steps in 11 min 54 s in
+another fresh clone of the same commit with an empty home folder.
