@@ -18,6 +18,8 @@ register columns and the logic of each FMA unit.
 
 Release 1.0 is commit 76302d6. The clean run clean-3, one `make signoff` from a fresh clone at that commit,
 gave SIGNOFF PASS at both levels, and every one of the project's own checks passed. The design is signed off.
+In the same clone, `signoff run --release` passed at both levels and `make handoff` built and read back every
+view of both levels (runs record Clean runs of make signoff).
 The figures below come from that run, whose layouts equal those of the stage-by-stage runs tile-final-5 and
 top-final-6. The RTL is frozen at commit 76e50b3.
 
