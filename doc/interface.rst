@@ -210,6 +210,10 @@ previous access needs to finish its handshake.
      - 0
      - 0
      - bits written 1 are cleared
+   * - write of ``DEBUG`` (release 1.1)
+     - 0
+     - 0
+     - bit 0 is written
    * - write of ``ID`` or of a counter
      - 1
      - 0
@@ -224,7 +228,8 @@ previous access needs to finish its handshake.
      - none
 
 The register map is in the clarkia-RTU specification, section APB register
-map. Bits that the map does not name read 0, and writing them has no effect.
+map. Release 1.0 has no ``DEBUG`` register, an access to 0x00C there ends
+with ``pslverr`` = 1, and its ``ID`` reads 0x52545501 instead of 0x52545502. Bits that the map does not name read 0, and writing them has no effect.
 An access that starts while the APB side is itself in reset waits with
 ``pready`` at 0 and is taken when that reset ends.
 
@@ -324,6 +329,12 @@ that samples it high again.
        reached the core is performed there once, and one that has not is
        dropped, so a write in progress takes effect once or not at all. A
        read has no effect.
+   * - Tests around a write of ``DEBUG`` (release 1.1)
+     - A test accepted at or before the ``pclk`` edge that begins the
+       write's access phase is judged with the old value of
+       ``cull_disable``, and one accepted at or after the edge at which the
+       access completes with ``pready`` = 1 with the new value. A test
+       accepted between them is judged with one of the two.
    * - APB access after ``presetn`` is released
      - An access may start in the first cycle after ``presetn`` rises. It
        waits with ``pready`` at 0 until the APB side has left its reset and

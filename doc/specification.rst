@@ -251,7 +251,8 @@ A test is accepted at edge E0, where ``req_valid`` and ``req_ready`` are both
 * At E3 the tmax is selected (the tmax store's value if the slot's flag is
   set, otherwise the launch tmax from the ray store), and the operand word is
   loaded into the operand bus register with ``op_start`` set for the tile
-  that owns the phase.
+  that owns the phase. Its cull flag ``op_cull`` is the ray's stored flag
+  AND NOT ``DEBUG.cull_disable``.
 * At E4 the tile's port register takes the operand word.
 
 The operand word carries the slot, the triangle ID, the three vertices, the
@@ -436,8 +437,10 @@ in the direction of the edge and is oriented by the determinant, so for a
 ray through a common edge or vertex exactly one triangle of a closed mesh
 hits, whether its neighbours are wound the same way or not.
 
-With the ray's cull flag set, a triangle whose determinant has its sign bit
-set is a miss. The distance test compares T, corrected by the sign of the
+Here cull is the operand word's flag ``op_cull``, which is the ray's cull
+flag with ``DEBUG.cull_disable`` at 0 and 0 while ``DEBUG.cull_disable`` is 1
+(section DEBUG register). With it set, a triangle whose determinant has its
+sign bit set is a miss. The distance test compares T, corrected by the sign of the
 determinant, against tmax x abs(det), so no division is needed. -0 >= 0
 holds, so a hit at distance zero counts.
 
@@ -729,10 +732,11 @@ The address is a 12-bit byte address of 32-bit registers.
 ======  ============  ======  ==========  ==================================
 offset  name          access  reset       content
 ======  ============  ======  ==========  ==================================
-0x000   ID            RO      0x52545501  identifier
+0x000   ID            RO      0x52545502  identifier
 0x004   CTRL          RW      0x00000001  bit 0 enables test acceptance
 0x008   ERROR         W1C     0x00000000  bit 0 illegal permutation at a
                                           launch, sticky
+0x00C   DEBUG         RW      0x00000000  bit 0 ``cull_disable``
 0x010   TEST_COUNT    RO      0x00000000  tests accepted
 0x014   HIT_COUNT     RO      0x00000000  records with ``hit_flag`` = 1
 0x018   LAUNCH_COUNT  RO      0x00000000  launches accepted
@@ -744,6 +748,32 @@ other address, or a write to a read-only register, ends with ``pslverr`` = 1
 and ``prdata`` = 0 and has no effect. When the core performs a write of 0 to
 ``CTRL.enable``, the feeder uses the new value for the next ready it
 computes, so ``req_ready`` is 0 from the second cycle after that edge.
+
+DEBUG register
+--------------
+
+``DEBUG.cull_disable`` lets the driver switch culling off for every ray
+without relaunching rays, for example to check the winding order of a mesh.
+While it is 1, every test is judged as if its ray's cull flag were 0. The
+flag stored with the ray does not change, so clearing the bit restores
+culling for every ray. The core reset clears the bit, and the APB reset does
+not. The other bits of ``DEBUG`` read 0 and ignore writes, and bits 31:1 of
+``CTRL`` still have no effect.
+
+A test takes the bit when its operand word is loaded at E3. A write that the
+core performs at core edge w is seen by exactly those tests whose ``op_cull``
+register is loaded after w, that is, by every test accepted at edge w-2 or
+later. At the ports, a test accepted at or before the rising edge of
+``pclk`` that begins the write's access phase takes the old value, and one
+accepted at or after the edge at which the access completes (``pready`` = 1)
+takes the new value. Tests accepted between those two edges can take either
+value, because the access crosses into the core clock domain in between.
+Every test has exactly one of the two outcomes.
+
+An access that the APB reset abandons is performed once or not at all,
+because the core side performs an access only on the rise of the
+synchronized request level (section APB reset). After such a reset, a read
+of ``DEBUG`` gives the value that every later test takes.
 
 Floorplan and clocking
 ======================
@@ -1036,6 +1066,29 @@ Of the tile's, 1,458 lead to D inputs, 962 to scan inputs from one flop's
 QN to the next flop's SI and 55 to both logic and scan inputs. The top's tap
 cells are many because its core is 592 um tall and the taps stand in every
 row.
+
+Release 1.1
+===========
+
+Release 1.1 adds ``DEBUG.cull_disable`` to release 1.0 as a functional
+change on the signed-off layout of the top. It differs from 1.0 in these
+points:
+
+=================  ===========================  ===============================
+item               1.0                          1.1
+=================  ===========================  ===============================
+``ID`` (0x000)     0x52545501                   0x52545502
+``DEBUG`` (0x00C)  not mapped, access ends      RW, reset 0, bit 0
+                   with ``pslverr`` = 1         ``cull_disable``
+``op_cull``        ray's cull flag              ray's cull flag AND NOT
+                                                ``DEBUG.cull_disable``
+=================  ===========================  ===============================
+
+No port, pin, SRAM or tile changes, and ``CTRL`` keeps its meaning. The
+change adds one register (``u_regs.debug_cull_disable``) in the core domain
+and changes the next state of ``u_feeder.op_cull`` and of the bridge's held
+response (``u_apb_bridge.response_data`` and ``response_error``). The APB
+bridge needs no new register.
 
 RTL freeze
 ==========
