@@ -22,3 +22,15 @@ $(CULL_SRC)/applied: $(CULL_BUILD)/sources.inputs
 	for patch_file in $(CULL_PATCHES); do patch -s -p1 -d $(CULL_SRC) < $$patch_file || exit 1; done
 	find $(CULL_SRC) -name '*.orig' -delete
 	touch $@
+
+# synthesis of the patched top, as the top of 1.0 is synthesized
+$(CULL_BUILD)/synth.inputs: $(CULL_SRC)/applied $(TOP_SDC) $(TILE_SLOW_LIB) tools/synth_top.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(CULL_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CULL_BUILD)/synth.v: $(CULL_BUILD)/synth.inputs
+	$(call synthesize_top,rtu_top,$(TOP_SDC),$(CULL_BUILD),$(TILE_SLOW_LIB),$(CULL_RTL))
+
+.PHONY: cull-synth
+cull-synth: $(CULL_BUILD)/synth.v
