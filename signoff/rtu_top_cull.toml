@@ -96,3 +96,38 @@ reason = "held access registers, used in the core domain only on the rising edge
 scheme = "qualified"
 from = ["u_apb_bridge.response_data*", "u_apb_bridge.response_error*"]
 reason = "held response, taken into prdata and pslverr only once the synchronized acknowledge is seen"
+
+# the ECO keeps the start's ports, pins, outline, placement and clock tree
+[frozen]
+start = "build/rtu_top_cull/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The gates of the old cones of the changed registers are removed, and the new register joins a leaf of the
+# tree as one more sink; nothing else may differ.
+except = [
+  "_15488_", "_15489_", "_15490_", "_15491_", "_15492_", "_15493_", "_15502_", "_15503_", "_15504_", "_15670_", "_16405_", "_16501_", "rebuffer11004",
+  "u_regs.debug_cull_disable$_DFFE_PP_",
+]
+reason = "release 1.1 is a functional ECO on the routed top of release 1.0: the gates listed were the old cones of the registers whose next state changed, and u_regs.debug_cull_disable is the new register's clock sink"
+
+# size of the ECO (specification, section Release 1.1): 41 cells of the patch and room for 9 hold buffers,
+# the 13 gates of the old cones, no start cell moved or resized, and the 124 nets of the patch with room for
+# the router's neighbours
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
