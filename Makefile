@@ -69,12 +69,15 @@ floorplan-check: tile-floorplan-check tile-early-views
 
 ci: test bench mutants tile-place tile-place-check tile-equivalence early floorplan-check
 
-# every level from the sources to GDS, the full sign-off of each, then the project's own checks
+# every level from the sources to GDS, the ECO of release 1.1 on the top of 1.0, the full sign-off of each,
+# then the project's own checks
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory cull-final cull-repair-check
+	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
@@ -113,4 +116,4 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_BUILD)/place.def doc/images/rtu_tile_place.png
 
 clean-build:
-	rm -rf build/rtu_tile build/rtu_top build/signoff
+	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/signoff

@@ -62,6 +62,14 @@ foreach inst [$block getInsts] {
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 
+set worst {}
+dict for {mode mode_scenes} $scenes {
+  dict for {corner scene} $mode_scenes {
+    lappend worst [format "%s %s setup %.1f ps hold %.1f ps" $mode $corner [worst_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene]]
+  }
+}
+
 remove_fillers
 if {$limits} {
   repair_design
@@ -91,6 +99,7 @@ dict for {name cell} $cells {
 
 set record [open $::env(ECO_RECORD) w]
 puts $record "whole-design repair on [file tail $::env(ECO_DATABASE)], setup margin $setup_margin ps, hold margin $hold_margin ps"
+puts $record [join $worst \n]
 puts $record "limit violations $limits"
 puts $record "changes [llength $changes]"
 foreach change $changes {
