@@ -1087,8 +1087,45 @@ item               1.0                          1.1
 No port, pin, SRAM or tile changes, and ``CTRL`` keeps its meaning. The
 change adds one register (``u_regs.debug_cull_disable``) in the core domain
 and changes the next state of ``u_feeder.op_cull`` and of the bridge's held
-response (``u_apb_bridge.response_data`` and ``response_error``). The APB
-bridge needs no new register.
+response (``u_apb_bridge.response_data[0]``, ``response_data[1]`` and
+``response_error``). The APB bridge needs no new register.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 is made on the routed top of release 1.0 after its ECO stage,
+with the tiles, SRAMs, ports, pins, outline, placement and clock tree kept.
+The patched top is synthesized as in 1.0. An endpoint (register input, macro
+input or output port) has changed where random values of the registers,
+ports and macro outputs give it another value in the two syntheses, or, for
+a cone that synthesis merely restructured, where a solver finds inputs that
+tell the two apart. Five register inputs have changed and one register is
+new. Their cones are copied into the start database down to registers,
+ports, macro pins and gates whose whole cone is unchanged, and the gates of
+the old cones that no longer drive anything are removed.
+
+The new cells are placed with every start cell locked, and nothing else is
+resized. Hold on the changed register inputs and on the scan link is kept
+8 ps clear at both corners on the extracted wires, as in the ECO stage of
+release 1.0, with buffers inserted in front of the named pins where needed.
+``u_regs.debug_cull_disable`` is clocked from the nearest leaf of the core
+clock tree and is inserted into the nearest scan link of the core clock
+domain, so one of chains 16 to 18 is one flop longer. A whole-design repair
+of the result at the margins of the 1.0 ECO stage must find nothing to do.
+
+The sign-off bounds the size of the change by these goals:
+
+==================  =====  =====================================================
+figure              bound  reason
+==================  =====  =====================================================
+``cells_added``     50     40 gates of the new cones and the register, and room
+                           for 9 hold buffers
+``cells_removed``   15     13 gates of the old cones and 2 more
+``cells_moved``     0      start cells are locked
+``cells_resized``   0      start cells are kept from resizing
+``nets_rerouted``   150    124 nets of the patch (41 new, 70 with new pins, 13
+                           removed) and the router's neighbours
+==================  =====  =====================================================
 
 RTL freeze
 ==========
