@@ -273,6 +273,16 @@ sign-off are sign-off's own.
      - 0
      - 0
      - 2,941
+   * - cull-1
+     - 72d9da8
+     - rtu_top_cull, release 1.1 ECO on top-final-6
+     - GDS, all layout, logic and timing checks pass (bench of 1.1 not yet in)
+     - +111.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 2,944
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -295,3 +305,4 @@ Records of the runs that decided something, each under its title:
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
 - Clean runs of make signoff. clean-1, clean-2 and clean-3.
+- Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.

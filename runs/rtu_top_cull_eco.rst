@@ -1,0 +1,99 @@
+=============================
+Top: the ECO of release 1.1
+=============================
+
+Release 1.1 adds ``DEBUG.cull_disable`` to the routed top of release 1.0 as
+a functional ECO (clarkia-RTU specification, section ECO of release 1.1).
+Run cull-1 was made stage by stage in the development build at commit
+72d9da8 (``make cull-final cull-repair-check``), on the routed top of
+top-final-6 after its ECO stage, with the tiles of tile-final-5.
+
+Changed registers
+=================
+
+The patched top synthesized to 8,725 cells and 2,927 registers (8,732 and
+2,926 for release 1.0). Synthesis restructured the cones of 1,061 endpoints
+of 1.0. Random values told three of them apart. Of the other 1,058, the
+solver found ``response_error`` changed, whose change shows only for a read of
+0x00C that 65,536 random patterns had not drawn, and proved 1,057 equal to
+their 1.0 cones. The new register adds two endpoints. From the patch
+report::
+
+    endpoints 11399, restructured and proved equal 1057
+    changed endpoints 6
+      u_apb_bridge.response_data[0]$_DFFE_PP_/D
+      u_apb_bridge.response_data[1]$_DFFE_PP_/D
+      u_apb_bridge.response_error$_DFFE_PP_/D
+      u_feeder.op_cull$_DFFE_PP_/D
+      u_regs.debug_cull_disable$_DFFE_PP_/CLK (new register)
+      u_regs.debug_cull_disable$_DFFE_PP_/D (new register)
+    gates copied 40
+
+Of the nets feeding the new cones, 21 come from registers, 17 from gates
+whose whole cone is unchanged and one from the ``clk`` port, which the new
+register takes from a leaf of the tree instead.
+
+Layout
+======
+
+The 40 gates and the register were legalized with every start cell locked.
+The register is clocked by ``clknet_leaf_151_clk`` and sits in the scan link
+from ``u_feeder.tri_v0_z_port_reg[27]`` to ``u_feeder.tri_v0_y_port_reg[0]``.
+No changed pin needed a hold buffer. From the ECO's record::
+
+    mode   corner   setup before    setup after    hold before     hold after
+    func   slow         103.5 ps       107.3 ps        19.0 ps        19.0 ps
+    func   fast         277.4 ps       262.9 ps         8.3 ps         8.0 ps
+    u_apb_bridge.response_error$_DFFE_PP_/D      setup  575.0 ps  hold  30.5 ps
+    u_regs.debug_cull_disable$_DFFE_PP_/SI       setup  810.9 ps  hold  20.2 ps
+    cells added              41
+    cells removed            13
+    start cells resized      0
+    start cells moved        0
+    router violations        0
+
+The whole-design repair check found nothing to do (worst hold 8.4 ps at the
+fast corner by its own extraction). It failed as it should on a bad input,
+the same database with every SDFHx1 and every BUFx2 hold buffer swapped to
+its SLVT twin: hold fell to +3.2 ps, and repair inserted 435 hold buffers and
+moved one cell (``REPAIR CHECK FAIL: 0 limit violations, 436 changes``).
+
+A second build of the whole ECO from the same inputs in another folder gave
+the same record.
+
+Sign-off
+========
+
+``signoff run signoff/rtu_top_cull.toml --only`` with every layout, logic
+and timing group passed 20 checks. Power, IR drop and the bench goals
+failed because the bench of 1.1 did not yet exist, and were run again in the
+full sign-off of the clean run::
+
+    PASS  frozen       7 of 7 items passed, 69 s
+            note: placement: frozen.except allows 13 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  equiv        6 of 6 items passed, 48 s
+    PASS  rtl          6 of 6 items passed, 93 s
+    PASS  slack        36 of 36 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 390 s
+    PASS  drc          3 of 3 items passed, 1764 s
+    figures: cells_added=41 cells_removed=13 cells_resized=0 cells_moved=0 nets_rerouted=136
+
+Of the 136 rerouted nets, 41 are new, 70 gained or lost pins, 13 were
+removed with their gates, and 12 are neighbours that the router moved.
+
+==========================  ============  ============
+figure                      1.0           1.1 (cull-1)
+==========================  ============  ============
+setup at SS                 +110.2 ps     +111.7 ps
+hold at FF                  +7.5 ps       +7.6 ps
+hold at SS                  +17.7 ps      +17.7 ps
+clk insertion at SS         452.9 ps      452.9 ps
+clock skew                  15.8 ps       15.8 ps
+placed cells                23,887        23,915
+registers                   2,926         2,927
+wire length                 705,217 um    706,610 um
+==========================  ============  ============
+
+Not checked here: the bench, coverage, mutants, gate simulation, power and
+IR drop of 1.1, which the full sign-off of the clean run covers.
