@@ -326,12 +326,27 @@ Capture uses the functional clock and is timed in ``func``.
    on the functional clocks, stop them and set ``scan_en`` to 1 again.
 5. Shift the response out while the next pattern is shifted in.
 
-Neither mode times a change of ``scan_en``. On top-final-6 with the tiles
-of tile-final-5, timed flat at the slow corner outside sign-off and without
-derates, it reaches the last scan enable pin of the top's own cells 0.72 ns
-after the port and the last one inside a tile 0.87 ns after it. The earliest
-pins see it 0.24 ns after the port, before the clock reaches their
-registers. A change of ``scan_en`` must therefore lie
+Neither mode times a change of ``scan_en``. ``make scan-enable-arrival``
+times it flat, the top with the eight tiles, on sign-off's netlists and
+slow-corner parasitics of both levels. ``scan_en`` is launched at a rising
+edge of ``clk`` at the port through the assumed ``BUFx4_ASAP7_75t_L``
+driver, and both clocks are propagated. The target reports the earliest and
+latest arrival at the scan enable pins (``SE``) of the scan flops and clock
+gates of each level, and the clock at the cells of those two pins. It
+applies no derate and no clock uncertainty and times only the slow corner.
+It fails when a file cannot be read, when a level has no scan enable pin, or
+when a scan enable pin is not reached from the port. The figures below come
+from the layouts of clean-3 (top-final-6 with tile-final-5).
+
+=====  ======  =========  ==================  ========  ===================
+level  pins    earliest   clock at that cell  latest    clock at that cell
+=====  ======  =========  ==================  ========  ===================
+top    2,916   0.234 ns   0.422 ns            0.720 ns  0.114 ns (``pclk``)
+tiles  36,008  0.241 ns   0.415 ns            0.872 ns  0.342 ns (clock gate)
+=====  ======  =========  ==================  ========  ===================
+
+The earliest pins see a change before the clock reaches their cells, and the
+latest 0.87 ns after the port. A change of ``scan_en`` must therefore lie
 1 ns or more from every rising edge of either clock at the pins.
 
 The registers that drive the SRAMs' enables shift like any other, so a

@@ -60,3 +60,23 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1 \
 	  || (grep -E '^(FAIL|Error)' $(FLAT_WORK)/$*.log; exit 1)
 	head -1 $(FLAT_WORK)/$*.rpt
+
+# arrival of scan_en at the scan enable pins of both levels, timed flat at the slow corner
+SCAN_ENABLE_TILE_NETLIST ?= build/signoff/rtu_tile/layout/final.v
+SCAN_ENABLE_TOP_NETLIST ?= build/signoff/rtu_top/layout/final.v
+SCAN_ENABLE_TILE_PARASITICS ?= build/signoff/rtu_tile/parasitics
+SCAN_ENABLE_TOP_PARASITICS ?= build/signoff/rtu_top/parasitics
+SCAN_ENABLE_WORK := $(CHECKS_BUILD)/scan_enable
+
+.PHONY: scan-enable-arrival
+scan-enable-arrival:
+	mkdir -p $(SCAN_ENABLE_WORK)
+	rm -f $(SCAN_ENABLE_WORK)/arrival.rpt
+	SCAN_ENABLE_TILE_NETLIST=$(SCAN_ENABLE_TILE_NETLIST) SCAN_ENABLE_TOP_NETLIST=$(SCAN_ENABLE_TOP_NETLIST) \
+	  SCAN_ENABLE_TILE_PARASITICS=$(SCAN_ENABLE_TILE_PARASITICS) SCAN_ENABLE_TOP_PARASITICS=$(SCAN_ENABLE_TOP_PARASITICS) \
+	  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_WORK)/arrival.rpt \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/scan_enable_arrival.tcl > $(SCAN_ENABLE_WORK)/arrival.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(SCAN_ENABLE_WORK)/arrival.log; exit 1; }
+	! grep -E '^(FAIL|Error)' $(SCAN_ENABLE_WORK)/arrival.log
+	grep -q '^PASS' $(SCAN_ENABLE_WORK)/arrival.rpt
+	cat $(SCAN_ENABLE_WORK)/arrival.rpt
