@@ -80,3 +80,19 @@ scan-enable-arrival:
 	! grep -E '^(FAIL|Error)' $(SCAN_ENABLE_WORK)/arrival.log
 	grep -q '^PASS' $(SCAN_ENABLE_WORK)/arrival.rpt
 	cat $(SCAN_ENABLE_WORK)/arrival.rpt
+
+# the top's core clock tree from the port: buffers by level, sinks and their arrival at the slow corner
+CLOCK_TREE_DEF ?= build/signoff/rtu_top/layout/final.def
+CLOCK_TREE_SPEF ?= build/signoff/rtu_top/parasitics/SS.spef
+CLOCK_TREE_NAME ?= final
+CLOCK_TREE_REPORT := $(CHECKS_BUILD)/clock_tree_top_$(CLOCK_TREE_NAME).rpt
+
+.PHONY: clock-tree-top
+clock-tree-top:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CLOCK_TREE_REPORT)
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_TILE_LEF=$(TILE_LEF) \
+	  CLOCK_TREE_TILE_LIB=$(TILE_SLOW_LIB) CLOCK_TREE_REPORT=$(CLOCK_TREE_REPORT) \
+	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/clock_tree_top.tcl > $(CLOCK_TREE_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -5 $(CLOCK_TREE_REPORT:.rpt=.log); exit 1; }
+	cat $(CLOCK_TREE_REPORT)

@@ -118,3 +118,98 @@ The worst placement path moves between runs among the 32-bit counters of
 after the tree clears it. At global route 39 gcell edges exceed the router's
 adjusted capacity by one track each, all with free tracks. Detailed routing
 went from 4,549 violations to none in five iterations.
+
+Insertion delay of top-final-6
+------------------------------
+
+Sign-off read the core clock's insertion delay at the slow corner as
+414.8 ps on top-final-5 (clean-2, whose layout equals it) and 452.9 ps on
+top-final-6 (clean-3), 38.0 ps more, while the skew fell from 21.7 to
+15.8 ps. Both trees were built from the same synthesized netlist, tile views
+and tree options. Only the floorplan change of top-final-6 lies between them (no rows
+in the strip along the tile column and at the channels' mouths, narrow
+rail-to-M7 via stacks, and the reserve on M2 and M3, which global routing
+alone reads).
+
+The tree balances the top's registers against the tiles' ``clk`` pins plus
+the tile's own insertion delay, which its slow view gives as about 182 ps at
+the 23 to 26 ps slew that both layouts deliver. The tiles' pins hang at
+level 5 in both trees, with no padding buffer on the way, so every other
+branch is padded to follow them. The cause of the rise is the trunk above
+level 5. In top-final-6 the root buffer stands 14.6 um further north, and the
+first branch buffer stands at mid-height beside the tile column with its two
+children 183 um apart (130 um before), so the wire of the first three nets
+grows from 254 to 400 um. The clock reaches the level-3 buffers 22 ps later,
+the tiles' pins 29 ps later, and the top's registers 41 ps later. The other
+11 ps lie in the balance between the two, because the registers settled
+186.0 ps after the tiles' pins in top-final-6 and 174.7 ps after them in
+top-final-5.
+
+.. code-block:: text
+
+   top-final-5, tree stage
+   [WARNING CTS-0912] The tree of core_clk has a skew of 21.0 ps, and routing may add 22.7 ps. That passes -max_skew.
+   [INFO CTS-0901]  Latency 233.1 - 421.9 ps, skew 188.8 ps, largest slew at a register 30.5 ps, wire 6092 um
+   top-final-6, tree stage
+   [WARNING CTS-0912] The tree of core_clk has a skew of 11.4 ps, and routing may add 24.7 ps. That passes -max_skew.
+   [INFO CTS-0901]  Latency 253.4 - 437.9 ps, skew 184.4 ps, largest slew at a register 32.5 ps, wire 5769 um
+
+   make clock-tree-top, top-final-5
+   port clk at (0.042, 211.116) um, root BUFx12_ASAP7_75t_L clkbuf_0_clk at (37.530, 236.790) um, 63.2 um apart, port net 63.3 um
+   tile       8  5/5.00/5  245.2/265.6/273.2  25.8
+   make clock-tree-top, top-final-6
+   port clk at (0.042, 211.116) um, root BUFx12_ASAP7_75t_L clkbuf_0_clk at (37.530, 251.370) um, 77.7 um apart, port net 77.9 um
+   tile       8  5/5.00/5  290.7/294.9/298.9  22.8
+
+The trunk follows from the placement of the top's flops, not from the rows
+or the grid as such. The flops of the two placements lie 2.3 um apart at the
+median and 63 um at most, because global placement ran on the changed
+floorplan. Trial rebuilds of the tree alone, on copies of the placed
+databases with the same settings (not committed), gave:
+
+============================================================  =============  =======  ======
+placed database                                               latency (ps)   buffers  levels
+============================================================  =============  =======  ======
+top-final-5 as placed                                         233.1 - 421.9  232      10
+top-final-5 with the flops at their top-final-6 sites         250.0 - 438.3  201      11
+top-final-6 as placed                                         253.4 - 437.9  201      11
+top-final-6 with the rows of the strip and the mouths back    253.7 - 438.0  201      11
+top-final-6 with the flops at their top-final-5 sites         235.3 - 427.6  386      10
+============================================================  =============  =======  ======
+
+The first and third rows repeat the runs exactly. In the last row the moved
+flops overlap other cells and the builder made 386 buffers, so only its
+latency is comparable.
+
+The figures of both routed trees are below. The sign-off rows come from
+each run's sign-off report. The rest come from ``make clock-tree-top`` on
+sign-off's DEF and slow-corner parasitics of each layout, as late arrivals
+from the ``clk`` port with the functional SDC's derates, so they read higher
+than sign-off's insertion delay, and only their change is compared.
+
+=============================================  ============  ============
+figure                                         top-final-5   top-final-6
+=============================================  ============  ============
+sign-off insertion delay, core_clk, SS         414.8 ps      452.9 ps
+sign-off skew, core_clk, SS                    21.7 ps       15.8 ps
+sign-off insertion delay, apb_clk, SS          166.7 ps      138.4 ps
+buffers built for clk, leaf buffers            232, 177      201, 162
+path depth of the clk tree                     5 to 10       5 to 11
+buffers in the routed tree, SRAM leaves too    239           208
+routed wire of the tree                        6,479 um      6,349 um
+root buffer from the ``clk`` port              63.2 um       77.7 um
+wire of port, root and first branch nets       63, 57, 133   78, 81, 241
+                                               um            um
+arrival at the level-3 buffers, mean           100.2 ps      122.4 ps
+arrival at the level-5 buffers, mean           218.2 ps      251.3 ps
+arrival at the tiles' pins, mean               265.6 ps      294.9 ps
+arrival at the top's 2,868 registers, mean     440.3 ps      480.9 ps
+=============================================  ============  ============
+
+The ``pclk`` tree lost a level (path depth 4 to 3), and its latency at the
+tree stage fell by 31 ps, which accounts for the 28 ps fall at sign-off. The builder reported a skew of 11.4 ps for the new core tree
+against 21.0 ps for the old one, and sign-off's skew fell with it, but the
+cause of that was not examined. The specification sets no limit on the
+insertion delay, and the port budgets count from the mean arrival, so the
+flow was not changed. The integration notes take the figure from each
+release's sign-off.
