@@ -406,9 +406,32 @@ top's netlist and SPEF at every port, are pessimistic by up to 13.3 ps on a
 hold check at the slow corner and 7.7 ps at the fast corner (both on
 ``tri_v0_x[12]``), and by up to 6.9 ps on a setup check. They are optimistic
 by at most 0.9 ps (earliest clock to output of ``scan_out[13]``) and 0.3 ps
-on a setup check. The tile's views are within 0.3 ps of flat timing. The
-hand-off SPEF is the layout tool's extraction, which read about 9% more wire
-capacitance than sign-off's extraction on tile-final-4 and top-final-4.
+on a setup check. The tile's views are within 0.3 ps of flat timing.
+
+The hand-off SPEF is the layout tool's extraction, and it reads more wire
+capacitance than sign-off's extraction of the same layout. ``make handoff``
+compares the two at each level, in total and net by net, and writes the
+comparison beside the views (``make handoff-spef`` repeats it on a built
+hand-off). It reads sign-off's slow-corner SPEF under ``build/signoff``, so
+the sign-off of the same layout must have run first, and it fails when
+either file cannot be read in full or the two do not share their nets. A
+net's total includes its coupling capacitance. The figures below are from
+the hand-off and the sign-off of clean-3.
+
+=================================  ==========  ==========
+figure                             rtu_tile    rtu_top
+=================================  ==========  ==========
+hand-off SPEF                      31.3 pF     135.8 pF
+sign-off extraction                28.6 pF     130.7 pF
+excess in total                    +9.3%       +3.9%
+excess on the median net           +14.5%      +8.8%
+nets read higher                   96.6%       92.2%
+excess on nets under 0.5 fF        +21.5%      +18.8%
+excess on nets of 10 fF or more    +4.0%       +2.9%
+=================================  ==========  ==========
+
+The excess falls as nets grow, and most of the top's capacitance lies in
+nets of 10 fF or more, so the top's total excess is the smaller.
 
 The views are built by the repository's Makefile from its own sources. The
 pin tables above are written from the abstract LEF by ``doc/pin_tables.py``

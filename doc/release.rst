@@ -75,11 +75,14 @@ Known limitations
   do not cover glitches, clock domain crossings or the shift mode.
 - Mutants survive that no port can show. They are listed with their
   reasons in the clarkia-RTU verification notes.
-- The hand-off SPEF is extracted by the layout tool, which read about 9%
-  more wire capacitance than sign-off's extraction on the layouts of
-  tile-final-4 and top-final-4, so the hand-off views are slightly
-  pessimistic against sign-off. The kit gives one set of extraction rules,
-  so the three corners' SPEF files are identical. On clean-3 the top's
+- The hand-off SPEF is extracted by the layout tool, which reads more wire
+  capacitance than sign-off's extraction, so the hand-off views are
+  slightly pessimistic against sign-off. Re-measured on the released
+  layouts of clean-3, the excess is 9.3% over the tile's nets (31.3 pF
+  against 28.6 pF) and 3.9% over the top's (135.8 pF against 130.7 pF),
+  and the hand-off reads higher on 97% and 92% of the nets. The kit
+  gives one set of extraction rules, so the three corners' SPEF files are
+  identical. On clean-3 the top's
   Liberty hold checks read up to 13.3 ps more than flat timing at its inputs
   (7.7 ps at the fast corner), and no arc reads more than 0.9 ps less.
 - In the top's GDS most cells of the tile's layout are drawn twice with the

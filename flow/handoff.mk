@@ -6,6 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
 HANDOFF_TILE_RUN ?=
 HANDOFF_TOP_RUN ?=
+HANDOFF_SIGNOFF ?= build/signoff
 
 # the tile
 HANDOFF_tile_DESIGN := rtu_tile
@@ -19,6 +20,7 @@ HANDOFF_tile_GDS_CHECK :=
 HANDOFF_tile_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v
 HANDOFF_tile_FLAT_PARASITICS :=
 HANDOFF_tile_RUN = $(HANDOFF_TILE_RUN)
+HANDOFF_tile_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_tile/parasitics/SS.spef
 
 # the top, with the tile's hand-off views and the SRAMs as black boxes
 HANDOFF_top_DESIGN := rtu_top
@@ -33,6 +35,7 @@ HANDOFF_top_GDS_CHECK := --block $(TILE_GDS) --black-box 'fake.*'
 HANDOFF_top_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v $(HANDOFF)/rtu_top/rtu_top.v
 HANDOFF_top_FLAT_PARASITICS := rtu_tile $(abspath $(HANDOFF))/rtu_tile/rtu_tile_CORNER.spef
 HANDOFF_top_RUN = $(HANDOFF_TOP_RUN)
+HANDOFF_top_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top/parasitics/SS.spef
 
 # what every script of a level reads, with $* the level
 handoff_design = $(HANDOFF_$*_DESIGN)
@@ -47,7 +50,7 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 # a step's log, shown when the step fails, and its verdicts and notes
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
-.PHONY: handoff handoff-tile handoff-top
+.PHONY: handoff handoff-tile handoff-top handoff-spef handoff-spef-tile handoff-spef-top
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
@@ -117,6 +120,15 @@ handoff-tile handoff-top: handoff-%:
 	$(PYTHON) flow/handoff/compare_ports.py --design $(handoff_design) \
 	  $(foreach corner,slow fast,--corner $(corner) $(handoff_checks)/ports_model_$(corner).txt $(handoff_checks)/ports_flat_$(corner).txt) \
 	  --report $(handoff_folder)/$(handoff_design)_flat_compare.rpt
+	$(MAKE) --no-print-directory handoff-spef-$*
 
 	$(PYTHON) flow/handoff/listing.py --design $(handoff_design) --folder $(handoff_folder) --run '$(HANDOFF_$*_RUN)' \
 	  $(foreach name,odb def v gds,--source $(HANDOFF_$*_BUILD)/final.$(name))
+
+# The SPEF of every corner holds the same values, so the slow one stands for all three. Sign-off's extraction of
+# the same layout must be in HANDOFF_SIGNOFF, where make signoff leaves it.
+handoff-spef: handoff-spef-tile handoff-spef-top
+
+handoff-spef-tile handoff-spef-top: handoff-spef-%:
+	$(PYTHON) flow/handoff/compare_spef.py --design $(handoff_design) --handoff $(handoff_folder)/$(handoff_design)_slow.spef \
+	  --signoff $(HANDOFF_$*_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt
