@@ -16,3 +16,12 @@ LAYOUT_FLOW_TOOL = OPENROAD_EXE=$(LAYOUT_EXE) LAYOUT_TOOL_SETTINGS=$(abspath too
 # laypnr's tree builder bounds skew (ps) only with its own -max_skew. CTS_ARGS replaces every tree option of
 # the flow, so the cells are named here too.
 TILE_TREE_OPTIONS = CTS_ARGS='-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 25'
+
+# the four programs, each found and answering --version, for the prerequisites of make signoff
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null && $$tool --version > /dev/null 2>&1 || { echo "missing tool: $$tool (tools/README.rst)"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
