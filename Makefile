@@ -14,7 +14,7 @@ include flow/handoff.mk
 include eco/eco.mk
 
 .PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
-        cell-accounting hold-paths pictures clean-build
+        prerequisites cell-accounting hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
 
@@ -69,15 +69,35 @@ floorplan-check: tile-floorplan-check tile-early-views
 
 ci: test bench mutants tile-place tile-place-check tile-equivalence early floorplan-check
 
+# what make signoff and the own checks call, so that a missing one stops the run in its first seconds
+PREREQUISITE_COMMANDS = $(SIGNOFF) openroad sta klayout verilator $(MAKE) patch sha256sum git $(PYTHON)
+PREREQUISITE_MODULES := pytest
+prerequisites:
+	@missing=0; \
+	$(MAKE) --no-print-directory tools-check || missing=1; \
+	if [ -z "$(FLOW_HOME)" ] || [ ! -f "$(FLOW_HOME)/Makefile" ] || [ ! -d "$(FLOW_HOME)/platforms/asap7" ]; then \
+	  echo "missing: OpenROAD-flow-scripts with its asap7 platform in FLOW_HOME ($(or $(FLOW_HOME),not set))"; missing=1; \
+	fi; \
+	for command in $(PREREQUISITE_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; missing=1; }; \
+	done; \
+	for module in $(PREREQUISITE_MODULES); do \
+	  $(PYTHON) -c "import $$module" 2> /dev/null || { echo "missing Python module: $$module in $(PYTHON)"; missing=1; }; \
+	done; \
+	$(KLAYOUT_PYTHON) -c "import klayout.db" 2> /dev/null || { echo "missing Python module: klayout in $(KLAYOUT_PYTHON)"; missing=1; }; \
+	if [ $$missing -ne 0 ]; then echo "prerequisites of make signoff missing, see Installing in README.md"; exit 1; fi
+	@echo "prerequisites of make signoff found"
+
 # every level from the sources to GDS, the full sign-off of each, then the project's own checks
 signoff:
+	$(MAKE) --no-print-directory prerequisites
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks:
+own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) checks/check_floorplan.py $(TILE_BUILD)/place.def --config flow/tile/config.mk
 	$(PYTHON) checks/check_datapath_sites.py $(TILE_BUILD)/datapath_sites.txt $(TILE_BUILD)/final.def

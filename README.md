@@ -52,6 +52,19 @@ the limits of release 1.0.
 The runs table (`runs/runs.rst`) lists the layout runs with their figures, and the records beside it give the
 causes and fixes, with excerpts of the sign-off reports.
 
+## Installing
+
+The machine's image carries `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout with its Python
+module, Verilator and the four tools of `tools/README.rst`. The rest is installed as `.ci/run` does it:
+
+```
+apt-get install make patch
+python3 -m pip install pytest
+```
+
+`make prerequisites` looks for every command and Python module that `make signoff` and the project's own checks
+call, and `make signoff` runs it first, so that a missing one stops the run at once with its name.
+
 ## Using the repository
 
 The project needs the installed `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts
