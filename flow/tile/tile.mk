@@ -43,7 +43,7 @@ $(TILE_BUILD)/grt.inputs: $(TILE_BUILD)/cts.def $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/grt.def $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/route.def $(filter %.sdc,$(TILE_ECO_MODES)) constraints/rtu_tile_common.sdc \
                           flow/eco.tcl $(TILE_BACK_SETTINGS)
-$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/eco.def $(TILE_BACK_SETTINGS)
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/eco.def $(TILE_BACK_SETTINGS) flow/gds_cells.py
 $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def constraints/rtu_tile_views.sdc flow/tile/views.tcl $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -114,12 +114,15 @@ $(TILE_BUILD)/eco.odb $(TILE_BUILD)/eco.def $(TILE_BUILD)/eco.sdc &: $(TILE_BUIL
 	$(call write_def,$(TILE_BUILD)/eco.odb,$(TILE_BUILD)/eco.def)
 	$(PYTHON) checks/check_datapath_sites.py $(TILE_BUILD)/datapath_sites.txt $(TILE_BUILD)/eco.def
 
-# final database, DEF, netlist, parasitics and GDS
+# final database, DEF, netlist, parasitics and GDS, with each library cell as the platform's GDS defines it
 $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def &: $(TILE_BUILD)/final.inputs
 	cp $(TILE_BUILD)/eco.odb $(TILE_RESULTS)/5_route.odb
 	cp $(TILE_BUILD)/eco.sdc $(TILE_RESULTS)/5_route.sdc
+	rm -f $(TILE_BUILD)/final.gds
 	$(TILE_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	for name in odb def v sdc spef gds; do cp $(TILE_RESULTS)/6_final.$$name $(TILE_BUILD)/final.$$name; done
+	for name in odb def v sdc spef; do cp $(TILE_RESULTS)/6_final.$$name $(TILE_BUILD)/final.$$name; done
+	$(PYTHON) flow/gds_cells.py --gds $(TILE_RESULTS)/6_final.gds --out $(TILE_BUILD)/final.gds \
+	  --platform-gds $(FLOW_HOME)/platforms/asap7/gds
 
 # LEF and one Liberty view a corner, each corner in a session of its own
 $(TILE_VIEWS)/rtu_tile.lef: $(TILE_BUILD)/views.inputs

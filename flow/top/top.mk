@@ -47,7 +47,7 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_BACK_SETTINGS) 
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.def $(TOP_BACK_SETTINGS)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.def $(TOP_BACK_SETTINGS)
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.def $(filter %.sdc,$(TOP_ECO_MODES)) flow/eco.tcl $(TOP_BACK_SETTINGS)
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.def $(TOP_BACK_SETTINGS) $(TILE_GDS)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.def $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -111,11 +111,16 @@ $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.sdc &: $(TOP_BUILD)/e
 	$(call write_def,$(TOP_BUILD)/eco.odb,$(TOP_BUILD)/eco.def)
 
 # final database, DEF, netlist, parasitics and GDS with the tiles merged in
+# The merge adds the tile's copies of the library cells and vias to the cells of the same name already loaded, so
+# every cell that two files define is cut back to one definition.
 $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def &: $(TOP_BUILD)/final.inputs
 	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_BUILD)/eco.sdc $(TOP_RESULTS)/5_route.sdc
+	rm -f $(TOP_BUILD)/final.gds
 	$(TOP_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	for name in odb def v sdc spef gds; do cp $(TOP_RESULTS)/6_final.$$name $(TOP_BUILD)/final.$$name; done
+	for name in odb def v sdc spef; do cp $(TOP_RESULTS)/6_final.$$name $(TOP_BUILD)/final.$$name; done
+	$(PYTHON) flow/gds_cells.py --gds $(TOP_RESULTS)/6_final.gds --out $(TOP_BUILD)/final.gds \
+	  --platform-gds $(FLOW_HOME)/platforms/asap7/gds --block $(TILE_GDS)
 
 top-check: $(TOP_BUILD)/place.def
 	python3 checks/check_top_floorplan.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(TOP_MACRO_LEFS)) --config flow/top/config.mk
