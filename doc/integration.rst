@@ -366,7 +366,8 @@ database, after the ECO stage, into ``build/handoff/rtu_top`` and
 checksums, the commit and the run. Each view is read back in the same
 target: the LEF and Liberty under a wrapper that instantiates the macro,
 the netlists and SPEF by the timer at each corner in both modes, and the GDS
-against the DEF's masters. A view that cannot be read fails the target.
+against the DEF's masters and the cells of the kit and the tile. A view that
+cannot be read fails the target.
 
 ==============  =============================================================
 view            content
@@ -398,3 +399,23 @@ capacitance than sign-off's extraction on tile-final-4 and top-final-4.
 The views are built by the repository's Makefile from its own sources. The
 pin tables above are written from the abstract LEF by ``doc/pin_tables.py``
 and are refreshed with each layout.
+
+GDS
+---
+
+Each cell is defined once in the GDS of either level, and a cell that the
+kit's cell library or the tile's GDS also defines holds exactly that
+definition. The GDS can therefore be merged with those files by cell name.
+
+The flow's merge adds the content of a cell to any cell of the same name
+that is already loaded. In the top's GDS of release 1.0 it drew the tile's
+151 library cells and five of its vias twice, once from the tile's GDS and
+once from the library or from the top's own vias. The final stage of each
+level cuts every such cell back to its definition in the kit's or the
+tile's GDS. It stops the build when a cell holds a shape or instance that
+its definition lacks, because that is a different cell under the same name.
+
+The read-back of ``make handoff`` fails a GDS in which a structure name
+occurs twice, or in which a cell differs from the kit's or the tile's cell
+of the same name, repeated shapes included. ``make test`` builds such files
+and sees the check fail on them.
