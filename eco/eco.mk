@@ -55,7 +55,7 @@ $(CULL_BUILD)/start.inputs: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.sdc
 $(CULL_BUILD)/patch.inputs: $(TOP_BUILD)/synth.v $(CULL_BUILD)/synth.v eco/cone_patch.py $(TILE_SLOW_LIB)
 $(CULL_BUILD)/eco.inputs: $(CULL_BUILD)/start.odb $(CULL_BUILD)/patch.tcl flow/cull/apply.tcl $(filter %.sdc,$(TOP_ECO_MODES)) \
                           $(TOP_BACK_SETTINGS)
-$(CULL_BUILD)/final.inputs: $(CULL_BUILD)/eco.odb $(TOP_BACK_SETTINGS) $(TILE_GDS)
+$(CULL_BUILD)/final.inputs: $(CULL_BUILD)/eco.odb $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(CULL_BUILD)/start.inputs $(CULL_BUILD)/patch.inputs $(CULL_BUILD)/eco.inputs $(CULL_BUILD)/final.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -83,8 +83,11 @@ $(CULL_BUILD)/eco.odb: $(CULL_BUILD)/eco.inputs
 $(CULL_BUILD)/final.gds $(CULL_BUILD)/final.def &: $(CULL_BUILD)/final.inputs
 	cp $(CULL_BUILD)/eco.odb $(CULL_RESULTS)/5_route.odb
 	cp $(CULL_BUILD)/start.sdc $(CULL_RESULTS)/5_route.sdc
+	rm -f $(CULL_BUILD)/final.gds
 	$(CULL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	for name in odb def v sdc spef gds; do cp $(CULL_RESULTS)/6_final.$$name $(CULL_BUILD)/final.$$name; done
+	for name in odb def v sdc spef; do cp $(CULL_RESULTS)/6_final.$$name $(CULL_BUILD)/final.$$name; done
+	$(PYTHON) flow/gds_cells.py --gds $(CULL_RESULTS)/6_final.gds --out $(CULL_BUILD)/final.gds \
+	  --platform-gds $(FLOW_HOME)/platforms/asap7/gds --block $(TILE_GDS)
 
 # whole-design repair as a check: any repair it would make is a fault of the ECO
 .PHONY: cull-repair-check
