@@ -128,10 +128,10 @@ class Stream:
     def reset(self, cycles):
         self.commands.append(Command(RESET, {"cycles": cycles}))
 
-    def finish(self):
+    def finish(self, both_flags=False):
         self.commands.append(Command(END))
         check_stream(self.commands)
-        records = run_stream(self.commands)
+        records = run_stream(self.commands, both_flags=both_flags)
         return records
 
 
@@ -149,13 +149,18 @@ def check_stream(commands):
     assert commands[-1].opcode == END
 
 
-def write_stream(directory, name, stream):
-    records = stream.finish()
+def write_stream(directory, name, stream, both_flags=False):
+    records = stream.finish(both_flags)
     path = directory / name
     path.write_text("".join(command.encode() + "\n" for command in stream.commands))
     hits = sum(record.flag for _, record in records)
     fraction = hits / len(records) if records else 0.0
     print(f"{name}: {len(stream.commands)} commands, {len(records)} tests, {hits} hits ({fraction:.1%})")
+    if both_flags:
+        tests = [command.fields for command in stream.commands if command.opcode == TEST]
+        assert all(test["flag_cull_disabled"] >= test["flag"] for test in tests)
+        unculled = sum(test["flag_cull_disabled"] for test in tests)
+        print(f"{name}: {unculled} hits with DEBUG.cull_disable set, {unculled - hits} of them back faces of culling rays")
     return records
 
 
@@ -216,7 +221,8 @@ def pick_test(generator, owners, own_fraction):
 
 # workload, latency, first, reset
 
-def workload(directory):
+# cull_disabled.hex is the same stream with the flags of DEBUG.cull_disable set as well, for release 1.1
+def workload(directory, name="workload.hex", both_flags=False):
     generator = random.Random(11)
     stream = Stream()
     owners = load_scene(stream, generator)
@@ -224,7 +230,7 @@ def workload(directory):
     for _ in range(1000):
         stream.test(*pick_test(generator, owners, 0.55))
     stream.drain()
-    return write_stream(directory, "workload.hex", stream)
+    return write_stream(directory, name, stream, both_flags)
 
 
 def latency(directory):
@@ -266,6 +272,29 @@ def reset_traffic(directory):
         stream.test(*pick_test(generator, owners, 0.5))
     stream.drain()
     return write_stream(directory, "reset.hex", stream)
+
+
+# culling rays against both windings, so that DEBUG.cull_disable decides many records
+def debug_traffic(directory):
+    generator = random.Random(18)
+    stream = Stream()
+    rays = [scene_ray(generator, cull_fraction=0.75, limited_fraction=0.1) for _ in range(64)]
+    for slot, ray in enumerate(rays):
+        stream.launch(slot, ray)
+    owners = [generator.randrange(64) for _ in range(256)]
+    for index, owner in enumerate(owners):
+        stream.fill(index, triangle_on_ray(generator, rays[owner], generator.getrandbits(32), 1.0, hit_fraction=0.9))
+    stream.drain()
+    for _ in range(600):
+        stream.test(*pick_test(generator, owners, 0.85))
+    stream.drain()
+    records = write_stream(directory, "debug.hex", stream, both_flags=True)
+    tests = [command.fields for command in stream.commands if command.opcode == TEST]
+    deciding = sum(test["flag"] != test["flag_cull_disabled"] for test in tests)
+    assert deciding >= len(tests) // 5, deciding
+    assert {sign_bit(record.det) for _, record in records if record.flag} == {0, 1}
+    print(f"debug.hex: {deciding} tests whose flag DEBUG.cull_disable decides")
+    return records
 
 
 # random tests at several scales
@@ -792,6 +821,8 @@ def main():
     tmax_cases(directory)
     first(directory)
     reset_traffic(directory)
+    workload(directory, "cull_disabled.hex", both_flags=True)
+    debug_traffic(directory)
 
 
 if __name__ == "__main__":

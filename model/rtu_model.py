@@ -202,16 +202,24 @@ def hit_decision(values, zero_exact, cull):
     return int(distance >= 0 and distance <= compare_value(values["D"]))
 
 
-def test_record(ray, triangle, tmax):
+# DEBUG.cull_disable judges every test as if its ray's cull flag were 0
+def test_record(ray, triangle, tmax, cull_disable=0):
+    return test_records(ray, triangle, tmax)[1 if cull_disable else 0]
+
+
+def test_records(ray, triangle, tmax):
     values, zero_exact = evaluate(ray, triangle, tmax)
-    return Record(
-        flag=hit_decision(values, zero_exact, ray.cull),
-        id=triangle.id,
-        t=values["T"],
-        det=values["det"],
-        u=values["U"],
-        v=values["V"],
-        w=values["W"],
+    return tuple(
+        Record(
+            flag=hit_decision(values, zero_exact, ray.cull and not cull_disable),
+            id=triangle.id,
+            t=values["T"],
+            det=values["det"],
+            u=values["U"],
+            v=values["V"],
+            w=values["W"],
+        )
+        for cull_disable in (0, 1)
     )
 
 
@@ -244,7 +252,8 @@ LAYOUTS = {
              ("sx", 32), ("sy", 32), ("sz", 32), ("cull", 1), ("tmax", 32)),
     FILL: (("index", 8), ("v0_x", 32), ("v0_y", 32), ("v0_z", 32), ("v1_x", 32), ("v1_y", 32), ("v1_z", 32),
            ("v2_x", 32), ("v2_y", 32), ("v2_z", 32), ("id", 32)),
-    TEST: (("slot", 6), ("tri", 8), ("flag", 1), ("id", 32), ("t", 32), ("det", 32), ("u", 32), ("v", 32), ("w", 32)),
+    TEST: (("slot", 6), ("tri", 8), ("flag", 1), ("id", 32), ("t", 32), ("det", 32), ("u", 32), ("v", 32), ("w", 32),
+           ("flag_cull_disabled", 1), ("cull_disabled_known", 1)),
     UPDATE: (("slot", 6), ("value", 32)),
     UPDATE_AT_NEXT: (("slot", 6), ("value", 32)),
     IDLE: (("cycles", 16),),
@@ -302,10 +311,15 @@ class RayTriangleUnit:
         self.tmax_store = [None] * SLOTS
         self.update_flags = [False] * SLOTS
         self.error = 0
+        self.cull_disable = 0
 
     def reset(self):
         self.update_flags = [False] * SLOTS
         self.error = 0
+        self.cull_disable = 0
+
+    def write_debug(self, value):
+        self.cull_disable = value & 1
 
     def launch(self, slot, ray):
         if sorted((ray.kx, ray.ky, ray.kz)) != [0, 1, 2]:
@@ -326,14 +340,19 @@ class RayTriangleUnit:
         return self.ray_store[slot].tmax
 
     def test(self, slot, index):
+        return self.test_both(slot, index)[1 if self.cull_disable else 0]
+
+    # the records of one test with DEBUG.cull_disable at 0 and at 1
+    def test_both(self, slot, index):
         ray = self.ray_store[slot]
         triangle = self.triangle_buffer[index]
         if ray is None or triangle is None:
             raise ValueError(f"test of slot {slot} and triangle {index} before launch or fill")
-        return test_record(ray, triangle, self.tmax(slot))
+        return test_records(ray, triangle, self.tmax(slot))
 
 
-def run_stream(commands, unit=None):
+# with both_flags, each test also carries its flag with DEBUG.cull_disable set, for the release 1.1 testbench
+def run_stream(commands, unit=None, both_flags=False):
     if unit is None:
         unit = RayTriangleUnit()
     records = []
@@ -348,8 +367,11 @@ def run_stream(commands, unit=None):
         elif command.opcode == RESET:
             unit.reset()
         elif command.opcode == TEST:
-            record = unit.test(values["slot"], values["tri"])
+            culled, unculled = unit.test_both(values["slot"], values["tri"])
+            record = unculled if unit.cull_disable else culled
             values.update(flag=record.flag, id=record.id, t=record.t, det=record.det, u=record.u, v=record.v, w=record.w)
+            if both_flags:
+                values.update(flag=culled.flag, flag_cull_disabled=unculled.flag, cull_disabled_known=1)
             records.append((values["slot"], record))
         elif command.opcode == END:
             break

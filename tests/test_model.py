@@ -15,8 +15,8 @@ def bits(value):
     return float_to_bits(value)
 
 
-def sheared_ray(tmax=100.0):
-    return Ray(0, 0, 0, 0, 1, 2, 0, 0, ONE, 0, bits(tmax))
+def sheared_ray(tmax=100.0, cull=0):
+    return Ray(0, 0, 0, 0, 1, 2, 0, 0, ONE, cull, bits(tmax))
 
 
 def sheared_triangle(first, second, third, identifier=0):
@@ -111,6 +111,55 @@ def test_nan_and_zero_determinant_miss():
     assert rtu_model.test_record(ray, triangle, CANONICAL_NAN).flag == 0
     flat = sheared_triangle((-1.0, -1.0), (0.0, 0.0), (1.0, 1.0))
     assert rtu_model.test_record(ray, flat, ray.tmax).flag == 0
+
+
+def test_cull_disable():
+    front = sheared_triangle((-1.0, -1.0), (0.0, 1.0), (1.0, -1.0))
+    back = sheared_triangle((-1.0, -1.0), (1.0, -1.0), (0.0, 1.0))
+    for cull in (0, 1):
+        ray = sheared_ray(cull=cull)
+        for triangle, culled in ((front, 0), (back, cull)):
+            default = rtu_model.test_record(ray, triangle, ray.tmax)
+            enabled = rtu_model.test_record(ray, triangle, ray.tmax, cull_disable=0)
+            disabled = rtu_model.test_record(ray, triangle, ray.tmax, cull_disable=1)
+            assert default == enabled
+            assert default.flag == 1 - culled
+            assert disabled.flag == 1
+            assert (disabled.t, disabled.det, disabled.u, disabled.v, disabled.w) == (default.t, default.det, default.u, default.v, default.w)
+
+
+def test_cull_disable_register():
+    unit = rtu_model.RayTriangleUnit()
+    unit.launch(3, sheared_ray(cull=1))
+    unit.fill(7, sheared_triangle((-1.0, -1.0), (1.0, -1.0), (0.0, 1.0)))
+    assert unit.test(3, 7).flag == 0
+    unit.write_debug(0xFFFFFFFF)
+    assert unit.cull_disable == 1
+    assert unit.test(3, 7).flag == 1
+    unit.write_debug(0xFFFFFFFE)
+    assert unit.test(3, 7).flag == 0
+    unit.write_debug(1)
+    unit.reset()
+    assert unit.test(3, 7).flag == 0
+    assert unit.ray_store[3].cull == 1
+
+
+def test_both_flags_in_stream():
+    commands = [
+        rtu_model.launch_command(0, sheared_ray(cull=1)),
+        rtu_model.fill_command(0, sheared_triangle((-1.0, -1.0), (1.0, -1.0), (0.0, 1.0))),
+        rtu_model.Command(rtu_model.TEST, {"slot": 0, "tri": 0}),
+        rtu_model.Command(rtu_model.END),
+    ]
+    rtu_model.run_stream(commands)
+    assert "flag_cull_disabled" not in commands[2].fields
+    plain = commands[2].encode()
+    rtu_model.run_stream(commands, both_flags=True)
+    fields = commands[2].fields
+    assert (fields["flag"], fields["flag_cull_disabled"], fields["cull_disabled_known"]) == (0, 1, 1)
+    word = int(commands[2].encode(), 16)
+    assert word >> 207 & 3 == 3
+    assert word & ~(3 << 207) == int(plain, 16)
 
 
 if __name__ == "__main__":
