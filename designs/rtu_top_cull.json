@@ -70,7 +70,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=apb"
+      "+test=apb",
+      "+test=debug",
+      "+test=cull_disabled"
     ]
   },
   "spec": "doc/specification.rst",
