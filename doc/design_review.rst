@@ -181,3 +181,52 @@ are runs of the top-level testbench.
      - The specification now gives the plan's rule (the value nearer the
        estimate) and the rate that the third unit adds.
      - None needed.
+
+Review of the release 1.1 plan
+==============================
+
+Rows E1 to E5 come from the review of the plan of release 1.1, which adds
+``DEBUG.cull_disable``. The runs named in the last column are runs of the
+testbench of 1.1 on the patched top (``make cull-bench``) and, where 1.0 is
+named, of the testbench of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E2
+     - A driver written for 1.0 may write ones into bits 31:1 of ``CTRL``,
+       which have no effect there, as the 1.0 testbench does in its case for
+       the unused bits. With ``cull_disable`` in one of those bits, such a
+       driver would switch culling off on 1.1 without knowing it. A driver
+       that probes 0x00C must also know what each release answers there.
+     - moderate
+     - ``DEBUG`` is a register of its own at 0x00C, and bits 31:1 of
+       ``CTRL`` keep no effect. The interface specification states that an
+       access to 0x00C ends with ``pslverr`` = 1 on 1.0 and gives the ``ID``
+       of each release.
+     - Run apb of both releases. Its case for the unused bits of ``CTRL``
+       is the same in both and, on 1.1, is followed by a read of ``DEBUG``
+       (0) and by the workload, whose culling rays are judged with culling.
+       Its probe of 0x00C expects ``pslverr`` on 1.0 and the register on
+       1.1. Run debug writes ``CTRL`` all ones and reads ``DEBUG`` as 0.
+   * - E5
+     - ``presetn`` is asserted while a write of ``DEBUG`` is in progress.
+       The master gets no response and cannot tell whether the tests that
+       follow are culled.
+     - moderate
+     - The specification states that such a write is performed once or not
+       at all, because the core performs an access only on the rise of the
+       synchronized request, and that a read of ``DEBUG`` after the reset
+       gives the value that every later test takes.
+     - Run debug: ``presetn`` falls 0 to 9 ``pclk`` cycles after the setup
+       phase of a write begins, in both directions, with tests streaming.
+       Writes cut in the setup phase or the first access cycle were dropped
+       and the later ones performed. ``DEBUG`` is read after each reset, the
+       tests in between switch at most once, and the tests after the read
+       take the value read.

@@ -125,3 +125,188 @@ SRAM pin equal to the RTL, which never reads ``scan_in``. These proofs do not
 cover glitches, clock-domain crossings or the shift mode. The testbench starts the
 design from all ones or zeros in sign-off, and from random states only in the
 simulator's own runs.
+
+Release 1.1
+===========
+
+The testbench of release 1.1 is the testbench above with the test change of
+the release applied to a copy, as the RTL change is. ``make cull-sources``
+applies both patches under ``build/rtu_top_cull/src``, and the design file
+of the patched top names the patched testbench. The testbench in ``tb/``
+stays the one of release 1.0 and still passes on it. Both releases read
+their cases from ``tests/cases``.
+
+The model takes ``DEBUG.cull_disable`` as an argument that is 0 unless it is
+given, so ``make cases`` writes the files of 1.0 byte for byte as before. The
+two files that it adds for 1.1, ``debug.hex`` and ``cull_disabled.hex``, carry
+for every test the hit flag with the bit set (bit 207 of the command word)
+and a mark that this flag is present (bit 208). A test that may take the bit
+at 1 fails if its case file has no such flag.
+
+Judging a test
+--------------
+
+The testbench keeps the changes of ``DEBUG.cull_disable`` in order and judges
+every record by the acceptance time of its test. A write of ``DEBUG`` opens a
+change at the ``pclk`` edge that begins its access phase, which is the edge
+that samples its setup phase, and closes it at the edge at which the access
+completes with ``pready`` = 1. A test accepted at or before the opening edge
+must give the record of the old value, one accepted at or after the closing
+edge the record of the new value, and one in between the record of either.
+A core reset is a change to 0 at the fall of ``rst_n``. The tests that it
+does not abort were accepted 53 edges or more before the fall, so none of
+them falls between.
+
+A write that ``presetn`` cuts short stays open until the read of ``DEBUG``
+that follows the reset completes. Its new value is the value read, which
+must be the old or the written one. Two checks hold every window as a whole,
+because the core performs a write at one edge. Once a test of a window has
+taken the new value, no later test of it may take the old one, and no test
+may have taken the written value of a write that the read shows was dropped.
+
+Runs
+----
+
+The twelve runs take 2.4 to 4.9 s together in Verilator. Every run of 1.0 is
+kept with the changes below, and two runs are new.
+
+=============  ===============================================================
+run            content in 1.1
+=============  ===============================================================
+all            ``ID`` reads 0x52545502, and every register check also reads
+               ``DEBUG``
+apb            0x00C is read as ``DEBUG`` (0 after reset, 1 after all ones are
+               written, 0 after 0xFFFFFFFE) where 1.0 expects ``pslverr``. The
+               case for the unused bits of ``CTRL`` is unchanged and is
+               followed by a read of ``DEBUG`` and by the workload, whose
+               culling rays are judged with culling
+debug          ``debug.hex``: 64 rays, three quarters of them with the cull
+               flag, 256 triangles of both windings and 600 tests, of which
+               199 change their flag with the bit set; the register checks,
+               the writes in mid-traffic, the core reset and the ``presetn``
+               sweep below
+cull_disabled  the workload's 1,000 tests with requests always valid and
+               ``DEBUG.cull_disable`` written 1 before the first; 406 hits
+               against 358 with the bit clear, and ``DEBUG`` reads 1 at the
+               end
+=============  ===============================================================
+
+The run debug proceeds in five steps, with the 600 tests repeated for as long
+as each step needs traffic:
+
+1. ``ID``, then ``DEBUG`` at reset, after writes of all ones, 0xFFFFFFFE, 1
+   and 0x80000000, the unaligned addresses 0x00D to 0x00F, and ``CTRL``
+   written all ones, which leaves ``DEBUG`` at 0.
+2. The 600 tests once with the bit at 0.
+3. 24 writes of ``DEBUG`` in mid-traffic, 0 to 1 and 1 to 0 in turn, with
+   the other bits set in half of them and gaps of 0 to 4 ``pclk`` cycles, so
+   that the windows meet the core clock at many offsets.
+4. The bit written 1, ``rst_n`` held low for 36 cycles with tests streaming,
+   ``DEBUG`` read as 0 after it and the tests after it judged with culling.
+5. ``presetn`` pulsed alone with the bit at 1, which reads 1 afterwards. Then
+   ``presetn`` falls 0 to 9 ``pclk`` cycles after the setup phase of a write
+   begins, once for a write of 1 over 0 and once for 0 over 1, is held for
+   30 ns, and ``DEBUG`` is read at once after it.
+
+Results
+-------
+
+The figures below come from run bench_rtu_top_cull (``make cull-bench`` at
+commit 6a7d666). Besides the ``presetn`` sweep, 31 writes were made in
+mid-traffic, and 1,843 tests fell inside their windows, 59 or 60 in each. Of
+these, 594 tests had records that differ with the bit, and 257 of them took
+the old value and 337 the new one. The new value was first taken 30.1 ns
+after the edge that begins the access phase, and the old value last taken
+40.1 ns before the completing edge.
+
+.. table:: Writes of ``DEBUG`` with ``presetn`` falling in them (run bench_rtu_top_cull)
+
+   ============================================  ============  ============
+   ``presetn`` falls, after the setup begins     write of 1    write of 0
+                                                 over 0        over 1
+   ============================================  ============  ============
+   0 cycles (setup phase)                        dropped       dropped
+   1 cycle (first access cycle)                  dropped       dropped
+   2 to 6 cycles (access phase, no ``pready``)   performed     performed
+   7 to 9 cycles (access completed)              performed     performed
+   ============================================  ============  ============
+
+In every case ``DEBUG`` read back the value that the tests after the read
+took, and the tests between switched at most once.
+
+Runs that must fail
+-------------------
+
+Each of these was run by hand from copies under ``build/``, outside the
+committed configuration, and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - result
+   * - 1.1 testbench on the RTL of 1.0
+     - all 12 runs fail on ``ID`` (0x52545501), and run cull_disabled
+       fails first on its write of ``DEBUG``, which ends with ``pslverr``
+   * - window that expects the new value from the edge that begins the
+       access phase
+     - run debug fails on the first write in mid-traffic (flag 1/0)
+   * - window that expects the new value 5 ``pclk`` edges before the
+       completing edge
+     - run debug fails on the first write in mid-traffic
+   * - the read after a cut write taken as the old value
+     - run debug fails (16 tests took the value of a write that was not
+       performed)
+   * - ``DEBUG`` not cleared by the core reset
+     - run debug fails after the core reset
+   * - ``op_cull`` without ``DEBUG.cull_disable``
+     - runs debug and cull_disabled fail on records
+   * - ``DEBUG`` read as 0
+     - runs apb, debug and cull_disabled fail
+   * - bit 31 of the write data taken in place of bit 0
+     - runs apb, debug and cull_disabled fail
+   * - tiles 4 to 7 given the bit 20 core cycles late
+     - run debug fails (a test takes the old value after one took the new)
+   * - writes of ``DEBUG`` started 7 ns after a falling ``pclk`` edge, so
+       that no edge samples their setup phase
+     - run debug fails (an access phase without a setup phase)
+
+A window that expects the new value one or three ``pclk`` edges before the
+completing edge passes. The RTL switches at least 40.1 ns before that edge
+and 30.1 ns after the opening edge, so a record differs only when the window
+is five edges early. At four edges the run fails only because no window then
+holds a test of the new value. A window wrong by one edge would show only on
+an RTL that switches close to either edge, which the interface allows.
+
+Coverage and mutants
+--------------------
+
+Run mutants_rtu_top_cull (``make cull-mutants`` at commit 6a7d666) covered
+672 of 672 lines and 178 of 178 branches. It caught 28 of 30 mutants in the
+full draw and 16 of 20 in control logic, two more of which were proved
+equivalent. The draw placed no mutant in the logic of ``DEBUG``, so the
+hand-made faults above stand for it. The survivors are of the kinds listed for 1.0 and cannot be shown at a
+port:
+
+======================================  ======================================
+mutant                                  reason
+======================================  ======================================
+rounding carry stuck at 0 in the        as in 1.0, the normal path packs an
+overflow test of ``rtu_fma_round``      exponent of 255 with a zero fraction,
+(``u_tile_1.u_fma_2``)                  which is infinity
+tmax store read enable stuck at 1       extra reads change the read data only
+                                        in cycles in which nothing takes it
+issue stuck at 1 in ``u_tile_7`` and    the stage-1 register then loads in
+``u_tile_3`` (unit 2) and ``u_tile_0``  cycles whose results no register
+(unit 1), and the schedule's issue of   takes
+unit 1 in ``u_tile_3`` stuck at 1
+======================================  ======================================
+
+Not covered
+-----------
+
+A write of ``DEBUG`` in progress when ``rst_n`` falls is not judged, and the
+testbench fails rather than judge it. The 1.1 runs were not simulated on a
+netlist here, since gate-level simulation is part of the full sign-off run.
+The window figures are those of the RTL under the ``pclk`` phase of each run.
