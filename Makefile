@@ -12,8 +12,9 @@ include tools/equivalence/equivalence.mk
 include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/bench.mk
 
-.PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
+.PHONY: all test cases bench mutants mutants-tile mutants-top early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
         prerequisites cell-accounting hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
@@ -32,8 +33,12 @@ bench:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_tile
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_top
 
-mutants:
+mutants: mutants-tile mutants-top
+
+mutants-tile:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_tile
+
+mutants-top:
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_top
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
@@ -67,7 +72,14 @@ tile-floorplan-check: tile-place
 floorplan-check: tile-floorplan-check tile-early-views
 	$(MAKE) --no-print-directory top-place top-check $(TOP_EARLY_VIEWS)
 
-ci: test bench mutants tile-place tile-place-check tile-equivalence early floorplan-check
+# The top's draw runs on the sources of release 1.1, whose testbench keeps every case of 1.0, because both
+# top draws do not fit in CI's 20 minutes; make signoff runs both.
+CI_STEPS := test bench cull-bench mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
+            floorplan-check
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 # what make signoff and the own checks call, so that a missing one stops the run in its first seconds
 PREREQUISITE_COMMANDS = $(SIGNOFF) openroad sta klayout verilator $(MAKE) patch sha256sum git z3 $(PYTHON)
