@@ -199,6 +199,21 @@ named, of the testbench of 1.0.
      - severity
      - fix, or reason for none
      - covered by
+   * - E1
+     - The ECO's timing repair, run on the whole start database, resizes or
+       moves start cells around the new ones. The layout then differs from
+       the signed-off one outside the change, and the reasons for 1.0's
+       sign-off no longer hold there.
+     - major
+     - Every start cell is locked while the new cells are legalized, hold
+       and slew are mended by buffers inserted on named pins of the change,
+       and whole-design repair runs only as a check that must find nothing
+       to do (specification, section ECO of release 1.1).
+     - The [frozen] check of ``signoff/rtu_top_cull.toml`` (placement and
+       clock tree kept, only the removed gates and the new sink excepted)
+       with goals of 0 moved and 0 resized cells: run cull-1 and the clean
+       run clean-4. The repair check fails on a bad input (runs record Top:
+       the ECO of release 1.1).
    * - E2
      - A driver written for 1.0 may write ones into bits 31:1 of ``CTRL``,
        which have no effect there, as the 1.0 testbench does in its case for
@@ -215,6 +230,24 @@ named, of the testbench of 1.0.
        (0) and by the workload, whose culling rays are judged with culling.
        Its probe of 0x00C expects ``pslverr`` on 1.0 and the register on
        1.1. Run debug writes ``CTRL`` all ones and reads ``DEBUG`` as 0.
+   * - E3
+     - The ECO's make rules write into the base's build folder or redo its
+       stages, so that the layout signed off as 1.0 is no longer the one
+       that 1.1 starts from.
+     - major
+     - The ECO has its own build folder (``build/rtu_top_cull``), flow
+       variant and rules. Its start is a copy of the base's database after
+       its ECO stage, which the base's rules never read back.
+     - One ``make signoff`` from a fresh clone signs off ``rtu_tile``,
+       ``rtu_top`` and ``rtu_top_cull`` (clean run clean-4).
+   * - E4
+     - The ECO's sign-off configuration, written beside the base's, could
+       carry limits of its own and drift from the locked ones.
+     - moderate
+     - ``signoff/rtu_top_cull.toml`` includes the locked
+       ``signoff/rtu_top_cull.limits.toml`` and adds no limit.
+     - The lock check of ``rtu_top_cull`` in CI (``make cull-bench``) and
+       in the clean run clean-4.
    * - E5
      - ``presetn`` is asserted while a write of ``DEBUG`` is in progress.
        The master gets no response and cannot tell whether the tests that
