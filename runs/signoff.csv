@@ -29,3 +29,19 @@ rtu_top,setup_slack_ns,0.1102
 rtu_top,synth_cells,8717
 rtu_top,timed_endpoints,22484
 rtu_top,wire_length_um,705217
+rtu_top_cull,bench_kilotest_cycles,1249
+rtu_top_cull,bench_latency_cycles,55
+rtu_top_cull,cell_area_um2,2943.98
+rtu_top_cull,core_area_um2,114155
+rtu_top_cull,die_area_um2,117566
+rtu_top_cull,excepted_endpoints,372
+rtu_top_cull,exceptions,22
+rtu_top_cull,hold_slack_ns,0.007632
+rtu_top_cull,max_delays_ns,0.941176
+rtu_top_cull,multicycles,19
+rtu_top_cull,period_ns,0.941176
+rtu_top_cull,power_mw,63.0035
+rtu_top_cull,setup_slack_ns,0.111679
+rtu_top_cull,synth_cells,8710
+rtu_top_cull,timed_endpoints,22488
+rtu_top_cull,wire_length_um,706608
