@@ -8,10 +8,10 @@ include tools/tools.mk
 include tools/top.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
-include tools/equivalence/equivalence.mk
-include flow/checks.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/checks.mk
+include tools/equivalence/equivalence.mk
+include flow/handoff.mk
 
 .PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
         cell-accounting hold-paths pictures clean-build

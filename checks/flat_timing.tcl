@@ -1,3 +1,4 @@
+set design $::env(FLAT_DESIGN)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set process [dict get {slow SS fast FF} $corner]
@@ -55,8 +56,8 @@ set parasitics [format "top %s, tiles %s, %s clocks" [expr {$top_parasitics eq "
   [expr {$tile_parasitics eq "" ? "without parasitics" : "extracted"}] [expr {$propagated ? "propagated" : "ideal"}]]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-set summary [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends), %d tiles, %s" \
-  $mode $corner $setup $total $setup_count $hold $hold_total $hold_count [llength $tiles] $parasitics]
+set summary [format "flat %s %s %s: setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends), %d tiles, %s" \
+  $design $mode $corner $setup $total $setup_count $hold $hold_total $hold_count [llength $tiles] $parasitics]
 set status [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
 
 set channel [open $report w]

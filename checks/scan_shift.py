@@ -330,6 +330,60 @@ class Design:
             net = module.find(nets[0])
 
 
+def register_name(flop):
+    return flop.split("$")[0]
+
+
+# Each register that an ECO added either lies on one chain, which is then one flop longer than in the layout
+# the ECO started from, or stays a plain flop. Every other chain keeps its length.
+def compare_chains(chain_flops, reference_lengths, added, scan_flops, plain_flops):
+    notes = []
+    failures = []
+    if len(chain_flops) != len(reference_lengths):
+        failures.append(f"{len(chain_flops)} chains, the reference has {len(reference_lengths)}")
+    expected = dict(reference_lengths)
+    for register in added:
+        on_chains = [(chain, flops.index(flop), flop) for chain, flops in sorted(chain_flops.items())
+                     for flop in flops if register_name(flop) == register]
+        plain = [flop for flop in plain_flops if register_name(flop) == register]
+        loose = [flop for flop in scan_flops if register_name(flop) == register
+                 and not any(flop == name for _, _, name in on_chains)]
+        if len(on_chains) + len(plain) + len(loose) > 1:
+            failures.append(f"{register}: {len(on_chains) + len(plain) + len(loose)} flops of that name")
+        elif on_chains:
+            chain, position, _ = on_chains[0]
+            expected[chain] = expected.get(chain, 0) + 1
+            length = len(chain_flops[chain])
+            notes.append(f"{register} is scanned: flop {length - position} of {length} from scan_in[{chain}], "
+                         f"so chain {chain} is one flop longer than in the reference")
+        elif plain:
+            notes.append(f"{register} is not scanned: a plain flop on no chain")
+        elif loose:
+            failures.append(f"{register} is a scan flop on no chain")
+        else:
+            notes.append(f"{register} is not in the netlist")
+    for chain in sorted(chain_flops):
+        length = len(chain_flops[chain])
+        if chain not in expected:
+            failures.append(f"chain {chain} has no counterpart in the reference")
+        elif length != expected[chain]:
+            failures.append(f"chain {chain} has {length} flops, expected {expected[chain]} "
+                            f"(reference {reference_lengths[chain]})")
+    matched = sum(1 for chain in chain_flops if len(chain_flops[chain]) == expected.get(chain))
+    notes.append(f"{matched} of {len(chain_flops)} chains as long as expected from the reference")
+    return notes, failures
+
+
+def trace_lengths(design, chains):
+    lengths = {}
+    for chain in range(chains):
+        source, flops, _ = design.trace(f"scan_out[{chain}]")
+        if source != f"scan_in[{chain}]":
+            raise ChainError(f"chain {chain} starts at {source}", flops)
+        lengths[chain] = len(flops)
+    return lengths
+
+
 def pattern(length, seed):
     # no run of eight equal bits, so the marker and its inverse appear nowhere in the pattern
     generator = random.Random(seed)
@@ -401,11 +455,15 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--clock", action="append", help="clock ports, clk and pclk where present by default")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reference", help="top netlist of the layout that an ECO started from, with the same blocks")
+    parser.add_argument("--added", action="append", default=[],
+                        help="register that the ECO added, which may join a chain or stay unscanned")
     arguments = parser.parse_args()
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    design = Design(read_netlists(arguments.netlists), arguments.top)
+    blocks = read_netlists(arguments.netlists[1:])
+    design = Design({**blocks, **read_netlists(arguments.netlists[:1])}, arguments.top)
     module = design.modules[arguments.top]
     chains = len(module.bits("scan_out"))
     clocks = arguments.clock or [port for port in ("clk", "pclk") if port in module.directions]
@@ -414,6 +472,7 @@ def main():
     failures = {}
     traced = {}
     on_chains = []
+    chain_flops = {}
     for chain in range(chains):
         try:
             source, flops, inversions = design.trace(f"scan_out[{chain}]")
@@ -422,6 +481,7 @@ def main():
             on_chains += error.flops
             continue
         on_chains += flops
+        chain_flops[chain] = flops
         if source != f"scan_in[{chain}]":
             failures[chain] = f"starts at {source}"
         elif not flops:
@@ -438,6 +498,27 @@ def main():
     plain_flops = design.flops("DFF")
     if plain_flops:
         print(f"{len(plain_flops)} plain flops, among them {', '.join(sorted(plain_flops)[:3])}")
+
+    # lengths against the reference layout
+    reference_failures = []
+    if arguments.reference:
+        reference = Design({**blocks, **read_netlists([arguments.reference])}, arguments.top)
+        try:
+            reference_lengths = trace_lengths(reference, len(reference.modules[arguments.top].bits("scan_out")))
+        except ChainError as error:
+            reference_failures.append(f"reference {arguments.reference} not traced: {error}")
+        else:
+            print(f"reference {arguments.reference}: {sum(reference_lengths.values())} flops on "
+                  f"{len(reference_lengths)} chains")
+            if len(chain_flops) == chains:
+                notes, reference_failures = compare_chains(chain_flops, reference_lengths, arguments.added,
+                                                           scan_flops, plain_flops)
+                for note in notes:
+                    print(f"NOTE {note}")
+            else:
+                reference_failures.append("chains not all traced, so not compared with the reference")
+    elif arguments.added:
+        reference_failures.append("--added needs --reference")
 
     # stream: pattern of chain length, marker, then zeros
     streams = {}
@@ -501,7 +582,9 @@ def main():
         print(f"FAIL: {len(off_chains)} scan flops on no chain, among them {', '.join(sorted(off_chains)[:3])}")
     if repeated:
         print(f"FAIL: {repeated} scan flops on more than one chain")
-    sys.exit(1 if failures or off_chains or repeated else 0)
+    for failure in reference_failures:
+        print(f"FAIL: {failure}")
+    sys.exit(1 if failures or off_chains or repeated or reference_failures else 0)
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ module xprop_tb;
   localparam int RECORD_LIMIT = 80;
   localparam int APB_LIMIT = 100;
   localparam int MESSAGE_LIMIT = 10;
-  localparam logic [31:0] ID_VALUE = 32'h52545501;
+  parameter logic [31:0] ID_VALUE = 32'h52545501;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
