@@ -6,6 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_MEMORIES := fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
 HANDOFF_TILE_RUN ?=
 HANDOFF_TOP_RUN ?=
+HANDOFF_CULL_RUN ?=
 
 # the tile
 HANDOFF_tile_DESIGN := rtu_tile
@@ -34,9 +35,27 @@ HANDOFF_top_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v $(HANDOFF)/rtu_top/rt
 HANDOFF_top_FLAT_PARASITICS := rtu_tile $(abspath $(HANDOFF))/rtu_tile/rtu_tile_CORNER.spef
 HANDOFF_top_RUN = $(HANDOFF_TOP_RUN)
 
+# the top of release 1.1, an ECO on the routed top of 1.0 that keeps its outline and pins
+# Its views are named rtu_top like those of 1.0 and go into a folder of their own, and the layout tool works in
+# a folder of its own so that the logs of 1.0 stay. HANDOFF_cull_SAME_AS names the views whose abstract and
+# pins these must equal.
+HANDOFF_cull_DESIGN := rtu_top
+HANDOFF_cull_FOLDER := rtu_top_cull
+HANDOFF_cull_BUILD := $(CULL_BUILD)
+HANDOFF_cull_FLOW = $(TOP_BACK_FLOW) WORK_HOME=$(abspath $(CULL_BUILD)/flow)
+HANDOFF_cull_CLOCKS := $(HANDOFF_top_CLOCKS)
+HANDOFF_cull_MEMORIES := $(HANDOFF_top_MEMORIES)
+HANDOFF_cull_BLOCK_LIBS := $(HANDOFF_top_BLOCK_LIBS)
+HANDOFF_cull_MACRO_LEFS := $(HANDOFF_top_MACRO_LEFS)
+HANDOFF_cull_GDS_CHECK := $(HANDOFF_top_GDS_CHECK)
+HANDOFF_cull_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v $(HANDOFF)/rtu_top_cull/rtu_top.v
+HANDOFF_cull_FLAT_PARASITICS := $(HANDOFF_top_FLAT_PARASITICS)
+HANDOFF_cull_RUN = $(HANDOFF_CULL_RUN)
+HANDOFF_cull_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+
 # what every script of a level reads, with $* the level
 handoff_design = $(HANDOFF_$*_DESIGN)
-handoff_folder = $(abspath $(HANDOFF))/$(handoff_design)
+handoff_folder = $(abspath $(HANDOFF))/$(or $(HANDOFF_$*_FOLDER),$(handoff_design))
 handoff_checks = $(handoff_folder)/readback
 HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DESIGN=$(handoff_design) HANDOFF_FOLDER=$(handoff_folder) \
               HANDOFF_CLOCKS='$(HANDOFF_$*_CLOCKS)' HANDOFF_MEMORIES='$(HANDOFF_$*_MEMORIES)' \
@@ -47,15 +66,17 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 # a step's log, shown when the step fails, and its verdicts and notes
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
-.PHONY: handoff handoff-tile handoff-top
+.PHONY: handoff handoff-tile handoff-top handoff-cull
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
 	$(MAKE) --no-print-directory handoff-top
+	$(MAKE) --no-print-directory handoff-cull
 
 # Views of the final stage as it stands: the layout is no prerequisite, so that a hand-off never starts a
-# layout run. The top reads the tile's hand-off, so handoff-tile comes first.
-handoff-tile handoff-top: handoff-%:
+# layout run. The tops read the tile's hand-off, so handoff-tile comes first, and the views of 1.1 are compared
+# with those of 1.0, so handoff-top comes before handoff-cull.
+handoff-tile handoff-top handoff-cull: handoff-%:
 	for name in odb def gds; do \
 	  test -s $(HANDOFF_$*_BUILD)/final.$$name || { echo "no $(HANDOFF_$*_BUILD)/final.$$name"; exit 1; }; \
 	done
@@ -117,6 +138,11 @@ handoff-tile handoff-top: handoff-%:
 	$(PYTHON) flow/handoff/compare_ports.py --design $(handoff_design) \
 	  $(foreach corner,slow fast,--corner $(corner) $(handoff_checks)/ports_model_$(corner).txt $(handoff_checks)/ports_flat_$(corner).txt) \
 	  --report $(handoff_folder)/$(handoff_design)_flat_compare.rpt
+
+	# abstract, pins and ports against the views that these must equal
+	$(if $(HANDOFF_$*_SAME_AS),$(PYTHON) flow/handoff/compare_views.py --design $(handoff_design) \
+	  --reference $(HANDOFF_$*_SAME_AS) --views $(handoff_folder) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+	  $(call handoff_log,$(handoff_checks)/same_views.log))
 
 	$(PYTHON) flow/handoff/listing.py --design $(handoff_design) --folder $(handoff_folder) --run '$(HANDOFF_$*_RUN)' \
 	  $(foreach name,odb def v gds,--source $(HANDOFF_$*_BUILD)/final.$(name))

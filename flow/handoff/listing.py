@@ -31,7 +31,7 @@ def stamp(path):
 lines = [
     f"hand-off views of {args.design}",
     f"commit {git('describe', '--always', '--dirty')} ({git('rev-parse', 'HEAD')})",
-    f"run {args.run or 'not named (HANDOFF_TILE_RUN, HANDOFF_TOP_RUN)'}",
+    f"run {args.run or 'not named (HANDOFF_TILE_RUN, HANDOFF_TOP_RUN, HANDOFF_CULL_RUN)'}",
     f"written {time.strftime('%Y-%m-%d %H:%M:%S')}",
     "",
     "final stage",
