@@ -398,3 +398,28 @@ capacitance than sign-off's extraction on tile-final-4 and top-final-4.
 The views are built by the repository's Makefile from its own sources. The
 pin tables above are written from the abstract LEF by ``doc/pin_tables.py``
 and are refreshed with each layout.
+
+Views of release 1.1
+--------------------
+
+The top of release 1.1 keeps the module name ``rtu_top``, so its views have
+the same file names as those of 1.0 and are placed in a folder of their own,
+``build/handoff/rtu_top_cull``. ``make handoff`` builds them from
+``build/rtu_top_cull/final.odb`` after the views of 1.0 (target
+``handoff-cull``) and reads them back in the same way. They must then equal
+the views of 1.0 in everything that the integrator places and wires to:
+
+* the abstract LEF, statement by statement: outline, class, obstructions,
+  and every pin's direction, use, layers and shapes, with the pins in the
+  order of the file
+* the pins and buses of the Liberty view at each corner, with their
+  directions and bus types, in order
+* the ports of the netlist, in order, with their directions and widths
+
+Numbers are compared by value, and comment lines are ignored. Any difference
+fails the target (``flow/handoff/compare_views.py``), so the pin tables and
+the placement of the macro stay those of 1.0. Timing, parasitics, the
+netlists' cells and the GDS differ by the ECO and are read back, not
+compared. ``tests/test_compare_views.py`` shows the comparison failing on a
+moved pin, a pin on another layer, a changed outline, a changed pin order
+and a changed pin direction.

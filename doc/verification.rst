@@ -113,6 +113,48 @@ was seen to fail once on a bad input.
    * - ``checks/flat_timing.tcl``
      - setup and hold of the top with the eight tiles flat, with each copy's parasitics
 
+Own checks of release 1.1
+-------------------------
+
+The top of release 1.1 is the routed top of 1.0 with the ECO of
+``DEBUG.cull_disable`` (``build/rtu_top_cull``). ``make own-checks-cull`` runs
+on it every own check that reads the final layout or the RTL of a top. The
+targets ``xprop``, ``scan-shift-top``, ``flat-timing`` and ``top-equivalence``
+take the make variable ``CHECK_TOP``, which is ``rtu_top`` (release 1.0) unless
+it is set to ``rtu_top_cull``. The floorplan checks read the placement stage,
+which the ECO does not have, and the tile is that of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on the top of release 1.1
+   * - ``checks/check_slvt.py``
+     - the ECO's final DEF
+   * - ``checks/check_xprop.sh``
+     - the patched RTL, with the bench expecting ``ID`` = 0x52545502
+   * - ``checks/scan_shift.py``
+     - every chain of the ECO's layout, and each chain's length against the
+       same chain of the routed top of 1.0
+   * - ``checks/flat_timing.tcl``
+     - sign-off's netlist and parasitics of the ECO, with the tiles of 1.0
+   * - ``top-equivalence``
+     - the ECO's netlist equal to the patched RTL, as for 1.0
+
+The ECO may put ``u_regs.debug_cull_disable`` on a chain or leave it a plain
+flop. The scan check prints which. A chain that holds the register must be
+exactly one flop longer than in 1.0, and every other chain must keep its
+length. The check only notes a netlist without the register, because the
+equivalence proof is what shows that it is there.
+
+The new parts were seen to fail on bad inputs. The chain comparison failed on
+a netlist of the top of 1.0 with a flop bypassed in chain 16, and on one with
+a flop added to chain 19 under another name. The equivalence proof failed on
+the netlist of 1.0 against the patched RTL, first at ``prdata[0]``. The
+four-state check failed on the patched RTL with the identifier of 1.0, and on
+the RTL of 1.0 with that of 1.1. ``tests/test_scan_compare.py`` keeps the
+cases of the chain comparison.
+
 Not covered
 ===========
 
