@@ -12,9 +12,10 @@ include eco/eco.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk
 include flow/handoff.mk
+include eco/bench.mk
 
-.PHONY: all test cases bench mutants early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
-        cell-accounting hold-paths pictures clean-build
+.PHONY: all test cases bench mutants mutants-tile mutants-top early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
+        prerequisites cell-accounting hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
 
@@ -32,8 +33,12 @@ bench:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_tile
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_rtu_top
 
-mutants:
+mutants: mutants-tile mutants-top
+
+mutants-tile:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_tile
+
+mutants-top:
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_top
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies
@@ -67,17 +72,47 @@ tile-floorplan-check: tile-place
 floorplan-check: tile-floorplan-check tile-early-views
 	$(MAKE) --no-print-directory top-place top-check $(TOP_EARLY_VIEWS)
 
-ci: test bench mutants tile-place tile-place-check tile-equivalence early floorplan-check
+# The top's draw runs on the sources of release 1.1, whose testbench keeps every case of 1.0, because both
+# top draws do not fit in CI's 20 minutes; make signoff runs both.
+CI_STEPS := test bench cull-bench mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
+            floorplan-check
+ci: $(CI_STEPS)
 
-# every level from the sources to GDS, the full sign-off of each, then the project's own checks
+ci-steps:
+	@echo $(CI_STEPS)
+
+# what make signoff and the own checks call, so that a missing one stops the run in its first seconds
+PREREQUISITE_COMMANDS = $(SIGNOFF) openroad sta klayout verilator $(MAKE) patch sha256sum git z3 $(PYTHON)
+PREREQUISITE_MODULES := pytest
+prerequisites:
+	@missing=0; \
+	$(MAKE) --no-print-directory tools-check || missing=1; \
+	if [ -z "$(FLOW_HOME)" ] || [ ! -f "$(FLOW_HOME)/Makefile" ] || [ ! -d "$(FLOW_HOME)/platforms/asap7" ]; then \
+	  echo "missing: OpenROAD-flow-scripts with its asap7 platform in FLOW_HOME ($(or $(FLOW_HOME),not set))"; missing=1; \
+	fi; \
+	for command in $(PREREQUISITE_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; missing=1; }; \
+	done; \
+	for module in $(PREREQUISITE_MODULES); do \
+	  $(PYTHON) -c "import $$module" 2> /dev/null || { echo "missing Python module: $$module in $(PYTHON)"; missing=1; }; \
+	done; \
+	$(KLAYOUT_PYTHON) -c "import klayout.db" 2> /dev/null || { echo "missing Python module: klayout in $(KLAYOUT_PYTHON)"; missing=1; }; \
+	if [ $$missing -ne 0 ]; then echo "prerequisites of make signoff missing, see Installing in README.md"; exit 1; fi
+	@echo "prerequisites of make signoff found"
+
+# every level from the sources to GDS, the ECO of release 1.1 on the top of 1.0, the full sign-off of each,
+# then the project's own checks
 signoff:
+	$(MAKE) --no-print-directory prerequisites
 	$(MAKE) --no-print-directory tile-final tile-views
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory cull-final cull-repair-check
+	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks:
+own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) checks/check_floorplan.py $(TILE_BUILD)/place.def --config flow/tile/config.mk
 	$(PYTHON) checks/check_datapath_sites.py $(TILE_BUILD)/datapath_sites.txt $(TILE_BUILD)/final.def
@@ -113,4 +148,4 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_BUILD)/place.def doc/images/rtu_tile_place.png
 
 clean-build:
-	rm -rf build/rtu_tile build/rtu_top build/signoff
+	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/signoff

@@ -326,12 +326,27 @@ Capture uses the functional clock and is timed in ``func``.
    on the functional clocks, stop them and set ``scan_en`` to 1 again.
 5. Shift the response out while the next pattern is shifted in.
 
-Neither mode times a change of ``scan_en``. On top-final-6 with the tiles
-of tile-final-5, timed flat at the slow corner outside sign-off and without
-derates, it reaches the last scan enable pin of the top's own cells 0.72 ns
-after the port and the last one inside a tile 0.87 ns after it. The earliest
-pins see it 0.24 ns after the port, before the clock reaches their
-registers. A change of ``scan_en`` must therefore lie
+Neither mode times a change of ``scan_en``. ``make scan-enable-arrival``
+times it flat, the top with the eight tiles, on sign-off's netlists and
+slow-corner parasitics of both levels. ``scan_en`` is launched at a rising
+edge of ``clk`` at the port through the assumed ``BUFx4_ASAP7_75t_L``
+driver, and both clocks are propagated. The target reports the earliest and
+latest arrival at the scan enable pins (``SE``) of the scan flops and clock
+gates of each level, and the clock at the cells of those two pins. It
+applies no derate and no clock uncertainty and times only the slow corner.
+It fails when a file cannot be read, when a level has no scan enable pin, or
+when a scan enable pin is not reached from the port. The figures below come
+from the layouts of clean-3 (top-final-6 with tile-final-5).
+
+=====  ======  =========  ==================  ========  ===================
+level  pins    earliest   clock at that cell  latest    clock at that cell
+=====  ======  =========  ==================  ========  ===================
+top    2,916   0.234 ns   0.422 ns            0.720 ns  0.114 ns (``pclk``)
+tiles  36,008  0.241 ns   0.415 ns            0.872 ns  0.342 ns (clock gate)
+=====  ======  =========  ==================  ========  ===================
+
+The earliest pins see a change before the clock reaches their cells, and the
+latest 0.87 ns after the port. A change of ``scan_en`` must therefore lie
 1 ns or more from every rising edge of either clock at the pins.
 
 The registers that drive the SRAMs' enables shift like any other, so a
@@ -366,7 +381,8 @@ database, after the ECO stage, into ``build/handoff/rtu_top`` and
 checksums, the commit and the run. Each view is read back in the same
 target: the LEF and Liberty under a wrapper that instantiates the macro,
 the netlists and SPEF by the timer at each corner in both modes, and the GDS
-against the DEF's masters. A view that cannot be read fails the target.
+against the DEF's masters and the cells of the kit and the tile. A view that
+cannot be read fails the target.
 
 ==============  =============================================================
 view            content
@@ -391,13 +407,56 @@ top's netlist and SPEF at every port, are pessimistic by up to 13.3 ps on a
 hold check at the slow corner and 7.7 ps at the fast corner (both on
 ``tri_v0_x[12]``), and by up to 6.9 ps on a setup check. They are optimistic
 by at most 0.9 ps (earliest clock to output of ``scan_out[13]``) and 0.3 ps
-on a setup check. The tile's views are within 0.3 ps of flat timing. The
-hand-off SPEF is the layout tool's extraction, which read about 9% more wire
-capacitance than sign-off's extraction on tile-final-4 and top-final-4.
+on a setup check. The tile's views are within 0.3 ps of flat timing.
+
+The hand-off SPEF is the layout tool's extraction, and it reads more wire
+capacitance than sign-off's extraction of the same layout. ``make handoff``
+compares the two at each level, in total and net by net, and writes the
+comparison beside the views (``make handoff-spef`` repeats it on a built
+hand-off). It reads sign-off's slow-corner SPEF under ``build/signoff``, so
+the sign-off of the same layout must have run first, and it fails when
+either file cannot be read in full or the two do not share their nets. A
+net's total includes its coupling capacitance. The figures below are from
+the hand-off and the sign-off of clean-3.
+
+=================================  ==========  ==========
+figure                             rtu_tile    rtu_top
+=================================  ==========  ==========
+hand-off SPEF                      31.3 pF     135.8 pF
+sign-off extraction                28.6 pF     130.7 pF
+excess in total                    +9.3%       +3.9%
+excess on the median net           +14.5%      +8.8%
+nets read higher                   96.6%       92.2%
+excess on nets under 0.5 fF        +21.5%      +18.8%
+excess on nets of 10 fF or more    +4.0%       +2.9%
+=================================  ==========  ==========
+
+The excess falls as nets grow, and most of the top's capacitance lies in
+nets of 10 fF or more, so the top's total excess is the smaller.
 
 The views are built by the repository's Makefile from its own sources. The
 pin tables above are written from the abstract LEF by ``doc/pin_tables.py``
 and are refreshed with each layout.
+
+GDS
+---
+
+Each cell is defined once in the GDS of either level, and a cell that the
+kit's cell library or the tile's GDS also defines holds exactly that
+definition. The GDS can therefore be merged with those files by cell name.
+
+The flow's merge adds the content of a cell to any cell of the same name
+that is already loaded. In the top's GDS of release 1.0 it drew the tile's
+151 library cells and five of its vias twice, once from the tile's GDS and
+once from the library or from the top's own vias. The final stage of each
+level cuts every such cell back to its definition in the kit's or the
+tile's GDS. It stops the build when a cell holds a shape or instance that
+its definition lacks, because that is a different cell under the same name.
+
+The read-back of ``make handoff`` fails a GDS in which a structure name
+occurs twice, or in which a cell differs from the kit's or the tile's cell
+of the same name, repeated shapes included. ``make test`` builds such files
+and sees the check fail on them.
 
 Views of release 1.1
 --------------------

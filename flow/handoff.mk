@@ -7,6 +7,7 @@ HANDOFF_MEMORIES := fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
 HANDOFF_TILE_RUN ?=
 HANDOFF_TOP_RUN ?=
 HANDOFF_CULL_RUN ?=
+HANDOFF_SIGNOFF ?= build/signoff
 
 # the tile
 HANDOFF_tile_DESIGN := rtu_tile
@@ -20,6 +21,7 @@ HANDOFF_tile_GDS_CHECK :=
 HANDOFF_tile_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v
 HANDOFF_tile_FLAT_PARASITICS :=
 HANDOFF_tile_RUN = $(HANDOFF_TILE_RUN)
+HANDOFF_tile_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_tile/parasitics/SS.spef
 
 # the top, with the tile's hand-off views and the SRAMs as black boxes
 HANDOFF_top_DESIGN := rtu_top
@@ -34,15 +36,15 @@ HANDOFF_top_GDS_CHECK := --block $(TILE_GDS) --black-box 'fake.*'
 HANDOFF_top_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v $(HANDOFF)/rtu_top/rtu_top.v
 HANDOFF_top_FLAT_PARASITICS := rtu_tile $(abspath $(HANDOFF))/rtu_tile/rtu_tile_CORNER.spef
 HANDOFF_top_RUN = $(HANDOFF_TOP_RUN)
+HANDOFF_top_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top/parasitics/SS.spef
 
 # the top of release 1.1, an ECO on the routed top of 1.0 that keeps its outline and pins
-# Its views are named rtu_top like those of 1.0 and go into a folder of their own, and the layout tool works in
-# a folder of its own so that the logs of 1.0 stay. HANDOFF_cull_SAME_AS names the views whose abstract and
-# pins these must equal.
+# Its views are named rtu_top like those of 1.0 and go into a folder of their own, and the layout tool runs in
+# the ECO's flow folder. HANDOFF_cull_SAME_AS names the views whose abstract and pins these must equal.
 HANDOFF_cull_DESIGN := rtu_top
 HANDOFF_cull_FOLDER := rtu_top_cull
 HANDOFF_cull_BUILD := $(CULL_BUILD)
-HANDOFF_cull_FLOW = $(TOP_BACK_FLOW) WORK_HOME=$(abspath $(CULL_BUILD)/flow)
+HANDOFF_cull_FLOW = $(CULL_FLOW)
 HANDOFF_cull_CLOCKS := $(HANDOFF_top_CLOCKS)
 HANDOFF_cull_MEMORIES := $(HANDOFF_top_MEMORIES)
 HANDOFF_cull_BLOCK_LIBS := $(HANDOFF_top_BLOCK_LIBS)
@@ -52,6 +54,7 @@ HANDOFF_cull_FLAT_NETLISTS = $(HANDOFF)/rtu_tile/rtu_tile.v $(HANDOFF)/rtu_top_c
 HANDOFF_cull_FLAT_PARASITICS := $(HANDOFF_top_FLAT_PARASITICS)
 HANDOFF_cull_RUN = $(HANDOFF_CULL_RUN)
 HANDOFF_cull_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+HANDOFF_cull_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_cull/parasitics/SS.spef
 
 # what every script of a level reads, with $* the level
 handoff_design = $(HANDOFF_$*_DESIGN)
@@ -66,7 +69,7 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 # a step's log, shown when the step fails, and its verdicts and notes
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
-.PHONY: handoff handoff-tile handoff-top handoff-cull
+.PHONY: handoff handoff-tile handoff-top handoff-cull handoff-spef handoff-spef-tile handoff-spef-top handoff-spef-cull
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
@@ -138,6 +141,7 @@ handoff-tile handoff-top handoff-cull: handoff-%:
 	$(PYTHON) flow/handoff/compare_ports.py --design $(handoff_design) \
 	  $(foreach corner,slow fast,--corner $(corner) $(handoff_checks)/ports_model_$(corner).txt $(handoff_checks)/ports_flat_$(corner).txt) \
 	  --report $(handoff_folder)/$(handoff_design)_flat_compare.rpt
+	$(MAKE) --no-print-directory handoff-spef-$*
 
 	# abstract, pins and ports against the views that these must equal
 	$(if $(HANDOFF_$*_SAME_AS),$(PYTHON) flow/handoff/compare_views.py --design $(handoff_design) \
@@ -146,3 +150,11 @@ handoff-tile handoff-top handoff-cull: handoff-%:
 
 	$(PYTHON) flow/handoff/listing.py --design $(handoff_design) --folder $(handoff_folder) --run '$(HANDOFF_$*_RUN)' \
 	  $(foreach name,odb def v gds,--source $(HANDOFF_$*_BUILD)/final.$(name))
+
+# The SPEF of every corner holds the same values, so the slow one stands for all three. Sign-off's extraction of
+# the same layout must be in HANDOFF_SIGNOFF, where make signoff leaves it.
+handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull
+
+handoff-spef-tile handoff-spef-top handoff-spef-cull: handoff-spef-%:
+	$(PYTHON) flow/handoff/compare_spef.py --design $(handoff_design) --handoff $(handoff_folder)/$(handoff_design)_slow.spef \
+	  --signoff $(HANDOFF_$*_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt
