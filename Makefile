@@ -14,7 +14,7 @@ include tools/equivalence/equivalence.mk
 include flow/handoff.mk
 include eco/bench.mk
 
-.PHONY: all test cases bench mutants mutants-tile mutants-top early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks \
+.PHONY: all test cases bench mutants mutants-tile mutants-top early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks own-checks-cull \
         prerequisites cell-accounting hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
@@ -110,7 +110,7 @@ signoff:
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory cull-final cull-repair-check
 	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks own-checks-cull
 
 own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
