@@ -208,6 +208,15 @@ as each step needs traffic:
    begins, once for a write of 1 over 0 and once for 0 over 1, is held for
    30 ns, and ``DEBUG`` is read at once after it.
 
+The register checks end on a ``pclk`` edge, so step 2 waits for the next
+falling edge of the core clock before its first launch, as the command
+stream of run apb does after its own checks. A launch presented while
+``clk`` is high would otherwise be withdrawn before the rising edge that
+takes it. In gate-level simulation this lost the launch of slot 0 whenever
+the start state put the core's write phase there (from all ones and from
+the second random start), and every test of slot 0 then read the unwritten
+SRAM.
+
 Results
 -------
 
@@ -307,6 +316,7 @@ Not covered
 -----------
 
 A write of ``DEBUG`` in progress when ``rst_n`` falls is not judged, and the
-testbench fails rather than judge it. The 1.1 runs were not simulated on a
-netlist here, since gate-level simulation is part of the full sign-off run.
+testbench fails rather than judge it. In run gatesim_cull (sign-off's gate
+simulation alone, on the synthesized and routed netlists of the ECO) all 12
+runs passed on both netlists from the three random starts and from all ones.
 The window figures are those of the RTL under the ``pclk`` phase of each run.
