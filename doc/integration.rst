@@ -13,6 +13,12 @@ The figures below come from the layouts of runs top-final-6 (commit
 76302d6) and tile-final-5, which the top reads. Both passed their full
 sign-off. Each table names its run.
 
+Release 1.1 is the same macro with ``DEBUG.cull_disable`` added by an ECO
+on the routed top-final-6 (run cull-1, clarkia-RTU specification, section
+Release 1.1). Its outline, pins, ports, views' pins and clock tree are those
+of 1.0, and the figures below hold for both releases except where a table or
+paragraph gives 1.1 its own.
+
 Outline and pins
 ================
 
@@ -44,6 +50,11 @@ port     SDC clock   ``func``    ``shift``   uncertainty  insertion delay
 clk      core_clk    941.176 ps  10 ns       28, 8 ps     452.9, 334.8, 267.4
 pclk     apb_clk     10 ns       10 ns       28, 8 ps     138.4, 102.2, 81.1
 =======  ==========  ==========  ==========  ===========  ==================
+
+Release 1.1 (run cull-1) adds one sink to a leaf of the core clock tree. Its
+insertion delays, measured by its own sign-off in the same way, are 452.9,
+334.8 and 267.4 ps for ``clk`` and 138.5, 102.3 and 81.2 ps for ``pclk``
+(SS, TT, FF), within 0.1 ps of 1.0's, and its skew is 15.8 ps.
 
 The core clock tree of top-final-6 has a skew of 15.8 ps at the slow corner,
 and no port register is clocked more than 10.3 ps from the mean. The top's
@@ -294,6 +305,10 @@ chains          clock  flops  content                   at output
 18              clk    955    top, core clock domain    inverted
 19              pclk   52     top, APB clock domain     true
 ==============  =====  =====  ========================  ==========
+
+In release 1.1 the new register ``u_regs.debug_cull_disable`` is flop 447
+of chain 16, which then holds 955 flops and comes out inverted at
+``scan_out[16]``. Every other chain is as in the table.
 
 The top's ten synchronizer flops (two for each reset and two for each level
 of the APB handshake) are plain flops off the chains, and pattern generation
