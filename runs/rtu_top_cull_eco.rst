@@ -95,5 +95,21 @@ registers                   2,926         2,927
 wire length                 705,217 um    706,610 um
 ==========================  ============  ============
 
-Not checked here: the bench, coverage, mutants, gate simulation, power and
-IR drop of 1.1, which the full sign-off of the clean run covers.
+The full sign-off of cull-1 with ``--record`` (commit 383ebe2 records its
+figures) then passed 28 checks and failed two. The gate simulation of run
+debug failed from two of its four start states on both netlists: slot 0's
+records read the SRAM's unwritten contents. The testbench had presented its
+first launch while ``clk`` was high, right after the register checks, and
+withdrew it at the falling edge before the core took it. Whether the core was
+ready then depended on the start state. The testbench now starts its command
+stream on the core clock (commit 6581f8f), and all 96 gate simulations pass
+with it. The levels check failed only because the development build's tile
+GDS had been rewritten with one definition of each cell after the tile's own
+sign-off; the clean run signs off the tile first. Coverage reached every line
+and branch, and the draws caught 93.3% of all mutants and 80% of the control
+ones.
+
+The own checks of the 1.1 top passed on cull-1: flat timing with the eight
+tiles (hold +5.8 ps in func and +4.0 ps in shift, both worst), the scan shift
+through all 20 chains (chain 16 one flop longer), the four-state check and
+the equivalence proof of the ECO's netlist against the patched RTL.
