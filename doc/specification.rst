@@ -1099,7 +1099,7 @@ The patched top is synthesized as in 1.0. An endpoint (register input, macro
 input or output port) has changed where random values of the registers,
 ports and macro outputs give it another value in the two syntheses, or, for
 a cone that synthesis merely restructured, where a solver finds inputs that
-tell the two apart. Five register inputs have changed and one register is
+tell the two apart. Four register inputs have changed and one register is
 new. Their cones are copied into the start database down to registers,
 ports, macro pins and gates whose whole cone is unchanged, and the gates of
 the old cones that no longer drive anything are removed.
