@@ -40,7 +40,7 @@ rtu_top_cull,hold_slack_ns,0.007632
 rtu_top_cull,max_delays_ns,0.941176
 rtu_top_cull,multicycles,19
 rtu_top_cull,period_ns,0.941176
-rtu_top_cull,power_mw,63.0035
+rtu_top_cull,power_mw,119.08
 rtu_top_cull,setup_slack_ns,0.111679
 rtu_top_cull,synth_cells,8710
 rtu_top_cull,timed_endpoints,22488
