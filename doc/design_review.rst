@@ -238,16 +238,19 @@ named, of the testbench of 1.0.
      - The ECO has its own build folder (``build/rtu_top_cull``), flow
        variant and rules. Its start is a copy of the base's database after
        its ECO stage, which the base's rules never read back.
-     - One ``make signoff`` from a fresh clone signs off ``rtu_tile``,
-       ``rtu_top`` and ``rtu_top_cull`` (clean run clean-4).
+     - One ``make signoff`` from a fresh clone builds and signs off
+       ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull``. In clean run clean-4
+       the first two passed with the layouts of 1.0 unchanged, and the 1.1
+       top failed only its record check, on a wrongly recorded power
+       figure. A clean run with all three passing is still to be made.
    * - E4
      - The ECO's sign-off configuration, written beside the base's, could
        carry limits of its own and drift from the locked ones.
      - moderate
      - ``signoff/rtu_top_cull.toml`` includes the locked
        ``signoff/rtu_top_cull.limits.toml`` and adds no limit.
-     - The lock check of ``rtu_top_cull`` in CI (``make cull-bench``) and
-       in the clean run clean-4.
+     - The lock check of ``rtu_top_cull`` in CI (``make cull-bench``, passed
+       at commit 8c6b6dc) and in the clean run clean-4 (passed).
    * - E5
      - ``presetn`` is asserted while a write of ``DEBUG`` is in progress.
        The master gets no response and cannot tell whether the tests that

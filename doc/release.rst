@@ -2,6 +2,144 @@
 clarkia-RTU release notes
 =========================
 
+Release 1.1 (not yet released)
+==============================
+
+Release 1.1 of clarkia-RTU is built and signed off as far as this section
+says, and is not yet released: one clean ``make signoff`` with all three
+configurations passing, and ``signoff run --release`` on the 1.1 top, are
+still to run. It adds the register
+``DEBUG`` with its bit ``cull_disable``, which lets the driver switch
+culling off for every ray without relaunching rays, and is otherwise
+release 1.0. The change was made as chip teams make a late functional
+change: an ECO on the routed top of 1.0, with its own sign-off. No port,
+pin, SRAM or tile changes. Release 1.0 stays buildable and signed off beside
+it, since the same ``make signoff`` builds and signs off both.
+
+Changes from release 1.0
+------------------------
+
+=================  ===========================  ===============================
+item               1.0                          1.1
+=================  ===========================  ===============================
+``ID`` (0x000)     0x52545501                   0x52545502
+``DEBUG`` (0x00C)  not mapped, access ends      RW, reset 0, bit 0
+                   with ``pslverr`` = 1         ``cull_disable``
+scan chain 16      954 flops, true at output    955 flops, inverted at output
+=================  ===========================  ===============================
+
+The RTL of 1.0 in ``rtl/`` is unchanged. The change is a patch
+(``eco/rtu_top_cull_rtl.patch``) that make applies to a copy, with the
+testbench's patch beside it, and the ECO's layout is built in
+``build/rtu_top_cull`` from a copy of the top's database after its ECO stage.
+The 1.1 top is signed off as ``rtu_top_cull`` (``signoff/rtu_top_cull.toml``).
+
+The ECO
+-------
+
+Comparing the two syntheses found four register inputs whose next state
+changed (``u_feeder.op_cull``, ``u_apb_bridge.response_data[0]``,
+``response_data[1]`` and ``response_error``) and the new register
+``u_regs.debug_cull_disable``. Their new cones were copied in, and the gates
+of the old cones that drove nothing else were removed.
+
+==================  ========  =====
+figure              measured  bound
+==================  ========  =====
+cells added         41        50
+cells removed       13        15
+cells moved         0         0
+cells resized       0         0
+nets rerouted       136       150
+hold buffers        0         \-
+==================  ========  =====
+
+Every start cell was locked while the new cells were placed, and a
+whole-design repair of the result found nothing to do. The new register is
+clocked from the nearest leaf of the core clock tree and is flop 447 of scan
+chain 16.
+
+Sign-off
+--------
+
+The clean run clean-4, one ``make signoff`` from a fresh clone at commit
+8c6b6dc (58 min 50 s until it stopped), gave these verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL rtu_top_cull (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 119.08, recorded as 63.004 (within 1.26)
+
+The recorded 63.0 mW came from the full sign-off of cull-1 in the
+development build, whose levels check had failed there and so had not
+counted the tiles' power. Commit a171341 records the 119.08 mW of clean-4
+with ``signoff --record`` (groups power and levels, in the clean-4 build).
+Every other check of the 1.1 top passed, the frozen check and the size
+goals among them, and the ECO's record and repair check equal those of
+cull-1. ``make signoff`` stopped at that failure, so the project's own
+checks and the hand-off were run by hand in the same clone:
+every own check passed on both tops in 12 min 2 s (flat timing
+of each top with the eight tiles in both modes at both corners, the scan
+shift through all 22 chains with chain 16 one flop longer on 1.1, the
+four-state check, the SLVT shares, the floorplan checks, the datapath sites
+and the equivalence proof of each top against its RTL), and ``make
+handoff-tile``, ``handoff-top`` and ``handoff-cull`` built and read back every
+view (3 min 38 s and 11 min 55 s), the 1.1 views with their LEF, pins and
+ports equal to those of 1.0. ``signoff run --release`` was not run on the
+1.1 top, since its clean run did not pass.
+
+======================================  ============  ============
+figure (top)                            1.0           1.1
+======================================  ============  ============
+setup slack, func, SS                   +110.2 ps     +111.7 ps
+hold slack, FF                          +7.5 ps       +7.6 ps
+hold slack, SS                          +17.7 ps      +17.7 ps
+static IR drop                          1.31% of 2%   1.31% of 2%
+placed cells                            23,887        23,915
+power (sign-off's workload)             119.2 mW      119.1 mW
+======================================  ============  ============
+
+Findings of the 1.0 review
+--------------------------
+
+- The ``scan_en`` arrival figures of the integration notes are computed by
+  ``make scan-enable-arrival`` and were regenerated on the released layouts,
+  with the same values.
+- The cause of the 38 ps rise of the top's ``clk`` insertion delay between
+  top-final-5 and top-final-6 is given in the top's clock tree record: a
+  longer trunk above the tiles' pins, which followed the placement of the
+  top's flops. Release 1.1 keeps the tree, and its insertion delay is in the
+  integration notes.
+- The merged GDS of each level defines every cell once, and the read-back of
+  ``make handoff`` fails on a cell defined twice or differing from its
+  source.
+- The hand-off SPEF's capacitance excess was measured again on the released
+  layouts (1.0 known limitations), and ``make handoff`` now measures it each
+  time.
+- ``make signoff`` checks its prerequisites first, and the README gives the
+  install step.
+
+Known limitations
+-----------------
+
+Those of release 1.0 hold, except the doubled cells of the GDS. Beyond them:
+
+- The window of a ``DEBUG`` write at the ports is wide (the core takes the
+  write about 30 ns after the access phase begins and 40 ns before it
+  completes), so no test at the ports can tell a change of one edge in where
+  the core switches. The rule at core edges is checked against the testbench's
+  own record of each write.
+- A ``DEBUG`` write in progress when ``rst_n`` falls is not judged by the
+  testbench, which fails such a case rather than guess its outcome.
+- The random mutant draw placed no mutant in the ``DEBUG`` logic. Hand-made
+  faults of that logic, each caught by the testbench, stand in for it
+  (clarkia-RTU verification notes).
+- CI runs the top's mutant draw on the sources of 1.1 alone, because both
+  top draws do not fit its 20 minutes. ``make signoff`` runs both.
+
 Release 1.0
 ===========
 
@@ -87,7 +225,8 @@ Known limitations
   (7.7 ps at the fast corner), and no arc reads more than 0.9 ps less.
 - In the top's GDS most cells of the tile's layout are drawn twice with the
   same shapes, once from the tile and once from the cell library, because
-  the merge reads both.
+  the merge reads both. Release 1.1 fixes the merge at both levels, so a
+  build of either release from the commit of 1.1 defines each cell once.
 - The ECO stage times with the layout tool's extraction, which read the
   top's fast-corner hold 0.8 ps higher than sign-off on clean-3, so its
   8 ps hold margin leaves about 7.5 ps by sign-off.

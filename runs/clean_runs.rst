@@ -100,3 +100,43 @@ specification, and ``make pictures`` and ``make cases`` rewrote the
 committed pictures and vector files byte for byte. ``.ci/run`` (the test
 command, ``make ci`` step by step) passed all 8 steps in 11 min 54 s in
 another fresh clone of the same commit with an empty home folder.
+
+clean-4
+-------
+
+The fourth clean run was made at commit 8c6b6dc, the first whose
+``make signoff`` also builds the ECO of release 1.1 and signs off its top
+as ``rtu_top_cull``. A CI run in another fresh clone went on beside it for
+its first 15 minutes. ``make signoff`` stopped with exit 2 after 58 min 50 s,
+at the sign-off of the 1.1 top:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL rtu_top_cull (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 119.08, recorded as 63.004 (within 1.26)
+
+The recorded power came from the full sign-off of cull-1 in the development
+build, where the levels check had failed because the tile's GDS had been
+rewritten after the tile's own sign-off, so the tiles' power was not counted.
+``signoff run --only power,levels --record`` in the clean-4 build wrote the
+measured 119.08 mW, committed as a171341. Every other figure of the three
+configurations equals those of tile-final-5, top-final-6 and cull-1, and the
+ECO's record and repair check are those of cull-1 line for line.
+
+Because ``make signoff`` stopped, the own checks were run by hand in the same
+clone (``make own-checks own-checks-cull``, exit 0, 12 min 2 s), and so was
+the hand-off of every level (exit 0). From the own checks of the 1.1 top:
+
+.. code-block:: text
+
+   NOTE u_regs.debug_cull_disable is scanned: flop 447 of 955 from scan_in[16], so chain 16 is one flop longer than in the reference
+   PASS chain 16: pattern out after 955 shifts, inverted
+   PASS flat rtu_top_cull func slow: setup WNS 38.9 ps TNS 0.0 ps (0 ends), hold WNS 6.9 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top_cull func fast: setup WNS 269.9 ps TNS 0.0 ps (0 ends), hold WNS 5.8 ps TNS 0.0 ps (0 ends), ...
+   PASS views of rtu_top in .../build/handoff/rtu_top_cull: LEF, pins and ports equal those in .../build/handoff/rtu_top
+
+The figures of the 1.0 top's own checks equal those of clean-3. A clean run
+at one commit in which all three configurations pass has not been made yet.

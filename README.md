@@ -9,48 +9,60 @@ with three pipelined FMA units, placed eight times, and the top `rtu_top` with s
 
 ![rtu_top after routing](doc/images/rtu_top.png)
 
-The picture shows the routed `rtu_top` of run top-final-6 (commit 76302d6), drawn by `make pictures`: the SRAM
+The picture shows the routed `rtu_top` of run top-final-6 (commit 76302d6), drawn by `make pictures`, which the
+ECO of release 1.1 changes only by 41 small cells: the SRAM
 column on the west, mirrored so that its pins face the feeder, the eight tiles in one column with 10 um
 channels, and the standard cells in grey. `doc/images/rtu_tile_place.png` shows the placed tile with its
 register columns and the logic of each FMA unit.
 
 ## Status
 
-Release 1.0 is commit 76302d6. The clean run clean-3, one `make signoff` from a fresh clone at that commit,
-gave SIGNOFF PASS at both levels, and every one of the project's own checks passed. The design is signed off.
-In the same clone, `signoff run --release` passed at both levels and `make handoff` built and read back every
-view of both levels (runs record Clean runs of make signoff).
-The figures below come from that run, whose layouts equal those of the stage-by-stage runs tile-final-5 and
-top-final-6. The RTL is frozen at commit 76e50b3.
+Release 1.0 is commit 76302d6 and is signed off (clean run clean-3; its figures are in the release notes).
 
-| target | limit | measured | run |
+Release 1.1 adds the register `DEBUG` (bit `cull_disable`, which switches culling off for every ray) to release
+1.0 as a functional ECO on the routed top, signed off as `rtu_top_cull`; no port, pin, SRAM or tile changes.
+It is not released yet. The clean run clean-4, one `make signoff` from a fresh clone at commit 8c6b6dc, gave
+SIGNOFF PASS for `rtu_tile` and `rtu_top`, and `rtu_top_cull` passed 30 checks and failed one: the record
+check, because `runs/signoff.csv` held a power figure of 63.0 mW from a development run whose levels check had
+not counted the tiles, against 119.08 mW measured. Commit a171341 records the measured figure with
+`signoff --record`. `make signoff` stopped there, so the own checks and the hand-off were run by hand in the
+same clone afterwards: every own check passed on both tops, and the views of the tile and of both tops were built and read back, those
+of 1.1 with their LEF, pins and ports equal to 1.0's. Still to do for release 1.1: one clean `make signoff` at one commit
+with all three configurations passing, then `signoff run --release` on `signoff/rtu_top_cull.toml`. The release
+notes (`doc/release.rst`) give what changed, the ECO's figures and the limits of each release. The figures
+below are those of clean-4, whose layouts equal those of the stage-by-stage runs tile-final-5, top-final-6 and
+cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the change of 1.1 is the patch in `eco/`.
+
+| target | limit | measured (release 1.1) | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 941.176 ps | tile +39.0 ps, top +110.2 ps, flat +38.9 ps | clean-3 |
-| hold at FF | no negative slack | tile +8.9 ps, top +7.5 ps, flat +6.4 ps (func), +5.5 ps (shift) | clean-3 |
-| hold at SS | no negative slack | tile +25.7 ps, top +17.7 ps, flat +5.4 ps (func), +4.0 ps (shift) | clean-3 |
-| scan shift mode at 100 MHz | no negative slack | setup +372.7 ps, hold +4.0 ps (flat, at SS) | clean-3 |
-| throughput (`bench_kilotest_cycles`) | at most 1,875 cycles per 1,000 tests | 1,249 | clean-3, sign-off bench |
-| latency (`bench_latency_cycles`) | at most 64 cycles | 55 | clean-3, sign-off bench |
-| SLVT share | at most 28% of cells at each level | tile 7.9%, top 1.5% | clean-3 |
-| static IR drop | 1% in the tile, 2% at the top | 0.37%, 1.31% (estimate: the SRAMs have typical views only) | clean-3 |
-| tile die area | at most 6,100 um2 | 6,098.8 um2 (97.362 x 62.64 um) | clean-3 |
-| tile utilization | 58% | 57.8% placed, 62.5% routed (tap cells left out) | clean-3 |
-| channels between tiles | at most 12 um | 10.128 um | clean-3 |
-| datapath registers at scripted sites | at least 85% of the tile's flops | 98.9% scripted, all 4,388 at their sites after routing | clean-3 |
-| placed cells | about 220,000 | 202,007 (8 x 22,265 in the tiles, 23,887 in the top) | clean-3 |
-| global route overflow before detailed routing | none | 0 at both levels | clean-3 |
-| DRC and LVS | no violation | 0 at both levels | clean-3 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels | clean-3 |
+| core clock, setup at SS 0.63 V 100 C | 941.176 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | clean-4 |
+| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps (func), +4.9 ps (shift) | clean-4 |
+| hold at SS | no negative slack | tile +25.7 ps, top +17.7 ps, flat +6.9 ps (func), +4.0 ps (shift) | clean-4 |
+| scan shift mode at 100 MHz | no negative slack | setup +372.7 ps, hold +4.0 ps (flat, at SS) | clean-4 |
+| throughput (`bench_kilotest_cycles`) | at most 1,875 cycles per 1,000 tests | 1,249 | clean-4, sign-off bench |
+| latency (`bench_latency_cycles`) | at most 64 cycles | 55 | clean-4, sign-off bench |
+| SLVT share | at most 28% of cells at each level | tile 7.9%, top 1.5% | clean-4 |
+| static IR drop | 1% in the tile, 2% at the top | 0.37%, 1.31% (estimate: the SRAMs have typical views only) | clean-4 |
+| tile die area | at most 6,100 um2 | 6,098.8 um2 (97.362 x 62.64 um) | clean-4 |
+| tile utilization | 58% | 57.8% placed, 62.5% routed (tap cells left out) | clean-4 |
+| channels between tiles | at most 12 um | 10.128 um | clean-4 |
+| datapath registers at scripted sites | at least 85% of the tile's flops | 98.9% scripted, all 4,388 at their sites after routing | clean-4 |
+| placed cells | about 220,000 | 202,035 (8 x 22,265 in the tiles, 23,915 in the top) | clean-4 |
+| ECO of 1.1 | start cells kept | 41 cells added, 13 removed, 0 moved, 0 resized, 136 nets rerouted | clean-4 |
+| sign-off | SIGNOFF PASS | `rtu_tile` and `rtu_top` PASS; `rtu_top_cull` FAIL on the record check alone (see above) | clean-4 |
+| global route overflow before detailed routing | none | 0 at both levels | clean-4 |
+| DRC and LVS | no violation | 0 at both levels and on the 1.1 top | clean-4 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels and on the 1.1 top | clean-4 |
 
-What is open: the SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
+What is open besides the clean run of 1.1: the SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
 rest on equivalence proofs with `scan_en` held at 0, which do not cover glitches, crossings or shift mode. The
-surviving mutants are listed with their reasons in the verification notes. The thinnest margin is the flat run's
-hold of +4.0 ps at the slow corner in shift, on a top input port (`tmax_value[9]`). No sign-off check is open,
-so there is no `signoff/pending`. The release notes (`doc/release.rst`) give the contents, the release runs and
-the limits of release 1.0.
+surviving mutants are listed with their reasons in the verification notes; the draw on the 1.1 sources placed
+none in the `DEBUG` logic, for which hand-made faults stand in. The thinnest margin is the flat run's hold of
++4.0 ps at the slow corner in shift, on a top input port (`tmax_value[9]`). No sign-off check is open, so there
+is no `signoff/pending`.
 
 The runs table (`runs/runs.rst`) lists the layout runs with their figures, and the records beside it give the
-causes and fixes, with excerpts of the sign-off reports.
+causes and fixes, with excerpts of the sign-off reports. The ECO has its own record, Top: the ECO of release 1.1.
 
 ## Installing
 
@@ -62,22 +74,29 @@ apt-get install make patch
 python3 -m pip install pytest
 ```
 
+`make signoff` also needs the solver z3 (`apt-get install z3`), by which the ECO of release 1.1 proves which
+registers changed; CI does not call it.
+
 `make prerequisites` looks for every command and Python module that `make signoff` and the project's own checks
 call, and `make signoff` runs it first, so that a missing one stops the run at once with its name.
 
 ## Using the repository
 
 The project needs the installed `signoff` command (the sign-off, configured in `signoff/`), OpenROAD-flow-scripts
-in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, KLayout's Python module, Verilator, Python 3.11 with pytest,
+in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, KLayout's Python module, Verilator, z3, Python 3.11 with pytest,
 and the four tools named in `tools/README.rst`, which lists their versions and the step that each one runs.
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels, and the floorplan checks |
-| `make signoff` | both levels from the sources to GDS, the ECO stage included, the full sign-off of each, then the project's own checks |
-| `make tile-final tile-views`, `make top-final` | each level stage by stage under `build/`, a stage redone only when its inputs' content changes |
-| `make handoff` | the hand-off views of both levels from the final databases, each read back by the tool that uses it |
+| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels and on the 1.1 top, coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels, and the floorplan checks |
+| `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, then the project's own checks on both tops |
+| `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
+| `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
+| `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
+| `make handoff` | the hand-off views of both levels and of the 1.1 top from the final databases, each read back by the tool that uses it, with the 1.1 top's LEF and pins compared with 1.0's and the hand-off SPEF with sign-off's |
 | `make pictures`, `make cell-accounting`, `make hold-paths` | the layout pictures in `doc/images/`, the placed cells by class, and where the hold buffers lead |
+| `make scan-enable-arrival`, `make clock-tree-top` | the arrival of `scan_en` at every scan enable pin, and the top's clock tree by level |
+| `make prerequisites` | every command and Python module that `make signoff` needs |
 | `make cases` | regenerates the vector files in `tests/cases/` from the reference model |
 
 The documents are in `doc/`: the specification, the interface, the design review, the verification notes, the
