@@ -7,8 +7,8 @@ Release 1.1 (not yet released)
 
 Release 1.1 of clarkia-RTU is built and signed off as far as this section
 says, and is not yet released: one clean ``make signoff`` with all three
-configurations passing, and ``signoff run --release`` on the 1.1 top, are
-still to run. It adds the register
+configurations passing is still to run (the release run has passed on the layouts of clean-4). It
+adds the register
 ``DEBUG`` with its bit ``cull_disable``, which lets the driver switch
 culling off for every ray without relaunching rays, and is otherwise
 release 1.0. The change was made as chip teams make a late functional
@@ -88,8 +88,14 @@ four-state check, the SLVT shares, the floorplan checks, the datapath sites
 and the equivalence proof of each top against its RTL), and ``make
 handoff-tile``, ``handoff-top`` and ``handoff-cull`` built and read back every
 view (3 min 38 s and 11 min 55 s), the 1.1 views with their LEF, pins and
-ports equal to those of 1.0. ``signoff run --release`` was not run on the
-1.1 top, since its clean run did not pass.
+ports equal to those of 1.0. The clone was then moved to commit 622c175, which
+changes only records and documents, so its build stayed as it was, and
+``signoff run --release`` on the 1.1 top passed with the record check
+reading the measured power:
+
+.. code-block:: text
+
+   signoff run signoff/rtu_top_cull.toml --release: SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
 
 ======================================  ============  ============
 figure (top)                            1.0           1.1

@@ -138,5 +138,9 @@ the hand-off of every level (exit 0). From the own checks of the 1.1 top:
    PASS flat rtu_top_cull func fast: setup WNS 269.9 ps TNS 0.0 ps (0 ends), hold WNS 5.8 ps TNS 0.0 ps (0 ends), ...
    PASS views of rtu_top in .../build/handoff/rtu_top_cull: LEF, pins and ports equal those in .../build/handoff/rtu_top
 
-The figures of the 1.0 top's own checks equal those of clean-3. A clean run
-at one commit in which all three configurations pass has not been made yet.
+The figures of the 1.0 top's own checks equal those of clean-3. The clone
+was then moved to commit 622c175 (records and documents only), and
+``signoff run signoff/rtu_top_cull.toml --release`` on the same build gave
+SIGNOFF PASS (31 passed, 21 min 19 s), its record check now reading the
+measured power. A clean run at one commit in which all three configurations
+pass has not been made yet.

@@ -27,8 +27,9 @@ check, because `runs/signoff.csv` held a power figure of 63.0 mW from a developm
 not counted the tiles, against 119.08 mW measured. Commit a171341 records the measured figure with
 `signoff --record`. `make signoff` stopped there, so the own checks and the hand-off were run by hand in the
 same clone afterwards: every own check passed on both tops, and the views of the tile and of both tops were built and read back, those
-of 1.1 with their LEF, pins and ports equal to 1.0's. Still to do for release 1.1: one clean `make signoff` at one commit
-with all three configurations passing, then `signoff run --release` on `signoff/rtu_top_cull.toml`. The release
+of 1.1 with their LEF, pins and ports equal to 1.0's. In the same clone, moved to commit 622c175 (records and documents only, so the build stayed as it was),
+`signoff run --release` on `signoff/rtu_top_cull.toml` gave SIGNOFF PASS (31 passed, 21 min 19 s). Still to do
+for release 1.1: one clean `make signoff` at one commit with all three configurations passing. The release
 notes (`doc/release.rst`) give what changed, the ECO's figures and the limits of each release. The figures
 below are those of clean-4, whose layouts equal those of the stage-by-stage runs tile-final-5, top-final-6 and
 cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the change of 1.1 is the patch in `eco/`.
