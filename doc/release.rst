@@ -7,9 +7,9 @@ Release 1.1 (not yet released)
 
 Release 1.1 of clarkia-RTU is built and signed off as far as this section
 says, and is not yet released: one clean ``make signoff`` with all three
-configurations passing is still to run (the release run has passed on the layouts of clean-4). It
-adds the register
-``DEBUG`` with its bit ``cull_disable``, which lets the driver switch
+configurations passing is still to run, although the release run has
+passed on the layouts of clean-4. It adds the register ``DEBUG`` with its
+bit ``cull_disable``, which lets the driver switch
 culling off for every ray without relaunching rays, and is otherwise
 release 1.0. The change was made as chip teams make a late functional
 change: an ECO on the routed top of 1.0, with its own sign-off. No port,
