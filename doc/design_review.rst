@@ -212,7 +212,7 @@ named, of the testbench of 1.0.
      - The [frozen] check of ``signoff/rtu_top_cull.toml`` (placement and
        clock tree kept, only the removed gates and the new sink excepted)
        with goals of 0 moved and 0 resized cells: run cull-1 and the clean
-       run clean-4. The repair check fails on a bad input (runs record Top:
+       runs clean-4 and clean-5 (passed in both). The repair check fails on a bad input (runs record Top:
        the ECO of release 1.1).
    * - E2
      - A driver written for 1.0 may write ones into bits 31:1 of ``CTRL``,
@@ -239,10 +239,11 @@ named, of the testbench of 1.0.
        variant and rules. Its start is a copy of the base's database after
        its ECO stage, which the base's rules never read back.
      - One ``make signoff`` from a fresh clone builds and signs off
-       ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull``. In clean run clean-4
-       the first two passed with the layouts of 1.0 unchanged, and the 1.1
-       top failed only its record check, on a wrongly recorded power
-       figure. A clean run with all three passing is still to be made.
+       ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull``. Clean run clean-5
+       (commit 215d073) gave SIGNOFF PASS for all three, with the layouts
+       of 1.0 equal to those signed off as 1.0 (clean-3). In clean-4 the
+       1.1 top had failed only its record check, on a wrongly recorded
+       power figure.
    * - E4
      - The ECO's sign-off configuration, written beside the base's, could
        carry limits of its own and drift from the locked ones.
@@ -250,7 +251,8 @@ named, of the testbench of 1.0.
      - ``signoff/rtu_top_cull.toml`` includes the locked
        ``signoff/rtu_top_cull.limits.toml`` and adds no limit.
      - The lock check of ``rtu_top_cull`` in CI (``make cull-bench``, passed
-       at commit 8c6b6dc) and in the clean run clean-4 (passed).
+       at commit 8c6b6dc) and in the clean runs clean-4 and clean-5
+       (passed in both).
    * - E5
      - ``presetn`` is asserted while a write of ``DEBUG`` is in progress.
        The master gets no response and cannot tell whether the tests that

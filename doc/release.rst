@@ -2,14 +2,11 @@
 clarkia-RTU release notes
 =========================
 
-Release 1.1 (not yet released)
-==============================
+Release 1.1
+===========
 
-Release 1.1 of clarkia-RTU is built and signed off as far as this section
-says, and is not yet released: one clean ``make signoff`` with all three
-configurations passing is still to run, although the release run has
-passed on the layouts of clean-4. It adds the register ``DEBUG`` with its
-bit ``cull_disable``, which lets the driver switch
+Release 1.1 of clarkia-RTU is commit 215d073. It adds the register
+``DEBUG`` with its bit ``cull_disable``, which lets the driver switch
 culling off for every ray without relaunching rays, and is otherwise
 release 1.0. The change was made as chip teams make a late functional
 change: an ECO on the routed top of 1.0, with its own sign-off. No port,
@@ -62,40 +59,40 @@ chain 16.
 Sign-off
 --------
 
-The clean run clean-4, one ``make signoff`` from a fresh clone at commit
-8c6b6dc (58 min 50 s until it stopped), gave these verdicts:
+The clean run clean-5, one ``make signoff`` from a fresh clone at commit
+215d073 with an empty home folder, exited 0 after 76 min 23 s. It built
+both levels of 1.0 and the ECO of 1.1, signed off all three configurations
+and ran every own check on both tops:
 
 .. code-block:: text
 
    SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   SIGNOFF FAIL rtu_top_cull (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
-   FAIL  record       17 of 18 items passed, 0 s
-           fail power_mw: 119.08, recorded as 63.004 (within 1.26)
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 92 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
 
-The recorded 63.0 mW came from the full sign-off of cull-1 in the
-development build, whose levels check had failed there and so had not
-counted the tiles' power. Commit a171341 records the 119.08 mW of clean-4
-with ``signoff --record`` (groups power and levels, in the clean-4 build).
-Every other check of the 1.1 top passed, the frozen check and the size
-goals among them, and the ECO's record and repair check equal those of
-cull-1. ``make signoff`` stopped at that failure, so the project's own
-checks and the hand-off were run by hand in the same clone:
-every own check passed on both tops in 12 min 2 s (flat timing
-of each top with the eight tiles in both modes at both corners, the scan
-shift through all 22 chains with chain 16 one flop longer on 1.1, the
-four-state check, the SLVT shares, the floorplan checks, the datapath sites
-and the equivalence proof of each top against its RTL), and ``make
-handoff-tile``, ``handoff-top`` and ``handoff-cull`` built and read back every
-view (3 min 38 s and 11 min 55 s), the 1.1 views with their LEF, pins and
-ports equal to those of 1.0. The clone was then moved to commit 622c175, which
-changes only records and documents, so its build stayed as it was, and
-``signoff run --release`` on the 1.1 top passed with the record check
-reading the measured power:
+The own checks of the 1.1 top: flat timing with the eight tiles in both
+modes at both corners, the scan shift through all 22 chains with chain 16
+one flop longer than on 1.0, the four-state check, the SLVT share and the
+equivalence proof of its netlist against the patched RTL. Every figure
+equals those of the stage-by-stage runs tile-final-5, top-final-6 and
+cull-1. In the same clone, ``signoff run --release`` on the 1.1 top passed,
+and ``make handoff`` built and read back every view of the tile and of both
+tops, the 1.1 views with their LEF, pins and ports equal to those of 1.0:
 
 .. code-block:: text
 
    signoff run signoff/rtu_top_cull.toml --release: SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS views of rtu_top in .../build/handoff/rtu_top_cull: LEF, pins and ports equal those in .../build/handoff/rtu_top
+   PASS spef compare rtu_top: hand-off 136.0 pF, sign-off 130.9 pF over 26776 nets, +3.9%
+
+The clean run before it, clean-4 at commit 8c6b6dc, had failed the record
+check of the 1.1 top alone: ``runs/signoff.csv`` held a power figure of
+63.0 mW from a development run whose levels check had not counted the
+tiles, against 119.08 mW measured, which commit a171341 records. The
+runs' record of clean runs gives both.
 
 ======================================  ============  ============
 figure (top)                            1.0           1.1

@@ -310,7 +310,20 @@ issue stuck at 1 in ``u_tile_7`` and    the stage-1 register then loads in
 ``u_tile_3`` (unit 2) and ``u_tile_0``  cycles whose results no register
 (unit 1), and the schedule's issue of   takes
 unit 1 in ``u_tile_3`` stuck at 1
+issue of unit 0 in ``u_tile_3`` stuck   as in 1.0 (the ``neg_product`` load
+at 0 (clean-5 only)                     enable of unit 0): the register keeps
+                                        its all-ones start value, which unit
+                                        0's operations need
 ======================================  ======================================
+
+In the full sign-off of the 1.1 top in clean run clean-5 (commit 215d073),
+and again in its release run, the draw caught 28 of 30 mutants and 15 of 20
+in control logic, within the bars. Its survivors are those of the table,
+the last row included; the draw of the 1.0 top in the same run left the
+same seven. The 1.0 list gives the ``neg_product`` survivor as visible only
+from a start of zeros. The sign-off of cull-1 in the development build
+caught it (16 of 20); why its draw and clean-5's differ there was not
+examined.
 
 Own checks
 ----------

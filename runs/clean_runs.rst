@@ -144,3 +144,59 @@ was then moved to commit 622c175 (records and documents only), and
 SIGNOFF PASS (31 passed, 21 min 19 s), its record check now reading the
 measured power. A clean run at one commit in which all three configurations
 pass has not been made yet.
+
+clean-5
+-------
+
+The fifth clean run was made at commit 215d073 on a machine new to the
+project, in a fresh clone whose ``build/`` pointed at an empty folder, with
+an empty home folder. Its first start stopped within seconds with exit 2:
+
+.. code-block:: text
+
+   missing Python module: pytest in python3
+   prerequisites of make signoff missing, see Installing in README.md
+
+pytest was then installed as the README's Installing section gives it
+(``python3 -m pip install pytest``), and ``make signoff`` started again in
+the same clone. It exited 0 after 76 min 23 s. A CI run (``.ci/run``, in
+another fresh clone with an empty home folder) went on beside it for its
+first 12 min 48 s and passed all 10 steps.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top func fast: setup WNS 283.5 ps TNS 0.0 ps (0 ends), hold WNS 6.4 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top shift slow: setup WNS 372.7 ps TNS 0.0 ps (0 ends), hold WNS 4.0 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top_cull func slow: setup WNS 38.9 ps TNS 0.0 ps (0 ends), hold WNS 6.9 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top_cull func fast: setup WNS 269.9 ps TNS 0.0 ps (0 ends), hold WNS 5.8 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top_cull shift slow: setup WNS 372.7 ps TNS 0.0 ps (0 ends), hold WNS 4.0 ps TNS 0.0 ps (0 ends), ...
+   PASS flat rtu_top_cull shift fast: setup WNS 608.1 ps TNS 0.0 ps (0 ends), hold WNS 4.9 ps TNS 0.0 ps (0 ends), ...
+   NOTE u_regs.debug_cull_disable is scanned: flop 447 of 955 from scan_in[16], so chain 16 is one flop longer than in the reference
+   PASS chain 16: pattern out after 955 shifts, inverted
+   rtu_top: EQUIVALENT (exit 0) in 1.7 s, build/rtu_top_cull/final.v
+
+Every sign-off figure of the three configurations equals that of
+tile-final-5, top-final-6 and cull-1 (and of clean-3 and clean-4): setup
++39.0, +110.2 and +111.7 ps at the slow corner, hold +8.9, +7.5 and +7.6 ps
+at the fast corner, IR drop 0.37%, 1.31% and 1.31%, 22,265, 23,887 and
+23,915 placed cells, power 7.01, 119.20 and 119.08 mW. The ECO's goals read
+41 cells added, 13 removed, 0 moved, 0 resized and 136 nets rerouted, and
+the record check passed in all three. The own checks passed. On each top:
+flat timing with the eight tiles in both modes at both corners, the scan
+shift through all 22 chains, the four-state check (795 outputs each), the
+SLVT share (1.5% on both; 7.9% in the tile) and the equivalence proof of
+the top's netlist against its RTL, the 1.1 top against the patched RTL. On
+the tile and the 1.0 top: the model tests, the floorplan checks and the
+datapath sites (4,388 of 4,388 registers at their sites).
+
+In the same clone after clean-5, ``signoff run signoff/rtu_top_cull.toml
+--release`` gave SIGNOFF PASS (31 passed, release bars applied, no check
+left out), and ``make handoff``, beside it, built every view of the tile,
+the 1.0 top and the 1.1 top and read each back (exit 0, no failed line,
+19 min 35 s). The merged GDS of each level defines every cell once, the
+1.1 views' LEF, pins and ports equal those of 1.0, and the hand-off SPEF
+holds 9.3% more capacitance than sign-off's extraction in the tile and 3.9%
+more on each top, as on clean-4. Release 1.1 is named at commit 215d073.

@@ -107,7 +107,9 @@ with it. The levels check failed only because the development build's tile
 GDS had been rewritten with one definition of each cell after the tile's own
 sign-off; the clean run signs off the tile first. Coverage reached every line
 and branch, and the draws caught 93.3% of all mutants and 80% of the control
-ones.
+ones. In the sign-off of clean-5 the control draw caught 75% (15 of 20),
+its fifth survivor the ``neg_product`` load of unit 0 stuck at 0 that the
+1.0 list gives (clarkia-RTU verification notes, Release 1.1).
 
 The own checks of the 1.1 top passed on cull-1: flat timing with the eight
 tiles (hold +5.8 ps in func and +4.0 ps in shift, both worst), the scan shift

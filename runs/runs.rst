@@ -283,6 +283,16 @@ sign-off are sign-off's own.
      - 0
      - 0
      - 2,944
+   * - clean-5
+     - 215d073
+     - rtu_tile, rtu_top and rtu_top_cull, fresh clone
+     - GDS, SIGNOFF PASS at all three
+     - +39.0, +110.2, +111.7
+     - 0
+     - +8.9, +7.5, +7.6
+     - 0, 0, \-
+     - 0
+     - 3,517, 2,941, 2,944
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -304,5 +314,5 @@ Records of the runs that decided something, each under its title:
   clock tree.
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
-- Clean runs of make signoff. clean-1, clean-2 and clean-3.
+- Clean runs of make signoff. clean-1 to clean-5.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.

@@ -19,43 +19,39 @@ register columns and the logic of each FMA unit.
 
 Release 1.0 is commit 76302d6 and is signed off (clean run clean-3; its figures are in the release notes).
 
-Release 1.1 adds the register `DEBUG` (bit `cull_disable`, which switches culling off for every ray) to release
-1.0 as a functional ECO on the routed top, signed off as `rtu_top_cull`; no port, pin, SRAM or tile changes.
-It is not released yet. The clean run clean-4, one `make signoff` from a fresh clone at commit 8c6b6dc, gave
-SIGNOFF PASS for `rtu_tile` and `rtu_top`, and `rtu_top_cull` passed 30 checks and failed one: the record
-check, because `runs/signoff.csv` held a power figure of 63.0 mW from a development run whose levels check had
-not counted the tiles, against 119.08 mW measured. Commit a171341 records the measured figure with
-`signoff --record`. `make signoff` stopped there, so the own checks and the hand-off were run by hand in the
-same clone afterwards: every own check passed on both tops, and the views of the tile and of both tops were built and read back, those
-of 1.1 with their LEF, pins and ports equal to 1.0's. In the same clone, moved to commit 622c175 (records and documents only, so the build stayed as it was),
-`signoff run --release` on `signoff/rtu_top_cull.toml` gave SIGNOFF PASS (31 passed, 21 min 19 s). Still to do
-for release 1.1: one clean `make signoff` at one commit with all three configurations passing. The release
-notes (`doc/release.rst`) give what changed, the ECO's figures and the limits of each release. The figures
-below are those of clean-4, whose layouts equal those of the stage-by-stage runs tile-final-5, top-final-6 and
-cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the change of 1.1 is the patch in `eco/`.
+Release 1.1 is commit 215d073 and is signed off (clean run clean-5). It adds the register `DEBUG` (bit
+`cull_disable`, which switches culling off for every ray) to release 1.0 as a functional ECO on the routed top,
+signed off as `rtu_top_cull`; no port, pin, SRAM or tile changes. Clean run clean-5, one `make signoff` from a
+fresh clone at commit 215d073 with an empty home folder, exited 0 after 76 min 23 s: SIGNOFF PASS for
+`rtu_tile`, `rtu_top` and `rtu_top_cull`, and every own check passed on both tops. In the same clone,
+`signoff run --release` on `signoff/rtu_top_cull.toml` gave SIGNOFF PASS, and `make handoff` built the views of
+the tile and of both tops and read each back, those of 1.1 with their LEF, pins and ports equal to 1.0's. The
+release notes (`doc/release.rst`) give what changed, the ECO's figures and the limits of each release. The
+figures below are those of clean-5, whose layouts equal those of the stage-by-stage runs tile-final-5,
+top-final-6 and cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the change of 1.1 is the patch in `eco/`.
 
 | target | limit | measured (release 1.1) | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 941.176 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | clean-4 |
-| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps (func), +4.9 ps (shift) | clean-4 |
-| hold at SS | no negative slack | tile +25.7 ps, top +17.7 ps, flat +6.9 ps (func), +4.0 ps (shift) | clean-4 |
-| scan shift mode at 100 MHz | no negative slack | setup +372.7 ps, hold +4.0 ps (flat, at SS) | clean-4 |
-| throughput (`bench_kilotest_cycles`) | at most 1,875 cycles per 1,000 tests | 1,249 | clean-4, sign-off bench |
-| latency (`bench_latency_cycles`) | at most 64 cycles | 55 | clean-4, sign-off bench |
-| SLVT share | at most 28% of cells at each level | tile 7.9%, top 1.5% | clean-4 |
-| static IR drop | 1% in the tile, 2% at the top | 0.37%, 1.31% (estimate: the SRAMs have typical views only) | clean-4 |
-| tile die area | at most 6,100 um2 | 6,098.8 um2 (97.362 x 62.64 um) | clean-4 |
-| tile utilization | 58% | 57.8% placed, 62.5% routed (tap cells left out) | clean-4 |
-| channels between tiles | at most 12 um | 10.128 um | clean-4 |
-| datapath registers at scripted sites | at least 85% of the tile's flops | 98.9% scripted, all 4,388 at their sites after routing | clean-4 |
-| placed cells | about 220,000 | 202,035 (8 x 22,265 in the tiles, 23,915 in the top) | clean-4 |
-| ECO of 1.1 | start cells kept | 41 cells added, 13 removed, 0 moved, 0 resized, 136 nets rerouted | clean-4 |
-| sign-off | SIGNOFF PASS | `rtu_tile` and `rtu_top` PASS; `rtu_top_cull` FAIL on the record check alone (see above) | clean-4 |
-| global route overflow before detailed routing | none | 0 at both levels | clean-4 |
-| DRC and LVS | no violation | 0 at both levels and on the 1.1 top | clean-4 |
-| testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels and on the 1.1 top | clean-4 |
+| core clock, setup at SS 0.63 V 100 C | 941.176 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | clean-5 |
+| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps (func), +4.9 ps (shift) | clean-5 |
+| hold at SS | no negative slack | tile +25.7 ps, top +17.7 ps, flat +6.9 ps (func), +4.0 ps (shift) | clean-5 |
+| scan shift mode at 100 MHz | no negative slack | setup +372.7 ps, hold +4.0 ps (flat, at SS) | clean-5 |
+| throughput (`bench_kilotest_cycles`) | at most 1,875 cycles per 1,000 tests | 1,249 | clean-5, sign-off bench |
+| latency (`bench_latency_cycles`) | at most 64 cycles | 55 | clean-5, sign-off bench |
+| SLVT share | at most 28% of cells at each level | tile 7.9%, top 1.5% | clean-5 |
+| static IR drop | 1% in the tile, 2% at the top | 0.37%, 1.31% (estimate: the SRAMs have typical views only) | clean-5 |
+| tile die area | at most 6,100 um2 | 6,098.8 um2 (97.362 x 62.64 um) | clean-5 |
+| tile utilization | 58% | 57.8% placed, 62.5% routed (tap cells left out) | clean-5 |
+| channels between tiles | at most 12 um | 10.128 um | clean-5 |
+| datapath registers at scripted sites | at least 85% of the tile's flops | 98.9% scripted, all 4,388 at their sites after routing | clean-5 |
+| placed cells | about 220,000 | 202,035 (8 x 22,265 in the tiles, 23,915 in the top) | clean-5 |
+| ECO of 1.1 | start cells kept | 41 cells added, 13 removed, 0 moved, 0 resized, 136 nets rerouted | clean-5 |
+| sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top` and `rtu_top_cull` PASS | clean-5 |
+| global route overflow before detailed routing | none | 0 at both levels | clean-5 |
+| DRC and LVS | no violation | 0 at both levels and on the 1.1 top | clean-5 |
+| testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels and on the 1.1 top | clean-5 |
 
-What is open besides the clean run of 1.1: the SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
+What is open: the SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
 rest on equivalence proofs with `scan_en` held at 0, which do not cover glitches, crossings or shift mode. The
 surviving mutants are listed with their reasons in the verification notes; the draw on the 1.1 sources placed
 none in the `DEBUG` logic, for which hand-made faults stand in. The thinnest margin is the flat run's hold of
