@@ -1,5 +1,3 @@
-create_clock -name core_clk -period 941.176 [get_ports clk]
-
-# The timing views carry no set_driving_cell, set_load, uncertainty or derate. The top times the tile's
-# ports with its own drivers, loads and margins, and a driving cell here would be counted into every arc.
-# scan_en is left free, so the views keep the scan arcs for the top's shift mode.
+# timing views of the tile of release 1.0
+set core_period 941.176
+source constraints/rtu_tile_views_common.sdc

@@ -24,7 +24,7 @@ $(CULL_SRC)/applied: $(CULL_BUILD)/sources.inputs
 	touch $@
 
 # synthesis of the patched top, as the top of 1.0 is synthesized
-$(CULL_BUILD)/synth.inputs: $(CULL_SRC)/applied $(TOP_SDC) $(TILE_SLOW_LIB) tools/synth_top.tcl FORCE
+$(CULL_BUILD)/synth.inputs: $(CULL_SRC)/applied $(TOP_SDC) $(TOP_SDC_BODY) $(TILE_SLOW_LIB) tools/synth_top.tcl FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) $(CULL_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -53,7 +53,7 @@ cull-final: $(CULL_BUILD)/final.gds
 
 $(CULL_BUILD)/start.inputs: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.sdc
 $(CULL_BUILD)/patch.inputs: $(TOP_BUILD)/synth.v $(CULL_BUILD)/synth.v eco/cone_patch.py $(TILE_SLOW_LIB)
-$(CULL_BUILD)/eco.inputs: $(CULL_BUILD)/start.odb $(CULL_BUILD)/patch.tcl flow/cull/apply.tcl $(filter %.sdc,$(TOP_ECO_MODES)) \
+$(CULL_BUILD)/eco.inputs: $(CULL_BUILD)/start.odb $(CULL_BUILD)/patch.tcl flow/cull/apply.tcl $(filter %.sdc,$(TOP_ECO_MODES)) $(TOP_SDC_BODY) \
                           $(TOP_BACK_SETTINGS)
 $(CULL_BUILD)/final.inputs: $(CULL_BUILD)/eco.odb $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(CULL_BUILD)/start.inputs $(CULL_BUILD)/patch.inputs $(CULL_BUILD)/eco.inputs $(CULL_BUILD)/final.inputs: FORCE

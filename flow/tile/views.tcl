@@ -7,7 +7,8 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_DATABASE)
-read_sdc constraints/rtu_tile_views.sdc
+# VIEW_SDC names the views' constraints of another grade; release 1.0 reads its own
+read_sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/rtu_tile_views.sdc"}]
 read_spef $::env(VIEW_PARASITICS)
 set_propagated_clock [all_clocks]
 

@@ -5,6 +5,8 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/rtu_top/base
 TOP_TILE_RTL := rtl/rtu_tile.sv rtl/rtu_tile_schedule.sv rtl/rtu_operand_buffer.sv rtl/rtu_hit_compare.sv $(wildcard rtl/rtu_fma*.sv)
 TOP_RTL := rtl/rtu_pkg.sv $(sort $(filter-out rtl/rtu_pkg.sv $(TOP_TILE_RTL),$(wildcard rtl/rtu_*.sv)))
 TOP_SDC := constraints/rtu_top.sdc
+# the body of the func and shift constraints, which the mode files read with their period
+TOP_SDC_BODY := constraints/rtu_top_common.sdc constraints/rtu_top_shift_common.sdc
 TOP_SCRIPTS := $(addprefix flow/top/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl place_report.tcl)
 
 # The tile's views come from its own flow; until it has run, a planned outline can stand in by these three names.
@@ -39,14 +41,14 @@ top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(TILE_SLOW_LIB) tools/synth_top.tcl
-$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SCRIPTS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_BACK_SETTINGS) \
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_BODY) $(TILE_SLOW_LIB) tools/synth_top.tcl
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_SCRIPTS) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BACK_SETTINGS) \
                          $(addprefix flow/top/,scan_enable.tcl memory_clocks.tcl post_cts.tcl)
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.def $(TOP_BACK_SETTINGS)
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.def $(TOP_BACK_SETTINGS)
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.def $(filter %.sdc,$(TOP_ECO_MODES)) flow/eco.tcl $(TOP_BACK_SETTINGS)
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.def $(filter %.sdc,$(TOP_ECO_MODES)) $(TOP_SDC_BODY) flow/eco.tcl $(TOP_BACK_SETTINGS)
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.def $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
