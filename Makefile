@@ -7,8 +7,11 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include tools/top.mk
 include flow/tile/tile.mk
+include flow/tile_fast/tile_fast.mk
 include flow/top/top.mk
 include eco/eco.mk
+include eco/fast.mk
+include flow/top_fast/top_fast.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk
 include flow/handoff.mk
@@ -100,8 +103,8 @@ prerequisites:
 	if [ $$missing -ne 0 ]; then echo "prerequisites of make signoff missing, see Installing in README.md"; exit 1; fi
 	@echo "prerequisites of make signoff found"
 
-# every level from the sources to GDS, the ECO of release 1.1 on the top of 1.0, the full sign-off of each,
-# then the project's own checks
+# every level from the sources to GDS, the ECO of release 1.1 on the top of 1.0, both levels of the 1.125 GHz
+# grade, the full sign-off of each, then the project's own checks on the three tops
 signoff:
 	$(MAKE) --no-print-directory prerequisites
 	$(MAKE) --no-print-directory tile-final tile-views
@@ -110,7 +113,11 @@ signoff:
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory cull-final cull-repair-check
 	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks own-checks-cull
+	$(MAKE) --no-print-directory fast-sources tile-fast-final tile-fast-views
+	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top-fast-final
+	$(SIGNOFF) run signoff/rtu_top_fast.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks own-checks-cull own-checks-fast
 
 own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
@@ -148,4 +155,4 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_BUILD)/place.def doc/images/rtu_tile_place.png
 
 clean-build:
-	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/signoff
+	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/rtu_tile_fast build/rtu_top_fast build/signoff

@@ -27,9 +27,14 @@ def cell_sizes(lef_files):
 
 
 def read_settings(path):
+    """Assignments of a flow settings file, with the files that it includes read in place (paths from the project's root)."""
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r'^\s*include\s+(\S+)\s*$', line)
+            if included:
+                settings.update(read_settings(included.group(1)))
+                continue
             match = re.match(r'^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$', line)
             if match:
                 settings[match.group(1)] = match.group(2)
