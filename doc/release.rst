@@ -74,7 +74,7 @@ and ran every own check on both tops:
    PASS  record       18 of 18 items passed, 0 s
 
 The own checks of the 1.1 top: flat timing with the eight tiles in both
-modes at both corners, the scan shift through all 22 chains with chain 16
+modes at both corners, the scan shift through all 20 chains with chain 16
 one flop longer than on 1.0, the four-state check, the SLVT share and the
 equivalence proof of its netlist against the patched RTL. Every figure
 equals those of the stage-by-stage runs tile-final-5, top-final-6 and
@@ -113,9 +113,10 @@ Findings of the 1.0 review
   with the same values.
 - The cause of the 38 ps rise of the top's ``clk`` insertion delay between
   top-final-5 and top-final-6 is given in the top's clock tree record: a
-  longer trunk above the tiles' pins, which followed the placement of the
-  top's flops. Release 1.1 keeps the tree, and its insertion delay is in the
-  integration notes.
+  longer trunk above the tiles' pins, which came with the floorplan change
+  of top-final-6 and the new placement of the top's flops. Which of the two
+  set the trunk is not shown by a committed run. Release 1.1 keeps the
+  tree, and its insertion delay is in the integration notes.
 - The merged GDS of each level defines every cell once, and the read-back of
   ``make handoff`` fails on a cell defined twice or differing from its
   source.
@@ -170,9 +171,9 @@ Sign-off
 The clean run clean-3, one ``make signoff`` from a fresh clone at commit
 76302d6, gave these verdicts. The project's own checks passed in the same
 run: flat timing of the top with the eight tiles in both modes at both
-corners, scan shift through all 22 chains, the four-state check of the
-control outputs, the SLVT shares, the floorplan checks, the datapath sites
-and the equivalence proof of the top.
+corners, scan shift through all 22 chains (2 in the tile, 20 in the top),
+the four-state check of the control outputs, the SLVT shares, the floorplan
+checks, the datapath sites and the equivalence proof of the top.
 
 .. code-block:: text
 

@@ -311,7 +311,7 @@ issue stuck at 1 in ``u_tile_7`` and    the stage-1 register then loads in
 (unit 1), and the schedule's issue of   takes
 unit 1 in ``u_tile_3`` stuck at 1
 issue of unit 0 in ``u_tile_3`` stuck   as in 1.0 (the ``neg_product`` load
-at 0 (clean-5 only)                     enable of unit 0): the register keeps
+at 0 (testbench of 6581f8f and later)   enable of unit 0): the register keeps
                                         its all-ones start value, which unit
                                         0's operations need
 ======================================  ======================================
@@ -321,9 +321,30 @@ and again in its release run, the draw caught 28 of 30 mutants and 15 of 20
 in control logic, within the bars. Its survivors are those of the table,
 the last row included; the draw of the 1.0 top in the same run left the
 same seven. The 1.0 list gives the ``neg_product`` survivor as visible only
-from a start of zeros. The sign-off of cull-1 in the development build
-caught it (16 of 20); why its draw and clean-5's differ there was not
-examined.
+from a start of zeros.
+
+The control draws of cull-1 in the development build and of run
+mutants_rtu_top_cull caught 16 of 20, one more than clean-5, because they
+ran the testbench of commit 6a7d666, from before commit 6581f8f. The mutant
+check of sign-off runs each run from all ones where the design without a
+mutant passes from there, and from zeros otherwise. This rule was read in
+the source of the sign-off command, since its help does not give it. With
+the older testbench, run debug failed from a start of all ones on the RTL
+too, on the records of slot 0 as in gate-level simulation, so the check ran
+it from zeros. From zeros, run debug catches the stuck issue of unit 0. With
+the testbench of 6581f8f every run passes from all ones, which clean-5 used
+for all 12 runs, and the mutant survives as it does in 1.0. The draw itself
+did not change. It is taken from the RTL with the default seed, the patched
+RTL is unchanged since commit dc0e9ec, and run mutants_rtu_top_cull left
+the survivors of the table but the last.
+
+Run cull-mutants-replay (the runs' record of the ECO of release 1.1)
+showed this on clean-5's mutated RTL. With the older testbench it gave
+28 of 30 and 16 of 20, the stuck issue caught by run debug from zeros, and
+with the committed testbench it gave every verdict of clean-5. That the
+draw of cull-1 was the same and that run debug caught the one mutant there
+is inferred from its inputs and its counts, because its output folder no
+longer exists.
 
 Own checks
 ----------

@@ -52,11 +52,12 @@ changes. It took 44 min 7 s of wall time, with a peak of 11.1 GB, and exited 0.
 Its figures equal those of tile-final-5 and top-final-5: setup +39.0 ps and
 +105.4 ps at the slow corner, hold +8.9 ps and +5.6 ps at the fast corner,
 IR drop 0.37% and 1.31%, 22,265 and 24,478 placed cells. The record check
-passed against their rows. The scan shift check passed all 22 chains, the X
-check passed 795 outputs, and the equivalence proof of the top passed.
-``signoff run --release`` passed at both levels on the stage-by-stage build
-of the same commit, whose layouts are identical. ``make handoff`` was not run
-on these layouts in this session.
+passed against their rows. The scan shift check passed all 22 chains (2 in
+the tile, 20 in the top), the X check passed 795 outputs, and the
+equivalence proof of the top passed. ``signoff run --release`` passed at
+both levels on the stage-by-stage build of the same commit, whose layouts
+are identical. ``make handoff`` was not run on these layouts in this
+session.
 
 clean-3
 -------
@@ -80,8 +81,8 @@ simulator's run time differs): setup +39.0 ps and +110.2 ps at the slow
 corner, hold +8.9 ps and +7.5 ps at the fast corner, IR drop 0.37% and
 1.31%, 22,265 and 23,887 placed cells, and no overflowing gcell edge after
 global route at either level. The record check passed against their rows.
-The scan shift check passed all 22 chains, the X check passed 795 outputs,
-and the equivalence proof of the top passed.
+The scan shift check passed all 22 chains (2 in the tile, 20 in the top),
+the X check passed 795 outputs, and the equivalence proof of the top passed.
 
 The flat run's worst hold paths enter at the top's input ports, which the
 top's constraints time from the mean clock arrival at the top's registers.
@@ -186,11 +187,12 @@ at the fast corner, IR drop 0.37%, 1.31% and 1.31%, 22,265, 23,887 and
 41 cells added, 13 removed, 0 moved, 0 resized and 136 nets rerouted, and
 the record check passed in all three. The own checks passed. On each top:
 flat timing with the eight tiles in both modes at both corners, the scan
-shift through all 22 chains, the four-state check (795 outputs each), the
+shift through all 20 chains, the four-state check (795 outputs each), the
 SLVT share (1.5% on both; 7.9% in the tile) and the equivalence proof of
 the top's netlist against its RTL, the 1.1 top against the patched RTL. On
-the tile and the 1.0 top: the model tests, the floorplan checks and the
-datapath sites (4,388 of 4,388 registers at their sites).
+the tile and the 1.0 top: the model tests, the scan shift through the
+tile's 2 chains, the floorplan checks and the datapath sites (4,388 of
+4,388 registers at their sites).
 
 In the same clone after clean-5, ``signoff run signoff/rtu_top_cull.toml
 --release`` gave SIGNOFF PASS (31 passed, release bars applied, no check

@@ -161,25 +161,13 @@ top-final-5.
    port clk at (0.042, 211.116) um, root BUFx12_ASAP7_75t_L clkbuf_0_clk at (37.530, 251.370) um, 77.7 um apart, port net 77.9 um
    tile       8  5/5.00/5  290.7/294.9/298.9  22.8
 
-The trunk follows from the placement of the top's flops, not from the rows
-or the grid as such. The flops of the two placements lie 2.3 um apart at the
-median and 63 um at most, because global placement ran on the changed
-floorplan. Trial rebuilds of the tree alone, on copies of the placed
-databases with the same settings (not committed), gave:
-
-============================================================  =============  =======  ======
-placed database                                               latency (ps)   buffers  levels
-============================================================  =============  =======  ======
-top-final-5 as placed                                         233.1 - 421.9  232      10
-top-final-5 with the flops at their top-final-6 sites         250.0 - 438.3  201      11
-top-final-6 as placed                                         253.4 - 437.9  201      11
-top-final-6 with the rows of the strip and the mouths back    253.7 - 438.0  201      11
-top-final-6 with the flops at their top-final-5 sites         235.3 - 427.6  386      10
-============================================================  =============  =======  ======
-
-The first and third rows repeat the runs exactly. In the last row the moved
-flops overlap other cells and the builder made 386 buffers, so only its
-latency is comparable.
+The flops of the two placements lie 2.3 um apart at the median and 63 um at
+most, because global placement ran on the changed floorplan. Trial rebuilds
+of the tree alone, on copies of the placed databases, had traced the longer
+trunk to the placement of the flops rather than to the rows or the grid as
+such. Their table was removed because the script that made it was never
+committed and its rows could not be regenerated, so no committed run now
+separates those two causes.
 
 The figures of both routed trees are below. The sign-off rows come from
 each run's sign-off report. The rest come from ``make clock-tree-top`` on

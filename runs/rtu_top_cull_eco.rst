@@ -109,9 +109,59 @@ sign-off; the clean run signs off the tile first. Coverage reached every line
 and branch, and the draws caught 93.3% of all mutants and 80% of the control
 ones. In the sign-off of clean-5 the control draw caught 75% (15 of 20),
 its fifth survivor the ``neg_product`` load of unit 0 stuck at 0 that the
-1.0 list gives (clarkia-RTU verification notes, Release 1.1).
+1.0 list gives (clarkia-RTU verification notes, Release 1.1). The testbench
+fix of 6581f8f accounts for the difference, as the last section shows.
 
 The own checks of the 1.1 top passed on cull-1: flat timing with the eight
 tiles (hold +5.8 ps in func and +4.0 ps in shift, both worst), the scan shift
 through all 20 chains (chain 16 one flop longer), the four-state check and
 the equivalence proof of the ECO's netlist against the patched RTL.
+
+Control draws of cull-1 and clean-5
+===================================
+
+Between the full sign-off of cull-1 and clean-5 the RTL, its patch, the
+case files and the seed stayed the same, and the testbench patch changed
+once, at commit 6581f8f, which waits for the core clock before the command
+stream of runs debug and apb. Sign-off's mutant check runs each run from
+all ones where the design without a mutant passes from there, and from
+zeros otherwise. In clean-5 all 12 runs took the start of all ones
+(``+verilator+rand+reset+1`` in the command that repeats each of them).
+
+Run cull-mutants-replay was made by hand on the output of clean-5's mutant
+check, whose RTL holds every drawn mutant behind ``+signoff_mutant``. The
+bench was built twice with sign-off's own Verilator command, once with the
+testbench patch of 6a7d666 and once with that of 6581f8f, each applied to
+copies of ``rtl/`` and ``tb/`` at 215d073. Each build ran the 12 runs
+without a mutant from zeros and from all ones, took the start that sign-off
+takes, and ran every mutant of clean-5's list through the runs under
+sign-off's processor time limit. With the older testbench, run debug failed
+from all ones without a mutant, on slot 0, whose records read as NaN:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3931 (3703002): test at command 373 (slot 0 tri 43) accepted at edge 3878: record differs (expected/seen): t be9619cc/7fc00000 ...
+
+The check therefore ran debug from zeros, and there the issue of unit 0 in
+``u_tile_3`` stuck at 0 (mutant 92 of clean-5) fails it:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3875 (3650250): test at command 324 (slot 36 tri 180) accepted at edge 3822: record differs ...
+
+======================  ==============  =========  ============  =========
+testbench patch         start of run    full draw  control draw  mutant 92
+                        debug
+======================  ==============  =========  ============  =========
+6a7d666 (cull-1)        zeros           28 of 30   16 of 20      caught
+6581f8f (clean-5)       all ones        28 of 30   15 of 20      survived
+======================  ==============  =========  ============  =========
+
+Every other verdict was the same in both builds, and the build with the
+testbench of 6581f8f repeated each verdict of clean-5. The draw of cull-1
+itself could not be compared mutant by mutant, because its output folder
+no longer exists. The replay took the two mutants proved equivalent from
+clean-5's list and did not repeat the proofs. Its scripts were not
+committed. Note that the mutant check prints no note when it falls back to
+a start of zeros, so the race of the older testbench raised the control
+score without a warning.
