@@ -35,3 +35,48 @@ $(TOP_FAST_SRC)/applied: $(TOP_FAST_SRC).inputs
 	for patch_file in $(CULL_PATCHES) $(FAST_RESET_PATCH); do patch -s -p1 -d $(TOP_FAST_SRC) < $$patch_file || exit 1; done
 	find $(TOP_FAST_SRC) -name '*.orig' -delete
 	touch $@
+
+# testbench of both fast levels, and the constraints and taps of the placed fast tile
+FAST_PERIOD_NS := 0.888889
+FAST_RESET_CYCLES := 38
+FAST_BENCH_TILE := build/signoff/bench_rtu_tile_fast
+FAST_BENCH_TOP := build/signoff/bench_rtu_top_fast
+
+.PHONY: fast-bench fast-bench-reset fast-early
+fast-bench: fast-sources
+	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(FAST_BENCH_TILE)
+	$(SIGNOFF) run signoff/rtu_top_fast.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(FAST_BENCH_TOP)
+	$(MAKE) --no-print-directory fast-bench-reset
+
+# The bench prints neither its period nor its reset length, so both are read back from the logs. Every run
+# has the core period in the clock probe's lines. In reset_core, rst_n is low for the first reset and for each
+# pulse, and the crossing sweep of reset_both makes one write for each offset from -(reset + 8) to read + 2.
+fast-bench-reset:
+	@awk -v period=$(FAST_PERIOD_NS) ' \
+	  FNR == 1 { runs++ } \
+	  /^SIGNOFF clock clk / { \
+	    if (!(FILENAME in clocked)) { clocked[FILENAME] = 1; count++ } \
+	    if (!shortest || $$4 < shortest) shortest = $$4; \
+	    if ($$4 > longest) longest = $$4; \
+	    if ($$4 < 0.99 * period || $$4 > 1.01 * period) { print FILENAME ": core clock of " $$4 " ns"; bad = 1 } \
+	  } \
+	  END { \
+	    printf "core clock: %d of %d runs, %.3f to %.3f ns\n", count, runs, shortest, longest; \
+	    exit bad || !runs || count != runs \
+	  }' $(FAST_BENCH_TILE)/bench/run.*.log $(FAST_BENCH_TOP)/bench/run.*.log
+	@awk -v cycles=$(FAST_RESET_CYCLES) ' \
+	  FILENAME ~ /test=reset_core/ && /^SIGNOFF clock clk / { core = $$4 } \
+	  FILENAME ~ /test=reset_core/ && /^rst_n low from edge / { pulses++ } \
+	  FILENAME ~ /test=reset_core/ && /^SIGNOFF reset / { low = $$4 - $$3 } \
+	  FILENAME ~ /test=reset_both/ && /^an APB read takes / { read = $$5 } \
+	  FILENAME ~ /test=reset_both/ && /^CTRL writes around a core reset: / { writes = $$7 + 0 } \
+	  END { \
+	    if (!core || !pulses || !low || !read || !writes) { print "reset_core or reset_both: a line is missing"; exit 1 } \
+	    each = low / core / (pulses + 1); \
+	    printf "reset_core: rst_n low for %.3f ns in %d resets, %.2f cycles each\n", low, pulses + 1, each; \
+	    printf "reset_both: %d writes for a read of %d cycles, %d-cycle resets\n", writes, read, writes - read - 11; \
+	    exit each < cycles - 0.01 || each > cycles + 0.01 || writes - read - 11 != cycles \
+	  }' $(FAST_BENCH_TOP)/bench/run.test=reset_core.log $(FAST_BENCH_TOP)/bench/run.test=reset_both.log
+
+fast-early: tile-fast-place
+	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES) --early $(TILE_FAST_BUILD)/place.def
