@@ -86,13 +86,42 @@ def read_def(path):
 def read_config(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"^\s*include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(included.group(1)))
+            continue
         match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
 
 
-def check(def_path, lef_paths, config_path):
+def same_places(components, reference_path):
+    """Master, place and orientation of every tile and SRAM against another layout of the top."""
+    failures = []
+    _, reference, _, _ = read_def(reference_path)
+    macros = sorted(name for name, item in reference.items()
+                    if item["master"] == "rtu_tile" or item["master"] in MEMORY_MASTERS)
+    if len(macros) != TILE_COUNT + 7:
+        failures.append(f"{reference_path} holds {len(macros)} tiles and SRAMs, not {TILE_COUNT + 7}")
+    moved = 0
+    for name in macros:
+        was = reference[name]
+        now = components.get(name)
+        if now is None:
+            failures.append(f"{name} is missing or not placed, {reference_path} has it")
+            moved += 1
+        elif (now["master"] != was["master"] or now["orient"] != was["orient"]
+              or abs(now["x"] - was["x"]) > 1e-6 or abs(now["y"] - was["y"]) > 1e-6):
+            failures.append(f"{name} is {now['master']} at ({now['x']:.3f}, {now['y']:.3f}) {now['orient']}, "
+                            f"{reference_path} has {was['master']} at ({was['x']:.3f}, {was['y']:.3f}) "
+                            f"{was['orient']}")
+            moved += 1
+    print(f"macros: {len(macros) - moved} of {len(macros)} tiles and SRAMs placed as in {reference_path}")
+    return failures
+
+
+def check(def_path, lef_paths, config_path, reference_path=None):
     failures = []
     macros = read_lef(lef_paths)
     die, components, pins, wired = read_def(def_path)
@@ -168,6 +197,9 @@ def check(def_path, lef_paths, config_path):
     for layer in sorted(wired):
         if LAYERS.index(layer) > LAYERS.index(TOP_LAYER):
             failures.append(f"signal wiring on {layer}")
+
+    if reference_path:
+        failures += same_places(components, reference_path)
     return failures
 
 
@@ -176,8 +208,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="tile and SRAM LEF files")
     parser.add_argument("--config", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--same-places", metavar="DEF", help="layout of the top whose tiles and SRAMs must be "
+                        "placed alike")
     arguments = parser.parse_args()
-    failures = check(arguments.def_path, arguments.lef, arguments.config)
+    failures = check(arguments.def_path, arguments.lef, arguments.config, arguments.same_places)
     for failure in failures:
         print(f"FAIL {failure}")
     print("top floorplan: " + ("FAIL" if failures else "PASS"))

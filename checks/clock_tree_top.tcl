@@ -21,11 +21,14 @@ foreach memory {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
 }
 read_liberty $::env(CLOCK_TREE_TILE_LIB)
 
-# routed top with sign-off's parasitics and the functional constraints, derates included
+# routed top with sign-off's parasitics and the level's functional constraints, derates included
 read_def $::env(CLOCK_TREE_DEF)
 read_spef $::env(CLOCK_TREE_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/rtu_top.sdc
+set sdc $::env(CLOCK_TREE_SDC)
+read_sdc $sdc
+source checks/locked_period.tcl
+set period [check_locked_period $::env(CLOCK_TREE_LIMITS) func $sdc]
 set_propagated_clock [all_clocks]
 
 # late arrival of the core clock's rising edge at a pin
@@ -126,7 +129,8 @@ puts $channel [format "port clk at (%.3f, %.3f) um, root %s %s at (%.3f, %.3f) u
   [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}] [lindex $root 0] [lindex $root 1] \
   [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}] \
   [expr {double(abs($root_x - $port_x) + abs($root_y - $port_y)) / $dbu}] [wire_length [$port getNet]]]
-puts $channel [format "tree: %d buffers in %d levels, %.1f um of routed wire" [llength $buffers] [expr {$level - 1}] $tree_wire]
+puts $channel [format "tree: %d buffers in %d levels, %.1f um of routed wire, core_clk at %.3f ps" [llength $buffers] \
+  [expr {$level - 1}] $tree_wire $period]
 
 # buffers by level and cell, with the arrival at their inputs
 puts $channel "level  buffers  cells  wire driven (um)  mean arrival at input (ps)"

@@ -40,9 +40,11 @@ if {$tile_parasitics ne ""} {
 set propagated [expr {$top_parasitics ne "" && $tile_parasitics ne ""}]
 set ::clock_tree_built $propagated
 
-# constraints of the mode
-set sdc [dict get {func constraints/rtu_top.sdc shift constraints/rtu_top_shift.sdc} $mode]
+# constraints of the level and mode, at the period locked for them
+set sdc $::env(FLAT_SDC)
 read_sdc $sdc
+source checks/locked_period.tcl
+set period [check_locked_period $::env(FLAT_LIMITS) $mode $sdc]
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -56,8 +58,8 @@ set parasitics [format "top %s, tiles %s, %s clocks" [expr {$top_parasitics eq "
   [expr {$tile_parasitics eq "" ? "without parasitics" : "extracted"}] [expr {$propagated ? "propagated" : "ideal"}]]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-set summary [format "flat %s %s %s: setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends), %d tiles, %s" \
-  $design $mode $corner $setup $total $setup_count $hold $hold_total $hold_count [llength $tiles] $parasitics]
+set summary [format "flat %s %s %s at %.3f ps: setup WNS %.1f ps TNS %.1f ps (%d ends), hold WNS %.1f ps TNS %.1f ps (%d ends), %d tiles, %s" \
+  $design $mode $corner $period $setup $total $setup_count $hold $hold_total $hold_count [llength $tiles] $parasitics]
 set status [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
 
 set channel [open $report w]

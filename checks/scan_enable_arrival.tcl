@@ -30,9 +30,12 @@ foreach tile $tiles {
   read_spef -path $tile $::env(SCAN_ENABLE_TILE_PARASITICS)/SS.spef
 }
 
-# Neither mode SDC can be used: both hold scan_en constant, which stops its arrival at the port.
-create_clock -name core_clk -period 941.176 [get_ports clk]
-create_clock -name apb_clk -period 10000 [get_ports pclk]
+# The clocks come from the level's views constraints. Neither mode SDC can be used, because both hold scan_en
+# constant, which stops its arrival at the port.
+set sdc $::env(SCAN_ENABLE_SDC)
+read_sdc $sdc
+source checks/locked_period.tcl
+set period [check_locked_period $::env(SCAN_ENABLE_LIMITS) func $sdc]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_en]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
@@ -143,8 +146,8 @@ foreach name $unreached {
 
 set status [expr {$failures eq "" ? "PASS" : "FAIL"}]
 set channel [open $report w]
-puts $channel [format "%s scan_en arrival at SS, sign-off parasitics, propagated clocks, no derates, %d tiles" \
-  $status [llength $tiles]]
+puts $channel [format "%s scan_en arrival at SS, sign-off parasitics, propagated clocks, no derates, %d tiles, core_clk at %.3f ps" \
+  $status [llength $tiles] $period]
 puts $channel "times in ps from the edge at the port, with the clock at the cells of the earliest and the latest pin"
 puts $channel [format "%-6s %6s %9s %9s %9s %9s  %s" level pins earliest clock latest clock "earliest pin, latest pin"]
 foreach row $rows {

@@ -2,11 +2,16 @@ CHECKS_BUILD := build/checks
 CHECK_MEMORIES := fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
 CHECK_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(TILE_LEF)
 
-.PHONY: scan-shift-tile scan-shift-top flat-timing xprop own-checks-cull
+CHECK_FAST_TILE_LEF := $(TILE_FAST_VIEWS)/rtu_tile.lef
+CHECK_FAST_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(CHECK_FAST_TILE_LEF)
+
+.PHONY: scan-shift-tile scan-shift-top flat-timing xprop own-checks-cull own-checks-fast floorplan-checks-fast
 
 # the top under check
 # rtu_top is the top of release 1.0. rtu_top_cull is the top of release 1.1, an ECO on the routed top of 1.0,
-# which is checked against the patched sources and, chain by chain, against that layout.
+# which is checked against the patched sources and, chain by chain, against that layout. rtu_top_fast is the
+# 1.125 GHz top of release 1.2, synthesized afresh from the sources of 1.1 around the fast tile, so its chains
+# have no reference layout. CHECK_TILE names the tile level that the top is built with.
 CHECK_TOP ?= rtu_top
 ifeq ($(CHECK_TOP),rtu_top)
 CHECK_TOP_BUILD := $(TOP_BUILD)
@@ -26,26 +31,53 @@ CHECK_TILE_RTL := $(patsubst %,$(CULL_SRC)/%,$(TOP_TILE_RTL))
 CHECK_ID := 32'h52545502
 CHECK_BASE := rtu_top
 CHECK_ADDED_REGISTERS := u_regs.debug_cull_disable
+else ifeq ($(CHECK_TOP),rtu_top_fast)
+CHECK_TOP_BUILD := $(TOP_FAST_BUILD)
+CHECK_SOURCES := $(TOP_FAST_SRC)
+CHECK_SOURCES_MADE := $(TOP_FAST_SRC)/applied
+CHECK_TOP_RTL := $(TOP_FAST_RTL)
+CHECK_TILE_RTL := $(TOP_FAST_TILE_RTL)
+CHECK_ID := 32'h52545502
+CHECK_BASE :=
+CHECK_ADDED_REGISTERS :=
 else
-$(error CHECK_TOP must be rtu_top or rtu_top_cull, not $(CHECK_TOP))
+$(error CHECK_TOP must be rtu_top, rtu_top_cull or rtu_top_fast, not $(CHECK_TOP))
 endif
+
+# the tile level and the constraints of each mode
+ifeq ($(CHECK_TOP),rtu_top_fast)
+CHECK_TILE := rtu_tile_fast
+CHECK_TILE_LEF = $(CHECK_FAST_TILE_LEF)
+CHECK_TILE_SLOW_LIB = $(TILE_FAST_VIEWS)/rtu_tile_slow.lib
+CHECK_CONSTRAINTS := constraints/rtu_top_fast
+else
+CHECK_TILE := rtu_tile
+CHECK_TILE_LEF = $(TILE_LEF)
+CHECK_TILE_SLOW_LIB = $(TILE_SLOW_LIB)
+CHECK_CONSTRAINTS := constraints/rtu_top
+endif
+CHECK_SDC_func := $(CHECK_CONSTRAINTS).sdc
+CHECK_SDC_shift := $(CHECK_CONSTRAINTS)_shift.sdc
+CHECK_SDC_views := $(CHECK_CONSTRAINTS)_views.sdc
+CHECK_LIMITS := signoff/$(CHECK_TOP).limits.toml
 
 # netlists of the layouts, written from their DEF: $(CHECKS_BUILD)/LEVEL/STAGE.v from build/LEVEL/STAGE.def
 # The DEF is read as it stands and is no prerequisite, so that a check never starts a layout run.
 $(CHECKS_BUILD)/%.v: FORCE
 	test -f build/$*.def
 	mkdir -p $(@D)
-	MACRO_LEFS='$(if $(filter rtu_tile,$(*D)),,$(CHECK_MACRO_LEFS))' DEF_FILE=build/$*.def NETLIST_FILE=$@ \
+	MACRO_LEFS='$(if $(filter rtu_tile rtu_tile_fast,$(*D)),,$(if $(filter rtu_top_fast,$(*D)),$(CHECK_FAST_MACRO_LEFS),$(CHECK_MACRO_LEFS)))' \
+	  DEF_FILE=build/$*.def NETLIST_FILE=$@ \
 	  openroad -exit -threads 1 checks/write_netlist.tcl > $@.log 2>&1
 
 # scan shift through every chain
 SCAN_TILE_STAGE ?= final
 SCAN_TOP_STAGE ?= final
-SCAN_TILE_NETLIST := $(CHECKS_BUILD)/rtu_tile/$(SCAN_TILE_STAGE).v
+SCAN_TILE_NETLIST := $(CHECKS_BUILD)/$(CHECK_TILE)/$(SCAN_TILE_STAGE).v
 SCAN_TOP_NETLIST := $(CHECKS_BUILD)/$(CHECK_TOP)/$(SCAN_TOP_STAGE).v
 
 scan-shift-tile: $(SCAN_TILE_NETLIST)
-	$(PYTHON) checks/scan_shift.py --top rtu_tile --work $(CHECKS_BUILD)/scan_rtu_tile_$(SCAN_TILE_STAGE) $<
+	$(PYTHON) checks/scan_shift.py --top rtu_tile --work $(CHECKS_BUILD)/scan_$(CHECK_TILE)_$(SCAN_TILE_STAGE) $<
 
 SCAN_REFERENCE := $(if $(CHECK_BASE),$(CHECKS_BUILD)/$(CHECK_BASE)/final.v)
 SCAN_OPTIONS := $(addprefix --reference ,$(SCAN_REFERENCE)) $(addprefix --added ,$(CHECK_ADDED_REGISTERS))
@@ -59,14 +91,14 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_REFERENCE)
 # placed layouts without parasitics, and serves only until both levels are routed.
 FLAT_STAGE ?= final
 ifeq ($(FLAT_STAGE),place)
-FLAT_TILE_NETLIST ?= $(CHECKS_BUILD)/rtu_tile/place.v
+FLAT_TILE_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_TILE)/place.v
 FLAT_TOP_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_TOP)/place.v
 FLAT_TILE_PARASITICS ?=
 FLAT_TOP_PARASITICS ?=
 else
-FLAT_TILE_NETLIST ?= build/signoff/rtu_tile/layout/final.v
+FLAT_TILE_NETLIST ?= build/signoff/$(CHECK_TILE)/layout/final.v
 FLAT_TOP_NETLIST ?= build/signoff/$(CHECK_TOP)/layout/final.v
-FLAT_TILE_PARASITICS ?= build/signoff/rtu_tile/parasitics
+FLAT_TILE_PARASITICS ?= build/signoff/$(CHECK_TILE)/parasitics
 FLAT_TOP_PARASITICS ?= build/signoff/$(CHECK_TOP)/parasitics
 endif
 FLAT_WORK := $(CHECKS_BUILD)/flat_$(CHECK_TOP)_$(FLAT_STAGE)
@@ -79,6 +111,7 @@ flat-timing: $(FLAT_RUNS)
 $(FLAT_RUNS): flat-timing-%: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 	mkdir -p $(FLAT_WORK)
 	FLAT_DESIGN=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_REPORT=$(FLAT_WORK)/$*.rpt \
+	  FLAT_SDC=$(CHECK_SDC_$(word 1,$(subst -, ,$*))) FLAT_LIMITS=$(CHECK_LIMITS) \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1 \
@@ -86,11 +119,11 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 	head -1 $(FLAT_WORK)/$*.rpt
 
 # arrival of scan_en at the scan enable pins of both levels, timed flat at the slow corner
-SCAN_ENABLE_TILE_NETLIST ?= build/signoff/rtu_tile/layout/final.v
-SCAN_ENABLE_TOP_NETLIST ?= build/signoff/rtu_top/layout/final.v
-SCAN_ENABLE_TILE_PARASITICS ?= build/signoff/rtu_tile/parasitics
-SCAN_ENABLE_TOP_PARASITICS ?= build/signoff/rtu_top/parasitics
-SCAN_ENABLE_WORK := $(CHECKS_BUILD)/scan_enable
+SCAN_ENABLE_TILE_NETLIST ?= build/signoff/$(CHECK_TILE)/layout/final.v
+SCAN_ENABLE_TOP_NETLIST ?= build/signoff/$(CHECK_TOP)/layout/final.v
+SCAN_ENABLE_TILE_PARASITICS ?= build/signoff/$(CHECK_TILE)/parasitics
+SCAN_ENABLE_TOP_PARASITICS ?= build/signoff/$(CHECK_TOP)/parasitics
+SCAN_ENABLE_WORK := $(CHECKS_BUILD)/scan_enable$(if $(filter-out rtu_top,$(CHECK_TOP)),_$(CHECK_TOP))
 
 .PHONY: scan-enable-arrival
 scan-enable-arrival:
@@ -98,7 +131,7 @@ scan-enable-arrival:
 	rm -f $(SCAN_ENABLE_WORK)/arrival.rpt
 	SCAN_ENABLE_TILE_NETLIST=$(SCAN_ENABLE_TILE_NETLIST) SCAN_ENABLE_TOP_NETLIST=$(SCAN_ENABLE_TOP_NETLIST) \
 	  SCAN_ENABLE_TILE_PARASITICS=$(SCAN_ENABLE_TILE_PARASITICS) SCAN_ENABLE_TOP_PARASITICS=$(SCAN_ENABLE_TOP_PARASITICS) \
-	  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_WORK)/arrival.rpt \
+	  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_WORK)/arrival.rpt SCAN_ENABLE_SDC=$(CHECK_SDC_views) SCAN_ENABLE_LIMITS=$(CHECK_LIMITS) \
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/scan_enable_arrival.tcl > $(SCAN_ENABLE_WORK)/arrival.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(SCAN_ENABLE_WORK)/arrival.log; exit 1; }
 	! grep -E '^(FAIL|Error)' $(SCAN_ENABLE_WORK)/arrival.log
@@ -106,17 +139,18 @@ scan-enable-arrival:
 	cat $(SCAN_ENABLE_WORK)/arrival.rpt
 
 # the top's core clock tree from the port: buffers by level, sinks and their arrival at the slow corner
-CLOCK_TREE_DEF ?= build/signoff/rtu_top/layout/final.def
-CLOCK_TREE_SPEF ?= build/signoff/rtu_top/parasitics/SS.spef
+CLOCK_TREE_DEF ?= build/signoff/$(CHECK_TOP)/layout/final.def
+CLOCK_TREE_SPEF ?= build/signoff/$(CHECK_TOP)/parasitics/SS.spef
 CLOCK_TREE_NAME ?= final
-CLOCK_TREE_REPORT := $(CHECKS_BUILD)/clock_tree_top_$(CLOCK_TREE_NAME).rpt
+CLOCK_TREE_REPORT := $(CHECKS_BUILD)/clock_tree_$(if $(filter rtu_top,$(CHECK_TOP)),top,$(CHECK_TOP))_$(CLOCK_TREE_NAME).rpt
 
 .PHONY: clock-tree-top
 clock-tree-top:
 	mkdir -p $(CHECKS_BUILD)
 	rm -f $(CLOCK_TREE_REPORT)
-	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_TILE_LEF=$(TILE_LEF) \
-	  CLOCK_TREE_TILE_LIB=$(TILE_SLOW_LIB) CLOCK_TREE_REPORT=$(CLOCK_TREE_REPORT) \
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_TILE_LEF=$(CHECK_TILE_LEF) \
+	  CLOCK_TREE_TILE_LIB=$(CHECK_TILE_SLOW_LIB) CLOCK_TREE_REPORT=$(CLOCK_TREE_REPORT) \
+	  CLOCK_TREE_SDC=$(CHECK_SDC_func) CLOCK_TREE_LIMITS=$(CHECK_LIMITS) \
 	  openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/clock_tree_top.tcl > $(CLOCK_TREE_REPORT:.rpt=.log) 2>&1 \
 	  || { tail -5 $(CLOCK_TREE_REPORT:.rpt=.log); exit 1; }
 	cat $(CLOCK_TREE_REPORT)
@@ -129,3 +163,36 @@ xprop: $(CHECK_SOURCES_MADE)
 own-checks-cull:
 	$(PYTHON) checks/check_slvt.py $(CULL_BUILD)/final.def
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_cull xprop scan-shift-top flat-timing top-equivalence
+
+# floorplans of both levels of the 1.125 GHz grade
+# The fast top must keep every SRAM and tile where the top of release 1.0 has it, so that both grades share the
+# macro's floorplan.
+floorplan-checks-fast:
+	$(PYTHON) checks/check_floorplan.py $(TILE_FAST_BUILD)/place.def --config flow/tile_fast/config.mk
+	$(PYTHON) checks/check_datapath_sites.py $(TILE_FAST_BUILD)/datapath_sites.txt $(TILE_FAST_BUILD)/final.def
+	$(PYTHON) checks/check_top_floorplan.py --def $(TOP_FAST_BUILD)/place.def $(addprefix --lef ,$(CHECK_FAST_MACRO_LEFS)) \
+	  --config flow/top_fast/config.mk --same-places $(TOP_BUILD)/final.def
+
+# the own checks of the 1.125 GHz grade, on both fast levels and their sign-off runs
+own-checks-fast:
+	$(PYTHON) checks/check_slvt.py $(TILE_FAST_BUILD)/final.def
+	$(PYTHON) checks/check_slvt.py $(TOP_FAST_BUILD)/final.def
+	$(MAKE) --no-print-directory floorplan-checks-fast
+	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_fast xprop scan-shift-tile scan-shift-top flat-timing top-equivalence
+
+# arrival of the top's operand, reset and result wiring at the tiles' pins, from which the tile's port budgets
+# are derived (specification, Speed grade 1.125 GHz), on the sign-off runs of both levels
+ARRIVAL_WORK := $(CHECKS_BUILD)/tile_port_arrival_$(CHECK_TOP)
+
+.PHONY: tile-port-arrival
+tile-port-arrival:
+	mkdir -p $(ARRIVAL_WORK)
+	for corner in slow fast; do \
+	  ARRIVAL_DESIGN=$(CHECK_TOP) ARRIVAL_CORNER=$$corner ARRIVAL_REPORT=$(ARRIVAL_WORK)/$$corner.rpt \
+	    ARRIVAL_TILE_NETLIST=build/signoff/$(CHECK_TILE)/layout/final.v ARRIVAL_TOP_NETLIST=build/signoff/$(CHECK_TOP)/layout/final.v \
+	    ARRIVAL_TILE_PARASITICS=build/signoff/$(CHECK_TILE)/parasitics ARRIVAL_TOP_PARASITICS=build/signoff/$(CHECK_TOP)/parasitics \
+	    ARRIVAL_SDC=$(CHECK_SDC_func) ARRIVAL_LIMITS=$(CHECK_LIMITS) \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/tile_port_arrival.tcl > $(ARRIVAL_WORK)/$$corner.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(ARRIVAL_WORK)/$$corner.log; exit 1; }; \
+	  cat $(ARRIVAL_WORK)/$$corner.rpt; \
+	done

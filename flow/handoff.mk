@@ -7,6 +7,8 @@ HANDOFF_MEMORIES := fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
 HANDOFF_TILE_RUN ?=
 HANDOFF_TOP_RUN ?=
 HANDOFF_CULL_RUN ?=
+HANDOFF_TILE_FAST_RUN ?=
+HANDOFF_TOP_FAST_RUN ?=
 HANDOFF_SIGNOFF ?= build/signoff
 
 # the tile
@@ -56,63 +58,107 @@ HANDOFF_cull_RUN = $(HANDOFF_CULL_RUN)
 HANDOFF_cull_SAME_AS := $(abspath $(HANDOFF))/rtu_top
 HANDOFF_cull_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_cull/parasitics/SS.spef
 
-# what every script of a level reads, with $* the level
-handoff_design = $(HANDOFF_$*_DESIGN)
-handoff_folder = $(abspath $(HANDOFF))/$(or $(HANDOFF_$*_FOLDER),$(handoff_design))
+# the 1.125 GHz tile, whose abstract, pins and ports must equal those of the tile of 1.0
+HANDOFF_tile_fast_DESIGN := rtu_tile
+HANDOFF_tile_fast_FOLDER := rtu_tile_fast
+HANDOFF_tile_fast_CONSTRAINTS := rtu_tile_fast
+HANDOFF_tile_fast_BUILD := $(TILE_FAST_BUILD)
+HANDOFF_tile_fast_FLOW = $(TILE_FAST_BACK_FLOW)
+HANDOFF_tile_fast_CLOCKS := $(HANDOFF_tile_CLOCKS)
+HANDOFF_tile_fast_MEMORIES :=
+HANDOFF_tile_fast_BLOCK_LIBS :=
+HANDOFF_tile_fast_MACRO_LEFS :=
+HANDOFF_tile_fast_GDS_CHECK :=
+HANDOFF_tile_fast_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_fast/rtu_tile.v
+HANDOFF_tile_fast_FLAT_PARASITICS :=
+HANDOFF_tile_fast_RUN = $(HANDOFF_TILE_FAST_RUN)
+HANDOFF_tile_fast_SAME_AS := $(abspath $(HANDOFF))/rtu_tile
+HANDOFF_tile_fast_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_tile_fast/parasitics/SS.spef
+
+# the 1.125 GHz top with the fast tile's hand-off views, held to the abstract, pins and ports of the top of 1.0
+HANDOFF_top_fast_DESIGN := rtu_top
+HANDOFF_top_fast_FOLDER := rtu_top_fast
+HANDOFF_top_fast_CONSTRAINTS := rtu_top_fast
+HANDOFF_top_fast_BUILD := $(TOP_FAST_BUILD)
+HANDOFF_top_fast_FLOW = $(TOP_FAST_BACK_FLOW)
+HANDOFF_top_fast_CLOCKS := $(HANDOFF_top_CLOCKS)
+HANDOFF_top_fast_MEMORIES := $(HANDOFF_MEMORIES)
+HANDOFF_top_fast_BLOCK_LIBS := $(abspath $(HANDOFF))/rtu_tile_fast/rtu_tile_CORNER.lib
+HANDOFF_top_fast_MACRO_LEFS := $(foreach memory,$(HANDOFF_MEMORIES),$(HANDOFF_PLATFORM)/lef/$(memory).lef) \
+                               $(abspath $(HANDOFF))/rtu_tile_fast/rtu_tile.lef
+HANDOFF_top_fast_GDS_CHECK := --block $(TILE_FAST_BUILD)/final.gds --black-box 'fake.*'
+HANDOFF_top_fast_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_fast/rtu_tile.v $(HANDOFF)/rtu_top_fast/rtu_top.v
+HANDOFF_top_fast_FLAT_PARASITICS := rtu_tile $(abspath $(HANDOFF))/rtu_tile_fast/rtu_tile_CORNER.spef
+HANDOFF_top_fast_RUN = $(HANDOFF_TOP_FAST_RUN)
+HANDOFF_top_fast_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+HANDOFF_top_fast_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_fast/parasitics/SS.spef
+
+# what every script of a level reads, with $* the level in the target's name (tile-fast for tile_fast)
+# Each folder is named as the level's sign-off configuration, whose limits lock the clock periods.
+handoff_level = $(subst -,_,$*)
+handoff_design = $(HANDOFF_$(handoff_level)_DESIGN)
+handoff_name = $(or $(HANDOFF_$(handoff_level)_FOLDER),$(handoff_design))
+handoff_folder = $(abspath $(HANDOFF))/$(handoff_name)
 handoff_checks = $(handoff_folder)/readback
+handoff_constraints = constraints/$(or $(HANDOFF_$(handoff_level)_CONSTRAINTS),$(handoff_design))
 HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DESIGN=$(handoff_design) HANDOFF_FOLDER=$(handoff_folder) \
-              HANDOFF_CLOCKS='$(HANDOFF_$*_CLOCKS)' HANDOFF_MEMORIES='$(HANDOFF_$*_MEMORIES)' \
-              HANDOFF_BLOCK_LIBS='$(HANDOFF_$*_BLOCK_LIBS)'
+              HANDOFF_CLOCKS='$(HANDOFF_$(handoff_level)_CLOCKS)' HANDOFF_MEMORIES='$(HANDOFF_$(handoff_level)_MEMORIES)' \
+              HANDOFF_BLOCK_LIBS='$(HANDOFF_$(handoff_level)_BLOCK_LIBS)' HANDOFF_LIMITS=signoff/$(handoff_name).limits.toml \
+              HANDOFF_SDC=$(handoff_constraints)_views.sdc
 HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 # a step's log, shown when the step fails, and its verdicts and notes
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
-.PHONY: handoff handoff-tile handoff-top handoff-cull handoff-spef handoff-spef-tile handoff-spef-top handoff-spef-cull
+.PHONY: handoff handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-spef handoff-spef-tile \
+        handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
 	$(MAKE) --no-print-directory handoff-top
 	$(MAKE) --no-print-directory handoff-cull
+	$(MAKE) --no-print-directory handoff-tile-fast
+	$(MAKE) --no-print-directory handoff-top-fast
 
 # Views of the final stage as it stands: the layout is no prerequisite, so that a hand-off never starts a
-# layout run. The tops read the tile's hand-off, so handoff-tile comes first, and the views of 1.1 are compared
-# with those of 1.0, so handoff-top comes before handoff-cull.
-handoff-tile handoff-top handoff-cull: handoff-%:
+# layout run. The tops read the tile's hand-off, so handoff-tile comes first, and the views of 1.1 and of the
+# 1.125 GHz grade are compared with those of 1.0, so handoff-tile and handoff-top come before the others.
+handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast: handoff-%:
+	$(if $(strip $(HANDOFF_$(handoff_level)_FLOW)),,echo "no layout flow for the $(handoff_level) level"; exit 1)
 	for name in odb def gds; do \
-	  test -s $(HANDOFF_$*_BUILD)/final.$$name || { echo "no $(HANDOFF_$*_BUILD)/final.$$name"; exit 1; }; \
+	  test -s $(HANDOFF_$(handoff_level)_BUILD)/final.$$name || { echo "no $(HANDOFF_$(handoff_level)_BUILD)/final.$$name"; exit 1; }; \
 	done
-	$(if $(HANDOFF_$*_BLOCK_LIBS),for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(subst CORNER,$$corner,$(HANDOFF_$*_BLOCK_LIBS)) || { echo "no tile views: make handoff-tile"; exit 1; }; \
+	$(if $(HANDOFF_$(handoff_level)_BLOCK_LIBS),for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(subst CORNER,$$corner,$(HANDOFF_$(handoff_level)_BLOCK_LIBS)) || { echo "no tile views: make $(if $(findstring fast,$*),handoff-tile-fast,handoff-tile)"; exit 1; }; \
 	done)
 	rm -rf $(handoff_folder)
 	mkdir -p $(handoff_checks)
 
 	# layout
-	$(PYTHON) flow/handoff/check_gds.py --gds $(HANDOFF_$*_BUILD)/final.gds --def $(HANDOFF_$*_BUILD)/final.def \
-	  --top $(handoff_design) --platform-gds $(HANDOFF_PLATFORM)/gds $(HANDOFF_$*_GDS_CHECK) \
+	$(PYTHON) flow/handoff/check_gds.py --gds $(HANDOFF_$(handoff_level)_BUILD)/final.gds --def $(HANDOFF_$(handoff_level)_BUILD)/final.def \
+	  --top $(handoff_design) --platform-gds $(HANDOFF_PLATFORM)/gds $(HANDOFF_$(handoff_level)_GDS_CHECK) \
 	  $(call handoff_log,$(handoff_checks)/gds.log)
-	cp $(HANDOFF_$*_BUILD)/final.gds $(handoff_folder)/$(handoff_design).gds
+	cp $(HANDOFF_$(handoff_level)_BUILD)/final.gds $(handoff_folder)/$(handoff_design).gds
 
 	# parasitics, timing views, abstract and netlists, one corner a session
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_$*_FLOW) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff/extract.tcl) \
+	  $(HANDOFF_$(handoff_level)_FLOW) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff/extract.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_extract_$$corner $(HANDOFF_ENV) HANDOFF_CORNER=$$corner \
-	    HANDOFF_DATABASE=$(abspath $(HANDOFF_$*_BUILD)/final.odb) $(call handoff_log,$(handoff_checks)/extract_$$corner.log); \
+	    HANDOFF_DATABASE=$(abspath $(HANDOFF_$(handoff_level)_BUILD)/final.odb) $(call handoff_log,$(handoff_checks)/extract_$$corner.log); \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_$*_FLOW) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) \
+	  $(HANDOFF_$(handoff_level)_FLOW) NUM_CORES=$(HANDOFF_THREADS) run RUN_SCRIPT=$(abspath flow/handoff/views.tcl) \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner $(HANDOFF_ENV) HANDOFF_CORNER=$$corner \
-	    HANDOFF_DATABASE=$(abspath $(HANDOFF_$*_BUILD)/final.odb) HANDOFF_SDC=constraints/$(handoff_design)_views.sdc \
+	    HANDOFF_DATABASE=$(abspath $(HANDOFF_$(handoff_level)_BUILD)/final.odb) \
 	    $(call handoff_log,$(handoff_checks)/views_$$corner.log); \
 	done
 
 	# mode constraints as the timer reads them, without the sourced files
-	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SOURCE_SDC=constraints/$(handoff_design).sdc \
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SOURCE_SDC=$(handoff_constraints).sdc \
 	  HANDOFF_SLACKS=$(handoff_checks)/func.slacks $(HANDOFF_STA) flow/handoff/write_sdc.tcl \
 	  $(call handoff_log,$(handoff_checks)/sdc_func.log)
-	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_SOURCE_SDC=constraints/$(handoff_design)_shift.sdc \
+	$(HANDOFF_ENV) HANDOFF_MODE=shift HANDOFF_SOURCE_SDC=$(handoff_constraints)_shift.sdc \
 	  HANDOFF_SLACKS=$(handoff_checks)/shift.slacks $(HANDOFF_STA) flow/handoff/write_sdc.tcl \
 	  $(call handoff_log,$(handoff_checks)/sdc_shift.log)
 
@@ -121,7 +167,7 @@ handoff-tile handoff-top handoff-cull: handoff-%:
 	  $(handoff_checks)/$(handoff_design)_wrapper.v
 	$(HANDOFF_ENV) HANDOFF_WRAPPER=$(handoff_checks)/$(handoff_design)_wrapper.v $(HANDOFF_OPENROAD) \
 	  flow/handoff/read_views.tcl $(call handoff_log,$(handoff_checks)/read_views.log)
-	$(HANDOFF_ENV) HANDOFF_MACRO_LEFS='$(HANDOFF_$*_MACRO_LEFS)' HANDOFF_DEF=$(HANDOFF_$*_BUILD)/final.def \
+	$(HANDOFF_ENV) HANDOFF_MACRO_LEFS='$(HANDOFF_$(handoff_level)_MACRO_LEFS)' HANDOFF_DEF=$(HANDOFF_$(handoff_level)_BUILD)/final.def \
 	  $(HANDOFF_OPENROAD) flow/handoff/read_physical.tcl $(call handoff_log,$(handoff_checks)/read_physical.log)
 
 	# netlist, parasitics and constraints in the timer at each corner and mode
@@ -134,7 +180,7 @@ handoff-tile handoff-top handoff-cull: handoff-%:
 	for corner in slow fast; do for measure in model flat; do \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MEASURE=$$measure \
 	    HANDOFF_WRAPPER=$(handoff_checks)/$(handoff_design)_wrapper.v \
-	    HANDOFF_FLAT_NETLISTS='$(HANDOFF_$*_FLAT_NETLISTS)' HANDOFF_FLAT_PARASITICS='$(HANDOFF_$*_FLAT_PARASITICS)' \
+	    HANDOFF_FLAT_NETLISTS='$(HANDOFF_$(handoff_level)_FLAT_NETLISTS)' HANDOFF_FLAT_PARASITICS='$(HANDOFF_$(handoff_level)_FLAT_PARASITICS)' \
 	    HANDOFF_PORTS=$(handoff_checks)/ports_$${measure}_$$corner.txt $(HANDOFF_STA) flow/handoff/measure_ports.tcl \
 	    $(call handoff_log,$(handoff_checks)/ports_$${measure}_$$corner.log); \
 	done; done
@@ -144,17 +190,17 @@ handoff-tile handoff-top handoff-cull: handoff-%:
 	$(MAKE) --no-print-directory handoff-spef-$*
 
 	# abstract, pins and ports against the views that these must equal
-	$(if $(HANDOFF_$*_SAME_AS),$(PYTHON) flow/handoff/compare_views.py --design $(handoff_design) \
-	  --reference $(HANDOFF_$*_SAME_AS) --views $(handoff_folder) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+	$(if $(HANDOFF_$(handoff_level)_SAME_AS),$(PYTHON) flow/handoff/compare_views.py --design $(handoff_design) \
+	  --reference $(HANDOFF_$(handoff_level)_SAME_AS) --views $(handoff_folder) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
 	  $(call handoff_log,$(handoff_checks)/same_views.log))
 
-	$(PYTHON) flow/handoff/listing.py --design $(handoff_design) --folder $(handoff_folder) --run '$(HANDOFF_$*_RUN)' \
-	  $(foreach name,odb def v gds,--source $(HANDOFF_$*_BUILD)/final.$(name))
+	$(PYTHON) flow/handoff/listing.py --design $(handoff_design) --folder $(handoff_folder) --run '$(HANDOFF_$(handoff_level)_RUN)' \
+	  $(foreach name,odb def v gds,--source $(HANDOFF_$(handoff_level)_BUILD)/final.$(name))
 
 # The SPEF of every corner holds the same values, so the slow one stands for all three. Sign-off's extraction of
 # the same layout must be in HANDOFF_SIGNOFF, where make signoff leaves it.
-handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull
+handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast
 
-handoff-spef-tile handoff-spef-top handoff-spef-cull: handoff-spef-%:
+handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast: handoff-spef-%:
 	$(PYTHON) flow/handoff/compare_spef.py --design $(handoff_design) --handoff $(handoff_folder)/$(handoff_design)_slow.spef \
-	  --signoff $(HANDOFF_$*_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt
+	  --signoff $(HANDOFF_$(handoff_level)_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt

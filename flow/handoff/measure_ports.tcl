@@ -31,9 +31,13 @@ if {!$linked} {
   exit 1
 }
 
-# Every clock gets the core period and every data port a zero delay on each clock, with no driver, load or
-# margin, so a port's slack gives its Liberty check or clock to output directly.
-set period 941.176
+# Every clock gets the core period of the level's views constraints and every data port a zero delay on each
+# clock, with no driver, load or margin, so a port's slack gives its Liberty check or clock to output directly.
+read_sdc $::env(HANDOFF_SDC)
+source checks/locked_period.tcl
+check_locked_period $::env(HANDOFF_LIMITS) func $::env(HANDOFF_SDC)
+set period [format %.3f [sta::time_sta_ui [[lindex [get_clocks core_clk] 0] period]]]
+delete_clock [all_clocks]
 foreach port $clock_ports {
   create_clock -name $port -period $period [get_ports $port]
 }

@@ -22,6 +22,7 @@ if {[llength $unlinked]} {
 
 # every driven net has its parasitics
 # A driver with no load and no wire (an unused full adder output, say) has nothing to extract and no SPEF entry.
+# The timer still lists such an output when the netlist leaves it without a net, and returns NULL for its net.
 read_spef $folder/${design}_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -44,7 +45,7 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {!$listed || $name eq ""} continue
   set net [get_nets -of_objects [get_pins $name]]
-  if {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+  if {$net eq "NULL" || ([llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]])} {
     incr unloaded
   } else {
     lappend missing $name
@@ -57,6 +58,8 @@ if {[llength $missing] || $partial} {
 
 # constraints of the mode as handed off
 read_sdc $folder/${design}_$mode.sdc
+source checks/locked_period.tcl
+check_locked_period $::env(HANDOFF_LIMITS) $mode $folder/${design}_$mode.sdc
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set summary [format "%s %s %s: %d cells linked, parasitics on every loaded driver (%d unloaded without), setup WNS %.1f ps, hold WNS %.1f ps" \

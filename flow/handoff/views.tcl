@@ -10,6 +10,8 @@ foreach library [handoff_libraries $corner] {
 }
 read_db $::env(HANDOFF_DATABASE)
 read_sdc $::env(HANDOFF_SDC)
+source checks/locked_period.tcl
+check_locked_period $::env(HANDOFF_LIMITS) func $::env(HANDOFF_SDC)
 read_spef $folder/${design}_$corner.spef
 set_propagated_clock [all_clocks]
 

@@ -22,6 +22,8 @@ foreach corner $corners {
 # write_sdc names that register, so the written file stands alone.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SOURCE_SDC)
+source checks/locked_period.tcl
+check_locked_period $::env(HANDOFF_LIMITS) $mode $::env(HANDOFF_SOURCE_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $folder/${design}_$mode.sdc
 

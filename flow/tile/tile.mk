@@ -44,7 +44,8 @@ $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/grt.def $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/route.def $(filter %.sdc,$(TILE_ECO_MODES)) constraints/rtu_tile_common.sdc \
                           flow/eco.tcl $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/final.inputs: $(TILE_BUILD)/eco.def $(TILE_BACK_SETTINGS) flow/gds_cells.py
-$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def constraints/rtu_tile_views.sdc constraints/rtu_tile_views_common.sdc flow/tile/views.tcl $(TILE_BACK_SETTINGS)
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def constraints/rtu_tile_views.sdc constraints/rtu_tile_views_common.sdc flow/tile/views.tcl \
+                            checks/locked_period.py checks/locked_period.tcl signoff/rtu_tile.limits.toml $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

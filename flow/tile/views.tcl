@@ -7,8 +7,11 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_DATABASE)
-# VIEW_SDC names the views' constraints of another grade; release 1.0 reads its own
-read_sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/rtu_tile_views.sdc"}]
+# VIEW_SDC and VIEW_LIMITS name the constraints and locked limits of another grade; release 1.0 reads its own
+set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/rtu_tile_views.sdc"}]
+read_sdc $sdc
+source checks/locked_period.tcl
+check_locked_period [expr {[info exists ::env(VIEW_LIMITS)] ? $::env(VIEW_LIMITS) : "signoff/rtu_tile.limits.toml"}] func $sdc
 read_spef $::env(VIEW_PARASITICS)
 set_propagated_clock [all_clocks]
 

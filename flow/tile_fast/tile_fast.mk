@@ -44,7 +44,9 @@ $(TILE_FAST_BUILD)/eco.inputs: $(TILE_FAST_BUILD)/route.def $(filter %.sdc,$(TIL
                                constraints/rtu_tile_shift.sdc \
                           flow/eco.tcl $(TILE_FAST_BACK_SETTINGS)
 $(TILE_FAST_BUILD)/final.inputs: $(TILE_FAST_BUILD)/eco.def $(TILE_FAST_BACK_SETTINGS) flow/gds_cells.py
-$(TILE_FAST_BUILD)/views.inputs: $(TILE_FAST_BUILD)/final.def constraints/rtu_tile_fast_views.sdc constraints/rtu_tile_views_common.sdc flow/tile/views.tcl $(TILE_FAST_BACK_SETTINGS)
+$(TILE_FAST_BUILD)/views.inputs: $(TILE_FAST_BUILD)/final.def constraints/rtu_tile_fast_views.sdc constraints/rtu_tile_views_common.sdc \
+                                 flow/tile/views.tcl checks/locked_period.py checks/locked_period.tcl signoff/rtu_tile_fast.limits.toml \
+                                 $(TILE_FAST_BACK_SETTINGS)
 $(TILE_FAST_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -129,6 +131,7 @@ $(TILE_FAST_VIEWS)/rtu_tile.lef: $(TILE_FAST_BUILD)/views.inputs
 	mkdir -p $(TILE_FAST_VIEWS)
 	for corner in slow typical fast; do \
 	  $(TILE_FAST_BACK_FLOW) run RUN_SCRIPT=$(abspath flow/tile/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SDC=constraints/rtu_tile_fast_views.sdc VIEW_DATABASE=$(abspath $(TILE_FAST_BUILD)/final.odb) \
+	    VIEW_CORNER=$$corner VIEW_SDC=constraints/rtu_tile_fast_views.sdc VIEW_LIMITS=signoff/rtu_tile_fast.limits.toml \
+	    VIEW_DATABASE=$(abspath $(TILE_FAST_BUILD)/final.odb) \
 	    VIEW_PARASITICS=$(abspath $(TILE_FAST_BUILD)/final.spef) VIEW_FOLDER=$(abspath $(TILE_FAST_VIEWS)) || exit 1; \
 	done
