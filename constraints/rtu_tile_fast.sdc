@@ -7,14 +7,16 @@ source constraints/rtu_tile_common.sdc
 set_case_analysis 0 [get_ports scan_en]
 
 # operand bus, result collection and scan ports
-# The budgets of the 1.125 GHz grade are derived in the specification (Speed grade 1.125 GHz, Tile port
-# budgets). The minimum input budgets are those of release 1.0, which lie under the earliest arrivals that flat
-# timing of the routed top finds at the tile's pins.
+# The operand budget follows the latest operand bit that flat timing of the routed fast top finds at a tile's
+# first cells, 593 ps after the tiles' mean clock at the slow corner (specification, Speed grade 1.125 GHz).
+# The other budgets and every minimum are those of release 1.0, which the same run confirms.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set operands [get_ports {op_* rst_sync}]
-set_input_delay {*}$outside -max 450 $operands
+set operands [get_ports op_*]
+set_input_delay {*}$outside -max 620 $operands
 set_input_delay {*}$outside -min 5 $operands
+set_input_delay {*}$outside -max 450 [get_ports rst_sync]
+set_input_delay {*}$outside -min 5 [get_ports rst_sync]
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min -10 [get_ports scan_in*]
 set results [get_ports {res_* scan_out*}]

@@ -24,7 +24,12 @@ output_ns = [0.02, 0.45]
 
 # budgets of the operand bus and result collection, derived in the specification (Speed grade 1.125 GHz)
 [[timing.port]]
-name = ["op_*", "rst_sync"]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.005, 0.62]
+
+[[timing.port]]
+name = ["rst_sync"]
 modes = ["func"]
 input_ns = [0.005, 0.45]
 
