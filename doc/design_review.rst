@@ -268,3 +268,94 @@ named, of the testbench of 1.0.
        and the later ones performed. ``DEBUG`` is read after each reset, the
        tests in between switch at most once, and the tests after the read
        take the value read.
+
+Review of the 1.125 GHz grade
+=============================
+
+Rows G1 to G4 come from the review of the plan of the 1.125 GHz grade
+(clarkia-RTU specification, section Speed grade 1.125 GHz). Row G5 was
+found by the first sign-off of the fast top. The runs are named in the runs
+record Closure of the 1.125 GHz grade and in the clean-run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The testbench holds ``rst_n`` low for 36 core cycles, which is
+       33.9 ns at 941.176 ps but only 32.0 ns at 888.889 ps, below the
+       30 ns and four core cycles (33.6 ns) that keep an APB request raised
+       during the reset from being performed. The bench does not judge the
+       length itself, so a 36-cycle bench passes at the faster clock.
+     - major
+     - The specification gives 38 cycles (33.8 ns) for the grade. The fast
+       levels run the bench with ``eco/rtu_fast_reset_tb.patch``, whose only
+       change is that length.
+     - ``make fast-bench`` reads back from the bench's logs that every run
+       of both fast levels ran at 888 ps and that ``reset_core`` and the
+       crossing sweep of ``reset_both`` used 38-cycle resets; it failed on
+       the logs of a 36-cycle bench and of the 1.0625 GHz runs. The gate-level
+       runs ``reset_core``, ``reset_apb`` and ``reset_both`` of both fast
+       levels pass in their sign-off on the synthesized and routed netlists.
+   * - G2
+     - The fast layouts drift from 1.0 in a pin, the pin order, the outline
+       or a macro's place, or the fast top's core clock arrives later than
+       1.0's, so that a chip built for 1.0 cannot take the faster grade.
+     - major
+     - Both fast levels keep the outlines and pin scripts of 1.0, the tile's
+       core by a floorplan script of its own, and the top's floorplan and
+       macro scripts are those of 1.0.
+     - The ``[frozen]`` check of both fast configurations against the final
+       DEF of 1.0 (ports, pins, pin order, outline), the fast top's
+       floorplan check with every SRAM and tile at its 1.0 place and
+       orientation (``make own-checks-fast``), and the hand-off's comparison
+       of LEF, pins and ports with 1.0's. The integration notes give the
+       insertion delays of both grades; the fast top's is 426.6 ps at SS
+       (top-fast-4) against 452.9 ps.
+   * - G3
+     - A lever of the grade put into a script shared with 1.0 changes the
+       databases of 1.0 and 1.1, and the ``[frozen]`` exceptions of 1.1,
+       which name generated gates, no longer match.
+     - major
+     - Every setting of the grade lives in ``flow/tile_fast`` and
+       ``flow/top_fast``, read after 1.0's settings by the fast rules alone.
+       Files of 1.0 changed only by variables whose defaults are 1.0's
+       (the views' SDC and limits) and by moving the period into the mode
+       files of shared SDC bodies. The development build rebuilt 1.0 and
+       1.1 after each such change and compared them with clean-5's byte by
+       byte.
+     - The clean run of release 1.2: the figures of ``rtu_tile``,
+       ``rtu_top`` and ``rtu_top_cull`` equal clean-5's, with the ECO's
+       counts unchanged.
+   * - G4
+     - An own check of the fast top still reads the SDC of 1.0 and times it
+       at 941.176 ps, passing paths that fail at 888.889 ps.
+     - major
+     - Every own script that times a level takes that level's SDC, prints
+       the period that it timed and fails when it differs from the period
+       locked for the level and mode.
+     - Flat timing of the fast top given ``constraints/rtu_top.sdc`` failed
+       (``FAIL period of core_clk in func: 941.176 ps ... 0.88889 ns
+       locked``). The reports of ``make own-checks-fast`` print 888.889 ps
+       in ``func`` and 10 ns in ``shift``.
+   * - G5
+     - Run ``apb`` of the locked bench starts the ``CTRL`` write that ends
+       its enable check 100 falling ``clk`` edges after an APB transfer, off
+       the ``pclk`` edge. At 888 ps that start lies in the high phase of
+       ``pclk``, so the access phase follows half a setup phase, and the
+       bench's own APB monitor fails the run. The fast tile's bench, which
+       lacks that monitor, makes the same access and passes.
+     - moderate
+     - None in the grade: the bench is locked and the grade's patch may
+       change only the reset length. The proposed change
+       (``eco/proposed/rtu_fast_apb_tb.patch``) waits for a falling
+       ``pclk`` edge before the write.
+     - Listed in ``tb/pending`` with the coverage and mutant checks of the
+       fast top, which need every run to pass. ``make fast-proposal`` runs
+       the fast top's bench, coverage, mutant draw and gate-level simulation
+       with the proposed change.

@@ -497,3 +497,48 @@ netlists' cells and the GDS differ by the ECO and are read back, not
 compared. ``tests/test_compare_views.py`` shows the comparison failing on a
 moved pin, a pin on another layer, a changed outline, a changed pin order
 and a changed pin direction.
+
+The 1.125 GHz grade
+===================
+
+The 1.125 GHz grade (clarkia-RTU specification, section Speed grade
+1.125 GHz) is a second layout of the same macro for ``clk`` at 888.889 ps.
+It has the function, outline, pins, pin order, ports and SRAM and tile
+places of release 1.0, and the register map of release 1.1 (``ID``
+0x52545502, ``DEBUG``), so the chip's floorplan, routing and driver take it
+unchanged. Its views are named ``rtu_top`` and ``rtu_tile`` as those of 1.0
+and are placed in folders of their own, ``build/handoff/rtu_top_fast`` and
+``build/handoff/rtu_tile_fast``. ``make handoff`` builds them after the
+views of 1.0 (targets ``handoff-tile-fast`` and ``handoff-top-fast``), reads
+them back, and compares their abstract, Liberty pins and netlist ports with
+those of 1.0 as for release 1.1.
+
+What differs for the chip:
+
+* The timing views are those of the fast layouts. A chip on the faster clock
+  balances its tree to the insertion delays below, which are shorter than
+  those of 1.0.
+* ``rst_n`` must stay low for 38 core clock cycles (33.8 ns) at 888.889 ps,
+  against 36 cycles at 941.176 ps. ``presetn`` keeps its 30 ns.
+* The port budgets are the same times as in 1.0, so their shares of the
+  ``func`` period grow: 380 ps is 42.8% and 470 ps 52.9% of 888.889 ps.
+  The scan ports and the APB keep their budgets at 10 ns.
+* The bound of ``rst_n`` and ``presetn`` to the first synchronizer flop is
+  888.889 ps.
+
+The insertion delays are measured as in section Clocks and resets, by the
+sign-off of each grade with derates and parasitics on the routed top (runs
+top-final-6 and top-fast-4).
+
+=======  ========  ===================  ===================  ===========
+port     grade     insertion delay SS,  port register most   limit at SS
+                   TT, FF (ps)          off the mean, SS
+=======  ========  ===================  ===================  ===========
+clk      1.0625    452.9, 334.8, 267.4  10.3 ps              \-
+clk      1.125     426.6, 320.2, 259.0  17.7 ps              452.9 ps
+pclk     1.0625    138.4, 102.2, 81.1   1.9 ps               \-
+pclk     1.125     130.2, 95.9, 75.9    0.9 ps               \-
+=======  ========  ===================  ===================  ===========
+
+The fast top's insertion delay at the slow corner must not exceed that of
+1.0, so that a chip's tree built for 1.0 has room for the faster grade.

@@ -1127,6 +1127,103 @@ figure              bound  reason
                            removed) and the router's neighbours
 ==================  =====  =====================================================
 
+Speed grade 1.125 GHz
+=====================
+
+The 1.125 GHz grade is the same function laid out again for a core clock of
+888.889 ps. Its tile is synthesized from the RTL of release 1.0 and its top
+from the sources of release 1.1 (``ID`` 0x52545502, with ``DEBUG``), afresh
+rather than by an ECO, so ``u_regs.debug_cull_disable`` is an ordinary scan
+flop. Latency and throughput are counted in cycles and do not change: 55
+cycles from request to record (48.9 ns) and 1,249 cycles for 1,000 tests.
+The levels are signed off as ``rtu_tile_fast`` and ``rtu_top_fast``.
+
+Both levels keep the outline, core, pins and pin order of release 1.0
+(97.362 x 62.64 um and 196.94 x 596.97 um), and the top keeps every SRAM and
+tile at its place and orientation of 1.0. A chip's floorplan and routing
+therefore take either grade unchanged. The timing views differ, and a chip
+on the faster clock balances its tree to the fast views.
+
+=====================================  ====================  ====================
+item                                   1.0625 GHz            1.125 GHz
+=====================================  ====================  ====================
+``core_clk`` period in ``func``        941.176 ps            888.889 ps
+top register to tile register, less    913 ps                861 ps
+28 ps of setup uncertainty
+bound of the resets and of the APB     941.176 ps            888.889 ps
+crossings (``set_max_delay``)
+minimum low time of ``rst_n``          36 cycles (33.9 ns)   38 cycles (33.8 ns)
+tile ``op_*`` input budget             450 ps                620 ps
+=====================================  ====================  ====================
+
+Every other constraint is that of release 1.0: the shift mode and ``pclk``
+at 10 ns, the uncertainties, the port budgets of the top, the IR drop limits
+and the routing layers.
+
+Reset length
+------------
+
+The rule of section Minimum lengths, 30 ns plus four core cycles, gives
+33.56 ns at 888.889 ps, which rounds up to 38 core cycles (33.8 ns). 36
+cycles would be only 32.0 ns. The testbench of the grade holds ``rst_n`` low
+for 38 cycles.
+
+Tile port budgets at 888.889 ps
+-------------------------------
+
+The budgets follow the fast top's wiring as flat timing finds it on the
+routed layouts (``make tile-port-arrival``, run top-fast-1). Each figure is
+counted from the mean clock arrival at the tiles' registers, at the slow
+corner for the latest and the fast corner for the earliest arrival.
+
+=====================  ============  ============  ===============================
+ports                  max           min           measured at the tiles' pins
+=====================  ============  ============  ===============================
+op_* in                620 ps        5 ps          latest 593 ps, earliest 10.6 ps
+rst_sync in            450 ps        5 ps          latest 354 ps
+scan_in* in            450 ps        -10 ps        as in release 1.0
+res_* out              450 ps        20 ps         392 ps used outside
+=====================  ============  ============  ===============================
+
+The operand bus reaches the far tiles 593 ps after the clock, through the
+buffered tree from the feeder's register to eight tiles. The 450 ps of
+section Tile port budgets understate this wiring, on the layouts of release
+1.0 too (595 ps), and at 1.0625 GHz flat timing meets those paths with
++162.9 ps, because the port registers sit right behind the tile's pins. The
+grade gives ``op_*`` 620 ps, which leaves 241 ps inside the tile for the
+wire to the port registers, their setup and hold buffers. ``rst_sync``
+arrives 354 ps after the clock and keeps 450 ps, which is the least budget
+that the tile's sign-off takes for any input. On ``res_*`` the tile's output
+buffers switch at most 172 ps after the clock, and the wire and OR stages
+beyond the pins use 392 ps with their setup, within the 450 ps. The same
+measure on the final layouts (top-fast-4 with tile-fast-4) gives 586 ps on
+``op_*``, 372 ps on ``rst_sync`` and 410 ps beyond the result pins, all
+within the budgets, and the earliest operand bit 18.2 ps after the clock at
+the fast corner.
+
+Threshold voltages and chains
+-----------------------------
+
+Synthesis maps each level at its own period and chooses SLVT cells where a
+cone needs them, and the layout's repair swaps more. Both stay far below
+the limit of 28% of the cells at each level.
+
+=========================  ==========  ==========
+level                      1.0625 GHz  1.125 GHz
+=========================  ==========  ==========
+tile, SLVT share           7.9%        10.5%
+top, SLVT share            1.5%        0.9%
+tile, scan chains          2,217 and   2,217 and
+                           2,218       2,218
+top, chains 16 to 18       954, 955,   955 each
+                           955
+top, chain 19              52          52
+=========================  ==========  ==========
+
+The fast top is stitched with ``u_regs.debug_cull_disable`` among the other
+core clock flops, so its chains 16 to 18 are balanced. In release 1.1 the
+ECO put that flop into chain 16.
+
 RTL freeze
 ==========
 

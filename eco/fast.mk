@@ -80,3 +80,27 @@ fast-bench-reset:
 
 fast-early: tile-fast-place
 	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES) --early $(TILE_FAST_BUILD)/place.def
+
+# The proposed change of the bench for the grade, which the grade does not apply: run apb starts its CTRL write
+# on a falling pclk edge (doc/design_review.rst, review of the 1.125 GHz grade). This target runs the fast top's
+# bench, coverage, mutant draw and gate-level simulation with it, in copies under build/, to show that run apb is
+# the only miss of the grade's bench. The configuration gets a name of its own, so that the pending rows of
+# rtu_top_fast do not apply to it.
+FAST_PROPOSAL := build/fast_proposal
+FAST_PROPOSAL_PATCH := eco/proposed/rtu_fast_apb_tb.patch
+
+.PHONY: fast-proposal
+fast-proposal: $(TOP_FAST_SRC)/applied
+	rm -rf $(FAST_PROPOSAL)
+	mkdir -p $(FAST_PROPOSAL)
+	cp -r $(TOP_FAST_SRC) $(FAST_PROPOSAL)/src
+	rm -f $(FAST_PROPOSAL)/src/applied
+	patch -s -p1 -d $(FAST_PROPOSAL)/src < $(FAST_PROPOSAL_PATCH)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("designs/rtu_top_fast.json")); \
+	  move = lambda path: path.replace("$(TOP_FAST_SRC)", "$(FAST_PROPOSAL)/src"); \
+	  design["files"] = [move(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	  json.dump(design, open("$(FAST_PROPOSAL)/design.json", "w"), indent=2)'
+	sed 's|designs/rtu_top_fast.json|$(FAST_PROPOSAL)/design.json|' signoff/rtu_top_fast.toml > $(FAST_PROPOSAL)/rtu_top_fast_proposal.toml
+	$(SIGNOFF) run $(FAST_PROPOSAL)/rtu_top_fast_proposal.toml -j $(SIGNOFF_CORES) --only bench,coverage,mutants,gatesim \
+	  --out build/signoff/proposal_rtu_top_fast

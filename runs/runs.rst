@@ -293,6 +293,86 @@ sign-off are sign-off's own.
      - 0, 0, \-
      - 0
      - 3,517, 2,941, 2,944
+   * - tile-fast-1
+     - c2e598c
+     - rtu_tile_fast, synthesized at 888.889 ps in 1.0's core
+     - GDS, every sign-off check but the record
+     - +35.8
+     - 0
+     - +9.0
+     - not kept
+     - 0
+     - 3,506
+   * - top-fast-1
+     - c2e598c
+     - rtu_top_fast, sources of 1.1 synthesized afresh, on tile-fast-1
+     - GDS, sign-off open on run apb of the bench (tb/pending)
+     - +71.3
+     - 0
+     - +7.4
+     - not kept
+     - 0
+     - 3,096
+   * - tile-fast-2
+     - on 13aa599
+     - rtu_tile_fast, op_* and rst_sync budgets 620 ps
+     - GDS, slack check only
+     - +18.4
+     - 0
+     - \-
+     - 6
+     - 0
+     - \-
+   * - top-fast-2
+     - on 13aa599
+     - rtu_top_fast on tile-fast-2
+     - GDS, ECO record only
+     - +93.6 (ECO)
+     - \-
+     - +8.0 (ECO)
+     - \-
+     - 0
+     - \-
+   * - tile-fast-3
+     - on 13aa599
+     - rtu_tile_fast, op_* 620 ps, rst_sync 380 ps
+     - GDS, sign-off failed the sdc check
+     - +23.3 (ECO)
+     - \-
+     - +9.7 (ECO)
+     - 6
+     - 0
+     - \-
+   * - top-fast-3
+     - on 13aa599
+     - rtu_top_fast on tile-fast-3
+     - GDS, dropped
+     - +28.6 (ECO)
+     - \-
+     - +4.6 (ECO)
+     - \-
+     - 0
+     - \-
+   * - tile-fast-4
+     - 370f5d3
+     - rtu_tile_fast, op_* 620 ps, rst_sync 450 ps
+     - GDS, every sign-off check but the record
+     - +33.8
+     - 0
+     - +9.9
+     - 4
+     - 0
+     - 3,533
+   * - top-fast-4
+     - 370f5d3
+     - rtu_top_fast on tile-fast-4
+     - GDS, sign-off open on run apb of the bench (tb/pending)
+     - +72.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,147
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -316,3 +396,5 @@ Records of the runs that decided something, each under its title:
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
 - Clean runs of make signoff. clean-1 to clean-5.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
+- Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-4, top-fast-1 to top-fast-4, the tile's port budgets
+  and the bench's miss in run apb.

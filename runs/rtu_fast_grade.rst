@@ -1,0 +1,137 @@
+=====================================
+Closure of the 1.125 GHz grade
+=====================================
+
+The grade lays out both levels again at 888.889 ps with the outlines, pins,
+SRAM places and tile places of release 1.0 (clarkia-RTU specification,
+section Speed grade 1.125 GHz). The runs below were made stage by stage in
+the development build with ``make tile-fast-final tile-fast-views`` and
+``make top-fast-final``, then ``signoff run`` on
+``signoff/rtu_tile_fast.toml`` and ``signoff/rtu_top_fast.toml``. At
+1.0625 GHz the tile had +39.0 ps of setup slack at the slow corner, so the
+same layout starts 13.3 ps short at 888.889 ps, with its worst paths in the
+multipliers of the three FMA units (``stage1_b`` to ``stage2_low_product``).
+
+tile-fast-1 and top-fast-1: synthesis at the new period
+=======================================================
+
+The tile was synthesized from the same RTL against the fast SDC, which gives
+the synthesis its period, and laid out in the core of 1.0 by
+``flow/tile_fast/floorplan.tcl``. Synthesis gave 0.7% more cell area
+than at 941.176 ps (2,809 against 2,789 um2), with 11.5% of the cells SLVT
+against 10.9%. Its
+estimate came out at -1.0 ps with 5% of each path held back. The placed
+tile's shortest clock period by the flow's own report fell from 893.2 ps to
+858.6 ps, and the placed cells fill 58.2% of the core.
+
+Sign-off of the routed tile read +35.8 ps of setup at the slow corner and
++9.0 ps of hold at the fast corner, with 10.8% of the cells SLVT. The worst
+paths are still the multipliers' partial-product trees::
+
+    Startpoint: u_fma_1.stage1_b[14]$_DFFE_PP_
+    Endpoint: u_fma_1.stage2_high_product[30]$_DFF_P_
+      0.0358   slack (MET)
+
+The fast top on these views read +71.3 ps of setup and +7.4 ps of hold, and
+every check passed but the bench's run ``apb`` and the checks that need it,
+the levels check (the tile had been rebuilt after its own run) and the record
+check (no row yet). No SLVT pass, sizing pass or move of the datapath slices
+was needed, so none was made.
+
+Run ``apb`` fails at 888 ps on a race of the locked bench: it starts the
+``CTRL`` write that ends ``enable_check`` on a falling edge of ``clk`` 100
+cycles after an APB transfer, not on a falling edge of ``pclk``. At
+941.176 ps that start lies in the low phase of ``pclk``; at 888 ps it lies in
+the high phase, so the access phase follows half a setup phase and the
+bench's own APB monitor stops the run::
+
+    BENCH FAIL cycle 5666 (5031724): APB access phase without a setup phase
+
+The patch of the grade may change only the reset length, so the miss stays
+in ``tb/pending`` with the coverage and mutant checks, which need every run
+to pass. ``make fast-proposal`` runs the bench with the one-line change of
+``eco/proposed/rtu_fast_apb_tb.patch`` (the write waits for a falling
+``pclk`` edge): its run exp-apb-fix on the top of top-fast-1 passed the bench
+(16 of 16), coverage, gate-level simulation (24 of 24) and the mutant draw,
+whose survivors are the seven of 1.1.
+
+Tile port budgets from the fast top's wiring
+============================================
+
+``make tile-port-arrival CHECK_TOP=rtu_top_fast`` on top-fast-1 with the
+tiles of tile-fast-1 timed the top flat at the slow corner. The latest
+operand bit reaches a tile's first cell 593 ps after the mean clock arrival
+at the tiles' registers, far above the 450 ps budget that the tile had been
+timed with. The same measure on the layouts of release 1.0 gives 595 ps, so
+the 1.0 budget understated the operand bus as well; flat timing covered it
+there with +162.9 ps through the tiles' operand pins. ``rst_sync`` arrives
+354 ps after the mean, and the result pins leave 297 ps of setup slack
+beyond the tiles.
+
+======================  =============  =================  ================
+run                     op_* budget    rst_sync budget    tile setup (SS)
+======================  =============  =================  ================
+tile-fast-1             450 ps         450 ps             +35.8 ps
+tile-fast-2             620 ps         620 ps             +18.4 ps (slack
+                                                          check only)
+tile-fast-3             620 ps         380 ps             not signed off
+tile-fast-4             620 ps         450 ps             +33.8 ps
+======================  =============  =================  ================
+
+With 620 ps on ``rst_sync`` too (tile-fast-2) the worst path became the
+reset's fan-out into the schedule's history register, 18.4 ps, so
+``rst_sync`` got a budget of its own. In tile-fast-3, 380 ps failed the
+tile's sdc check, because the tile's general port entry (the top's buffer
+driving every pin, 450 ps) sets the least budget of every input::
+
+    fail input_delay/func: rst_sync: [0.005, 0.38] ns against the mean clock
+    arrival at SS (min at most 0.005, max at least 0.45)
+
+``rst_sync`` keeps 450 ps in tile-fast-4, 96 ps above the measured arrival.
+The top of tile-fast-3 (top-fast-3) lost hold at the fast corner (-6.3 ps
+before its ECO stage, +4.6 ps after) and was dropped with its tile; the
+cause was not examined.
+
+tile-fast-4 and top-fast-4
+==========================
+
+Sign-off of tile-fast-4 passed every check but the record: +33.8 ps of setup
+at the slow corner (``u_fma_0.stage1_b[2]`` to ``stage2_low_product[35]``),
++9.9 ps of hold at the fast corner, 3,533 um2 of cells, 7.39 mW. Global
+routing ended with 4 gcell edges one track into the layers' reserve, all
+with free tracks, at x = 25.7 um beside the operand buffer's east columns;
+1.0's tile ended with none. Detailed routing left no violation. The edges
+move with each placement (6 at x = 44 um in tile-fast-2 and tile-fast-3), and
+no change was tried on them.
+
+=======================================  =============  =============
+figure                                   tile-fast-4    top-fast-4
+=======================================  =============  =============
+setup at SS                              +33.8 ps       +72.2 ps
+hold at FF                               +9.9 ps        +8.1 ps
+SLVT share                               10.5%          0.9%
+placed cells                             22,463         24,442
+cell area (sign-off)                     3,533 um2      3,147 um2
+=======================================  =============  =============
+
+``make own-checks-fast`` on tile-fast-4 and top-fast-4 passed: SLVT 10.5%
+and 0.9%, both floorplan checks (58.3% of the tile's core placed, every
+SRAM and tile at its 1.0 place), the four-state check (795 outputs), scan
+shift through the tile's 2 chains and the top's 20 (chains 16 to 18 of 955
+flops each), the equivalence of the top's netlist with the patched RTL, and
+flat timing with the eight fast tiles::
+
+    PASS flat rtu_top_fast func slow at 888.889 ps: setup WNS 33.8 ps ... hold WNS 20.6 ps
+    PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 223.6 ps ... hold WNS 8.1 ps
+    PASS flat rtu_top_fast shift slow at 10000.000 ps: setup WNS 347.1 ps ... hold WNS 20.6 ps
+    PASS flat rtu_top_fast shift fast at 10000.000 ps: setup WNS 568.2 ps ... hold WNS 8.1 ps
+
+``make tile-port-arrival CHECK_TOP=rtu_top_fast`` on the same layouts gives
+the latest operand bit 586.3 ps after the tiles' mean clock, ``rst_sync``
+371.8 ps and the tiles' output buffers 178.2 ps with 273.3 ps of setup slack
+beyond the pins, all within the budgets of tile-fast-4. The fast top's core
+clock insertion delay at SS is 426.6 ps (452.9 ps on 1.0).
+
+What was not run: no SLVT or sizing pass and no move of the datapath
+slices, since the first synthesis at the new period met the aim of +10 ps
+at both levels.
