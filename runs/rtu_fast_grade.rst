@@ -51,9 +51,12 @@ The patch of the grade may change only the reset length, so the miss stays
 in ``tb/pending`` with the coverage and mutant checks, which need every run
 to pass. ``make fast-proposal`` runs the bench with the one-line change of
 ``eco/proposed/rtu_fast_apb_tb.patch`` (the write waits for a falling
-``pclk`` edge): its run exp-apb-fix on the top of top-fast-1 passed the bench
-(16 of 16), coverage, gate-level simulation (24 of 24) and the mutant draw,
-whose survivors are the seven of 1.1.
+``pclk`` edge) under a configuration of its own. On top-fast-4 it passed the
+bench (16 of 16 items), coverage, gate-level simulation (24 of 24) and the
+mutant draw, whose survivors are the seven of 1.1 in clean-5 (run
+fast-proposal-2). Its first run, under the name ``rtu_top_fast``, passed the
+same items and failed only where the pending rows had nothing left under
+them.
 
 Tile port budgets from the fast top's wiring
 ============================================
