@@ -396,3 +396,88 @@ testbench fails rather than judge it. In run gatesim_cull (sign-off's gate
 simulation alone, on the synthesized and routed netlists of the ECO) all 12
 runs passed on both netlists from the three random starts and from all ones.
 The window figures are those of the RTL under the ``pclk`` phase of each run.
+
+The 1.125 GHz grade
+===================
+
+Both fast levels run the testbench of their base: the tile's ten runs, and
+at the top the twelve runs of release 1.1. ``make fast-sources`` copies the
+sources under ``build/rtu_tile_fast/src`` and ``build/rtu_top_fast/src`` and
+applies, after the patches of 1.1 at the top, ``eco/rtu_fast_reset_tb.patch``,
+which raises the core reset from 36 to 38 cycles and changes nothing else.
+The design files give the testbench the period of 888.889 ps, which it
+rounds to a half period of 444 ps.
+
+The testbench prints neither its period nor its reset length, so
+``make fast-bench`` reads both back from the logs of the bench runs: every
+run's clock probe must show 888 ps, ``reset_core`` must hold ``rst_n`` low
+for 38 cycles a reset, and the crossing sweep of ``reset_both`` must make
+one write for each offset of a 38-cycle reset. It failed on the logs of a
+36-cycle testbench at 888 ps and on those of the 1.0625 GHz runs. A 36-cycle
+testbench otherwise passes at 888 ps, because no run judges the reset's
+length against the specification.
+
+Run apb at 888 ps
+-----------------
+
+Run ``apb`` of the fast top fails in RTL and in gate-level simulation of
+both netlists:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5666 (5031724): APB access phase without a setup phase
+
+The testbench starts the ``CTRL`` write that ends its enable check after 100
+falling edges of ``clk``, not on a falling edge of ``pclk``. At 941.176 ps
+that start falls in the low phase of ``pclk``, at 888 ps in the high phase
+whatever the phase of ``pclk``, so the setup phase lasts half a period and
+the APB monitor of the 1.1 testbench stops the run. The testbench of the
+fast tile, which is that of 1.0 without the monitor, makes the same access
+and passes. The grade's patch may change only the reset length, so the run
+stays a listed miss (``tb/pending``), and sign-off's coverage and mutant
+draw of the fast top, which need every run to pass, stay open with it.
+
+``make fast-proposal`` runs the fast top's bench, coverage, mutant draw and
+gate-level simulation with the one-line change of
+``eco/proposed/rtu_fast_apb_tb.patch``, which waits for a falling ``pclk``
+edge before the write, under a configuration name of its own. On top-fast-4
+(run fast-proposal-2) every run passed in RTL and on both netlists, coverage
+passed, and the draw caught 28 of 30 mutants and 15 of 20 in control logic
+with the survivors of release 1.1. This stands beside the sign-off and does
+not replace it.
+
+Own checks of the grade
+-----------------------
+
+``make own-checks-fast`` runs on the fast levels what ``make own-checks``
+runs on 1.0: the SLVT share of both levels, the floorplan checks of both,
+with every SRAM and tile of the fast top at its place and orientation in
+the top of 1.0 (``--same-places``), the datapath sites, the four-state
+check, scan shift through every chain of the tile and the top, flat timing
+with the eight fast tiles in both modes at both corners, and the
+equivalence of the fast top's netlist with the patched RTL.
+
+Every own script that times a level reads that level's SDC and checks the
+periods that it timed against those locked for the level and mode
+(``checks/locked_period.py``), prints them, and fails on a difference of
+more than 0.01 ps: flat timing, the arrival of ``scan_en``, the top's clock
+tree, the views of both levels, and the hand-off's SDC, port measurement
+and read-back. Flat timing of the fast top given the SDC of 1.0 failed:
+
+.. code-block:: text
+
+   FAIL period of core_clk in func: 941.176 ps timed from constraints/rtu_top.sdc, 0.88889 ns locked in signoff/rtu_top_fast.limits.toml
+
+``make tile-port-arrival`` times the top flat and gives, from the mean clock
+arrival at the tiles' registers, the latest and earliest bit at the first
+cells behind the tiles' operand and reset pins and the timing beyond their
+result pins, from which the tile's budgets are derived. It failed on a
+missing parasitics file and on the SDC of 1.0.
+
+Not covered in the grade
+------------------------
+
+The fast top's coverage and mutant draw are not judged by sign-off, and run
+``apb`` fails there, for the reason above. The testbench does not judge the
+length of the core reset. The fast tile's run ``apb`` passes with an access
+phase that has no full setup phase.
