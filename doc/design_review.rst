@@ -329,9 +329,10 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        files of shared SDC bodies. The development build rebuilt 1.0 and
        1.1 after each such change and compared them with clean-5's byte by
        byte.
-     - The clean run of release 1.2: the figures of ``rtu_tile``,
-       ``rtu_top`` and ``rtu_top_cull`` equal clean-5's, with the ECO's
-       counts unchanged.
+     - Clean run clean-6 (commit fb627fa): the final DEFs of ``rtu_tile``,
+       ``rtu_top`` and ``rtu_top_cull`` equal clean-5's byte for byte,
+       their sign-off figures are unchanged, and the ECO's counts are 41,
+       13, 0, 0 and 136 as before.
    * - G4
      - An own check of the fast top still reads the SDC of 1.0 and times it
        at 941.176 ps, passing paths that fail at 888.889 ps.

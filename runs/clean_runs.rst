@@ -202,3 +202,38 @@ the 1.0 top and the 1.1 top and read each back (exit 0, no failed line,
 1.1 views' LEF, pins and ports equal those of 1.0, and the hand-off SPEF
 holds 9.3% more capacitance than sign-off's extraction in the tile and 3.9%
 more on each top, as on clean-4. Release 1.1 is named at commit 215d073.
+
+clean-6
+-------
+
+The sixth clean run was made at commit fb627fa in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder, after the
+1.125 GHz grade joined ``make signoff``. It exited 0 after 124 min 51 s. A
+CI run (``.ci/run``, in another fresh clone with an empty home folder) went
+on beside it and passed all 12 steps in 14 min 22 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rtu_top_fast (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top func slow at 941.176 ps: setup WNS 38.9 ps TNS 0.0 ps (0 ends), hold WNS 5.4 ps ...
+   PASS flat rtu_top_cull shift slow at 10000.000 ps: setup WNS 372.7 ps TNS 0.0 ps (0 ends), hold WNS 4.0 ps ...
+   PASS flat rtu_top_fast func slow at 888.889 ps: setup WNS 33.8 ps TNS 0.0 ps (0 ends), hold WNS 20.6 ps ...
+   PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 223.6 ps TNS 0.0 ps (0 ends), hold WNS 8.1 ps ...
+
+The final DEFs of ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull`` are byte
+for byte those of clean-5, the ECO's record differs only in its run times,
+and every sign-off figure of the three equals clean-5's. Those of
+``rtu_tile_fast`` and ``rtu_top_fast`` equal tile-fast-4 and top-fast-4,
+whose final DEF and GDS the run rebuilt byte for byte, and the record check
+passed in all five. The own checks of the three tops passed, each timer
+printing the period it timed. The fast top is open only on run ``apb`` of
+the locked testbench and the checks that need it (``tb/pending``).
+
+In the same clone after clean-6, ``signoff run --release`` gave SIGNOFF PASS
+on ``signoff/rtu_tile_fast.toml`` and SIGNOFF FAIL on
+``signoff/rtu_top_fast.toml`` on its four open checks, as the release bars
+require. Release 1.2 is not named.

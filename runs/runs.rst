@@ -373,6 +373,16 @@ sign-off are sign-off's own.
      - 0
      - 0
      - 3,147
+   * - clean-6
+     - fb627fa
+     - all five configurations, fresh clone
+     - GDS, SIGNOFF PASS at four, rtu_top_fast OPEN on run apb
+     - +39.0, +110.2, +111.7, +33.8, +72.2
+     - 0
+     - +8.9, +7.5, +7.6, +9.9, +8.1
+     - 0, 0, \-, 4, 0
+     - 0
+     - 3,517, 2,941, 2,944, 3,533, 3,147
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -394,7 +404,7 @@ Records of the runs that decided something, each under its title:
   clock tree.
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
-- Clean runs of make signoff. clean-1 to clean-5.
+- Clean runs of make signoff. clean-1 to clean-6.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
 - Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-4, top-fast-1 to top-fast-4, the tile's port budgets
   and the bench's miss in run apb.

@@ -5,7 +5,8 @@ clarkia-RTU is the watertight ray-triangle intersection unit of a GPU ray-tracin
 cycle, 54 cycles after a request that is accepted at once. Arithmetic is IEEE binary32 with the edge functions
 computed as a difference of two exact products rounded once, so a ray through an edge or vertex common to two
 triangles hits exactly one of them. It is a two-level hard macro in ASAP7 at 1.0625 GHz: the tile `rtu_tile`
-with three pipelined FMA units, placed eight times, and the top `rtu_top` with seven SRAM macros.
+with three pipelined FMA units, placed eight times, and the top `rtu_top` with seven SRAM macros. A second
+speed grade at 1.125 GHz lays out both levels again with the same function, outline and pins.
 
 ![rtu_top after routing](doc/images/rtu_top.png)
 
@@ -13,7 +14,9 @@ The picture shows the routed `rtu_top` of run top-final-6 (commit 76302d6), draw
 ECO of release 1.1 changes only by 41 small cells: the SRAM
 column on the west, mirrored so that its pins face the feeder, the eight tiles in one column with 10 um
 channels, and the standard cells in grey. `doc/images/rtu_tile_place.png` shows the placed tile with its
-register columns and the logic of each FMA unit.
+register columns and the logic of each FMA unit. `doc/images/rtu_top_fast.png` and
+`doc/images/rtu_tile_fast_place.png` show the same for the 1.125 GHz grade (runs top-fast-4 and tile-fast-4),
+whose SRAMs and tiles stand where those of 1.0 do.
 
 ## Status
 
@@ -51,12 +54,46 @@ top-final-6 and cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the chang
 | DRC and LVS | no violation | 0 at both levels and on the 1.1 top | clean-5 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels and on the 1.1 top | clean-5 |
 
-What is open: the SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
+The 1.125 GHz grade (release 1.2 when named) lays out the tile from `rtl/` and the top from the sources of
+1.1 afresh at 888.889 ps, with the outline, pins, pin order and SRAM and tile places of 1.0; it is signed off as
+`rtu_tile_fast` and `rtu_top_fast` (specification, section Speed grade 1.125 GHz). Release 1.2 is not named:
+clean run clean-6, one `make signoff` from a fresh clone at commit fb627fa with an empty home folder, exited 0
+after 124 min 51 s with SIGNOFF PASS for `rtu_tile`, `rtu_top`, `rtu_top_cull` and `rtu_tile_fast`, the layouts of 1.0 and
+1.1 byte-identical to clean-5's and the ECO's counts unchanged, and every own check passing on the three tops.
+`signoff run --release` passed on `rtu_tile_fast` and failed on `rtu_top_fast` on its open items. The commits after
+fb627fa change documents, records and the pictures target only. The fast top stays SIGNOFF OPEN on one listed miss of the locked testbench: its run `apb`
+starts an APB write off the `pclk` edge, which at 888 ps falls in the clock's high phase, and its own monitor
+stops the run; the patch of the grade may change only the reset length (design review, row G5). Coverage and
+the mutant draw of the fast top need that run and are open with it. With the proposed one-line change of
+`eco/proposed/` the bench, coverage, gate-level simulation and mutant draw of the fast top all pass
+(`make fast-proposal`, run fast-proposal-2), but that change is not part of the grade.
+
+| target | limit | 1.0625 GHz (release 1.1) | 1.125 GHz | run |
+|---|---|---|---|---|
+| core clock | | 941.176 ps | 888.889 ps | |
+| setup at SS | no negative slack, aim +10 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | tile +33.8 ps, top +72.2 ps, flat +33.8 ps | clean-5, clean-6 |
+| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps | tile +9.9 ps, top +8.1 ps, flat +8.1 ps | clean-5, clean-6 |
+| scan shift at 100 MHz, flat | no negative slack | setup +372.7 ps, hold +4.0 ps (SS), +4.9 ps (FF) | setup +347.1 ps, hold +20.6 ps (SS), +8.1 ps (FF) | clean-5, clean-6 |
+| core clock insertion delay at SS | fast grade at most 1.0's | 452.9 ps | 426.6 ps | clean-5, clean-6 |
+| minimum low time of `rst_n` | 30 ns and four core cycles | 36 cycles | 38 cycles | specification |
+| SLVT share | at most 28% | tile 7.9%, top 1.5% | tile 10.5%, top 0.9% | clean-5, clean-6 |
+| static IR drop | 1% tile, 2% top | 0.37%, 1.31% | 0.28%, 1.36% (estimate: the SRAMs have typical views only) | clean-5, clean-6 |
+| power (sign-off's workload) | | tile 7.01 mW, top 119.1 mW | tile 7.39 mW, top 124.5 mW | clean-5, clean-6 |
+| placed cells | | tile 22,265, top 23,915 | tile 22,463, top 24,442 | clean-5, clean-6 |
+| tile placed utilization | 58% plus or minus 1 | 57.8% | 58.3% | clean-5, clean-6 |
+| outline, pins, pin order against 1.0 | unchanged | frozen 7/7 (1.1) | frozen 4/4 at both levels, SRAMs and tiles at 1.0's places | clean-5, clean-6 |
+| global route overflow | none | 0 at both levels | tile 4 gcell edges one track into the reserve, top 0 | clean-5, clean-6 |
+| sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top`, `rtu_top_cull` PASS | `rtu_tile_fast` PASS, `rtu_top_fast` OPEN (run `apb`) | clean-5, clean-6 |
+
+What is open: the fast top's sign-off (run `apb` of the locked bench, and with it coverage and mutants, listed in
+`tb/pending`); release 1.2 is therefore not named. The SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
 rest on equivalence proofs with `scan_en` held at 0, which do not cover glitches, crossings or shift mode. The
 surviving mutants are listed with their reasons in the verification notes; the draw on the 1.1 sources placed
 none in the `DEBUG` logic, for which hand-made faults stand in. The thinnest margin is the flat run's hold of
-+4.0 ps at the slow corner in shift, on a top input port (`tmax_value[9]`). No sign-off check is open, so there
-is no `signoff/pending`.
++4.0 ps at the slow corner in shift, on a top input port (`tmax_value[9]`). The fast tile's global route ends
+with 4 gcell edges one track into the layers' reserve, with free tracks left and no violation after detailed
+routing. The tile's operand budget of 1.0 (450 ps) understates the top's operand bus (595 ps measured), which flat
+timing covers; the fast grade's budget (620 ps) follows the measurement.
 
 The runs table (`runs/runs.rst`) lists the layout runs with their figures, and the records beside it give the
 causes and fixes, with excerpts of the sign-off reports. The ECO has its own record, Top: the ECO of release 1.1.
@@ -85,12 +122,16 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels and on the 1.1 top, coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels, and the floorplan checks |
-| `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, then the project's own checks on both tops |
+| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top and on both fast levels (with the read-back of the fast bench's period and reset length), coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
+| `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, both levels of the 1.125 GHz grade with their full sign-off, then the project's own checks on the three tops |
+| `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
+| `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the 38-cycle reset of the bench), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
+| `make own-checks-fast`, `make tile-port-arrival CHECK_TOP=rtu_top_fast` | the own checks of the fast grade, and the arrival of the top's wiring at the tiles' pins from which the tile's budgets follow |
+| `make fast-proposal` | the fast top's bench, coverage, mutants and gate-level simulation with the proposed bench change of `eco/proposed/`, which the grade does not apply |
 | `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
-| `make handoff` | the hand-off views of both levels and of the 1.1 top from the final databases, each read back by the tool that uses it, with the 1.1 top's LEF and pins compared with 1.0's and the hand-off SPEF with sign-off's |
+| `make handoff` | the hand-off views of both levels, of the 1.1 top and of both fast levels from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of the 1.1 top and of the fast levels compared with 1.0's and the hand-off SPEF with sign-off's |
 | `make pictures`, `make cell-accounting`, `make hold-paths` | the layout pictures in `doc/images/`, the placed cells by class, and where the hold buffers lead |
 | `make scan-enable-arrival`, `make clock-tree-top` | the arrival of `scan_en` at every scan enable pin, and the top's clock tree by level |
 | `make prerequisites` | every command and Python module that `make signoff` needs |
