@@ -236,4 +236,8 @@ the locked testbench and the checks that need it (``tb/pending``).
 In the same clone after clean-6, ``signoff run --release`` gave SIGNOFF PASS
 on ``signoff/rtu_tile_fast.toml`` and SIGNOFF FAIL on
 ``signoff/rtu_top_fast.toml`` on its four open checks, as the release bars
-require. Release 1.2 is not named.
+require. ``make handoff`` in the same clone built and read back the views of
+all five levels (exit 0, no failed line, 29 min 28 s), with the LEF, pins
+and ports of the 1.1 top and of both fast levels equal to 1.0's. A second
+CI run at commit be67a25 passed all 12 steps in 17 min 2 s. Release 1.2 is
+not named.
