@@ -1,7 +1,11 @@
 # Release 1.2: the 1.125 GHz grade of both levels. The function is that of release 1.1 at the top and of
 # release 1.0 in the tile. The locked bench holds the 36-cycle reset of 1.0625 GHz, and the grade needs 38 cycles
-# (30 ns and four core cycles), so the fast levels run copies of the sources with one more patch.
+# (30 ns and four core cycles); and in run apb it starts one CTRL write off the pclk edge, which at 888 ps lands
+# in pclk's high phase. So the fast levels run copies of the sources with two more patches, the reset first.
+# A hunk that does not apply stops the build.
 FAST_RESET_PATCH := eco/rtu_fast_reset_tb.patch
+FAST_APB_PATCH := eco/rtu_fast_apb_tb.patch
+FAST_PATCHES := $(FAST_RESET_PATCH) $(FAST_APB_PATCH)
 TILE_FAST_SRC := build/rtu_tile_fast/src
 TOP_FAST_BUILD := build/rtu_top_fast
 TOP_FAST_SRC := $(TOP_FAST_BUILD)/src
@@ -11,28 +15,28 @@ TOP_FAST_TILE_RTL := $(patsubst %,$(TOP_FAST_SRC)/%,$(TOP_TILE_RTL))
 .PHONY: fast-sources
 fast-sources: $(TILE_FAST_SRC)/applied $(TOP_FAST_SRC)/applied
 
-$(TILE_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(FAST_RESET_PATCH) FORCE
-$(TOP_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(FAST_RESET_PATCH) FORCE
+$(TILE_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(FAST_PATCHES) FORCE
+$(TOP_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(FAST_PATCHES) FORCE
 $(TILE_FAST_SRC).inputs $(TOP_FAST_SRC).inputs:
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the tile's bench: tb/ with the reset of the grade
+# the tile's bench: tb/ with the patches of the grade (the APB hunk lands 155 lines earlier than in the 1.1 bench)
 $(TILE_FAST_SRC)/applied: $(TILE_FAST_SRC).inputs
 	rm -rf $(TILE_FAST_SRC)
 	mkdir -p $(TILE_FAST_SRC)
 	cp -r tb $(TILE_FAST_SRC)/
-	patch -s -p1 -d $(TILE_FAST_SRC) < $(FAST_RESET_PATCH)
+	for patch_file in $(FAST_PATCHES); do patch -s -p1 -d $(TILE_FAST_SRC) < $$patch_file || exit 1; done
 	find $(TILE_FAST_SRC) -name '*.orig' -delete
 	touch $@
 
-# the top: rtl/ and tb/ with the patches of release 1.1, then the reset of the grade
+# the top: rtl/ and tb/ with the patches of release 1.1, then those of the grade
 $(TOP_FAST_SRC)/applied: $(TOP_FAST_SRC).inputs
 	rm -rf $(TOP_FAST_SRC)
 	mkdir -p $(TOP_FAST_SRC)
 	cp -r rtl tb $(TOP_FAST_SRC)/
-	for patch_file in $(CULL_PATCHES) $(FAST_RESET_PATCH); do patch -s -p1 -d $(TOP_FAST_SRC) < $$patch_file || exit 1; done
+	for patch_file in $(CULL_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d $(TOP_FAST_SRC) < $$patch_file || exit 1; done
 	find $(TOP_FAST_SRC) -name '*.orig' -delete
 	touch $@
 
@@ -80,27 +84,3 @@ fast-bench-reset:
 
 fast-early: tile-fast-place
 	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES) --early $(TILE_FAST_BUILD)/place.def
-
-# The proposed change of the bench for the grade, which the grade does not apply: run apb starts its CTRL write
-# on a falling pclk edge (doc/design_review.rst, review of the 1.125 GHz grade). This target runs the fast top's
-# bench, coverage, mutant draw and gate-level simulation with it, in copies under build/, to show that run apb is
-# the only miss of the grade's bench. The configuration gets a name of its own, so that the pending rows of
-# rtu_top_fast do not apply to it.
-FAST_PROPOSAL := build/fast_proposal
-FAST_PROPOSAL_PATCH := eco/proposed/rtu_fast_apb_tb.patch
-
-.PHONY: fast-proposal
-fast-proposal: $(TOP_FAST_SRC)/applied
-	rm -rf $(FAST_PROPOSAL)
-	mkdir -p $(FAST_PROPOSAL)
-	cp -r $(TOP_FAST_SRC) $(FAST_PROPOSAL)/src
-	rm -f $(FAST_PROPOSAL)/src/applied
-	patch -s -p1 -d $(FAST_PROPOSAL)/src < $(FAST_PROPOSAL_PATCH)
-	$(PYTHON) -c 'import json, sys; design = json.load(open("designs/rtu_top_fast.json")); \
-	  move = lambda path: path.replace("$(TOP_FAST_SRC)", "$(FAST_PROPOSAL)/src"); \
-	  design["files"] = [move(path) for path in design["files"]]; \
-	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
-	  json.dump(design, open("$(FAST_PROPOSAL)/design.json", "w"), indent=2)'
-	sed 's|designs/rtu_top_fast.json|$(FAST_PROPOSAL)/design.json|' signoff/rtu_top_fast.toml > $(FAST_PROPOSAL)/rtu_top_fast_proposal.toml
-	$(SIGNOFF) run $(FAST_PROPOSAL)/rtu_top_fast_proposal.toml -j $(SIGNOFF_CORES) --only bench,coverage,mutants,gatesim \
-	  --out build/signoff/proposal_rtu_top_fast

@@ -125,9 +125,8 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top and on both fast levels (with the read-back of the fast bench's period and reset length), coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
 | `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, both levels of the 1.125 GHz grade with their full sign-off, then the project's own checks on the three tops |
 | `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
-| `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the 38-cycle reset of the bench), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
+| `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the bench's 38-cycle reset and its CTRL write of run `apb` on a falling `pclk` edge, the two locked patches of the grade), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
 | `make own-checks-fast`, `make tile-port-arrival CHECK_TOP=rtu_top_fast` | the own checks of the fast grade, and the arrival of the top's wiring at the tiles' pins from which the tile's budgets follow |
-| `make fast-proposal` | the fast top's bench, coverage, mutants and gate-level simulation with the proposed bench change of `eco/proposed/`, which the grade does not apply |
 | `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
