@@ -179,6 +179,27 @@ own-checks-fast:
 	$(PYTHON) checks/check_slvt.py $(TOP_FAST_BUILD)/final.def
 	$(MAKE) --no-print-directory floorplan-checks-fast
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_fast xprop scan-shift-tile scan-shift-top flat-timing top-equivalence
+	$(MAKE) --no-print-directory apb-start-probe apb-start-probe-bad
+
+# In which phase of pclk run apb of each bench starts the CTRL write that ends its enable check (design review,
+# row G5): the bench of 1.0 (no APB monitor) and of 1.1 at 941.176 ps, and the fast top's at 888.889 ps with the
+# grade's patches. The probe adds one $display to a copy of the bench and runs the copy's bench; it must fail
+# on the fast top's bench without the APB patch, where the write starts with pclk high.
+APB_PROBE := $(CHECKS_BUILD)/apb_start_probe
+
+.PHONY: apb-start-probe apb-start-probe-bad
+apb-start-probe: cull-sources fast-sources
+	$(PYTHON) checks/apb_start_probe.py signoff/rtu_tile.toml $(APB_PROBE)/rtu_tile --cores $(SIGNOFF_CORES)
+	$(PYTHON) checks/apb_start_probe.py signoff/rtu_top_cull.toml $(APB_PROBE)/rtu_top_cull --cores $(SIGNOFF_CORES)
+	$(PYTHON) checks/apb_start_probe.py signoff/rtu_top_fast.toml $(APB_PROBE)/rtu_top_fast --cores $(SIGNOFF_CORES)
+
+apb-start-probe-bad: cull-sources
+	mkdir -p $(APB_PROBE)
+	$(PYTHON) checks/apb_start_probe.py signoff/rtu_top_fast.toml $(APB_PROBE)/rtu_top_fast_without_apb_patch \
+	  --cores $(SIGNOFF_CORES) --bench $(CULL_SRC)/tb/rtu_tb.sv --patch $(FAST_RESET_PATCH) \
+	  > $(APB_PROBE)/without_apb_patch.log 2>&1; status=$$?; cat $(APB_PROBE)/without_apb_patch.log | tail -n 3; \
+	  test $$status -eq 1 && grep -q "^apb_start_probe: FAIL: 1 of 1 probed writes start in pclk's high phase" \
+	    $(APB_PROBE)/without_apb_patch.log && echo "apb-start-probe-bad: the probe failed on the bench without the APB patch, as it must"
 
 # arrival of the top's operand, reset and result wiring at the tiles' pins, from which the tile's port budgets
 # are derived (specification, Speed grade 1.125 GHz), on the sign-off runs of both levels

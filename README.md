@@ -126,7 +126,8 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, both levels of the 1.125 GHz grade with their full sign-off, then the project's own checks on the three tops |
 | `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
 | `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the bench's 38-cycle reset and its CTRL write of run `apb` on a falling `pclk` edge, the two locked patches of the grade), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
-| `make own-checks-fast`, `make tile-port-arrival CHECK_TOP=rtu_top_fast` | the own checks of the fast grade, and the arrival of the top's wiring at the tiles' pins from which the tile's budgets follow |
+| `make own-checks-fast`, `make tile-port-arrival CHECK_TOP=rtu_top_fast` | the own checks of the fast grade (with the APB start probe below), and the arrival of the top's wiring at the tiles' pins from which the tile's budgets follow |
+| `make apb-start-probe`, `make apb-start-probe-bad` | the phase of `pclk` in which run `apb` starts the CTRL write of its enable check, in the benches of 1.0 and 1.1 at 941.176 ps and of the fast top at 888.889 ps (each must start with `pclk` low), and the probe seen failing on the fast top's bench without the APB patch |
 | `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
