@@ -182,8 +182,8 @@ own-checks-fast:
 	$(MAKE) --no-print-directory apb-start-probe apb-start-probe-bad
 
 # In which phase of pclk run apb of each bench starts the CTRL write that ends its enable check (design review,
-# row G5): the bench of 1.0 (no APB monitor) and of 1.1 at 941.176 ps, and the fast top's at 888.889 ps with the
-# grade's patches. The probe adds one $display to a copy of the bench and runs the copy's bench; it must fail
+# row G5): the bench of 1.0 (no APB monitor) and of 1.1 at 941.176 ps, and those of both fast levels at 888.889 ps
+# with the grade's patches. The probe adds one $display to a copy of the bench and runs the copy's bench; it must fail
 # on the fast top's bench without the APB patch, where the write starts with pclk high.
 APB_PROBE := $(CHECKS_BUILD)/apb_start_probe
 
@@ -191,6 +191,7 @@ APB_PROBE := $(CHECKS_BUILD)/apb_start_probe
 apb-start-probe: cull-sources fast-sources
 	$(PYTHON) checks/apb_start_probe.py signoff/rtu_tile.toml $(APB_PROBE)/rtu_tile --cores $(SIGNOFF_CORES)
 	$(PYTHON) checks/apb_start_probe.py signoff/rtu_top_cull.toml $(APB_PROBE)/rtu_top_cull --cores $(SIGNOFF_CORES)
+	$(PYTHON) checks/apb_start_probe.py signoff/rtu_tile_fast.toml $(APB_PROBE)/rtu_tile_fast --cores $(SIGNOFF_CORES)
 	$(PYTHON) checks/apb_start_probe.py signoff/rtu_top_fast.toml $(APB_PROBE)/rtu_top_fast --cores $(SIGNOFF_CORES)
 
 apb-start-probe-bad: cull-sources
