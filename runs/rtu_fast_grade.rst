@@ -138,3 +138,51 @@ clock insertion delay at SS is 426.6 ps (452.9 ps on 1.0).
 What was not run: no SLVT or sizing pass and no move of the datapath
 slices, since the first synthesis at the new period met the aim of +10 ps
 at both levels.
+
+tile-fast-5 and tile-fast-6: the fast tile's global route
+=========================================================
+
+The 4 gcell edges of tile-fast-4 one track over the router's adjusted
+capacity lay at x = 25.65 to 26.22 um between y = 23.4 and 27.4 um, on the
+operand buffer's register column at x = 25.7 um (``buf_tAx``, ``buf_t1``,
+``buf_t2``, ``buf_sCz`` and their copies, bits 11 to 14). Over a column of
+flops their own M2 leaves M4 and M6 as the only east-west layers. The nets
+that the congestion report names over those edges (71) are mostly short:
+those of a compare cone (``OR5``, ``AO32``, ``OA331`` and the like) that the
+placer had packed into the gaps on both sides of the column, with drivers
+and loads 2 to 3 um apart across it, and those of the hold buffers before
+the column's inputs. Global routing left 2 edges
+over after its first route, 5 after the hold repair (322 buffers) and 4 at
+the end; the tile of 1.0 had none at any round.
+
+==========================  ===============  ===============  ===============
+figure                      tile-fast-4      tile-fast-5      tile-fast-6
+==========================  ===============  ===============  ===============
+change                      none             placer aims at   one free site
+                                             90% of routing   either side of
+                                             capacity         each cell in
+                                                              global placement
+placer's estimate, top 1%   1.03 of target   1.14 of target   1.00 of target
+edges over, first route     2                2                0
+edges over, end of stage    4                2                0
+logic cells in the box      293              284              219
+hold buffers (stage)        322              291              333
+setup at global route       +23.7 ps         +14.2 ps         +16.9 ps
+==========================  ===============  ===============  ===============
+
+The box is 22 to 30 um by 21 to 29.5 um around the edges; hold buffers are
+counted apart from logic. tile-fast-5
+(``-routability_target_rc_metric 0.9`` in ``GLOBAL_PLACEMENT_ARGS``) was
+made on commit 35768e2 in a work tree of its own, reached global route only
+and was not committed: the placer's estimate of the top 1% rose to 1.14 of
+the target, and 284 logic cells stayed in the box. tile-fast-6 (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT =
+1`` in ``flow/tile_fast/settings.mk``, commit f898b54) left no edge over
+capacity after any round, and detailed routing no violation.
+
+Sign-off of tile-fast-6 (``signoff run --record``): SIGNOFF PASS, +42.5 ps
+of setup at the slow corner (``u_fma_2.stage1_b[15]`` to
+``stage2_high_product[35]``), +8.7 ps of hold at the fast corner
+(``u_operand_buffer.buf_xW_reg[40]`` to ``buf_xV_reg[41]``), 3,520 um2 of
+cells, 7.40 mW, 169,540 um of wire. The floorplan check reads 58.3% of the
+core placed and 4,388 of 4,435 flops at their scripted sites; 11.4% of the
+cells are SLVT (10.5% in tile-fast-4).

@@ -15,18 +15,18 @@ rtu_tile,timed_endpoints,18276
 rtu_tile,wire_length_um,165388
 rtu_tile_fast,bench_kilotest_cycles,1249
 rtu_tile_fast,bench_latency_cycles,55
-rtu_tile_fast,cell_area_um2,3533.03
+rtu_tile_fast,cell_area_um2,3519.95
 rtu_tile_fast,core_area_um2,5627.18
 rtu_tile_fast,die_area_um2,6098.76
 rtu_tile_fast,excepted_endpoints,0
 rtu_tile_fast,exceptions,2
-rtu_tile_fast,hold_slack_ns,0.009933
+rtu_tile_fast,hold_slack_ns,0.008673
 rtu_tile_fast,period_ns,0.888889
-rtu_tile_fast,power_mw,7.38716
-rtu_tile_fast,setup_slack_ns,0.033762
+rtu_tile_fast,power_mw,7.40309
+rtu_tile_fast,setup_slack_ns,0.042487
 rtu_tile_fast,synth_cells,18126
 rtu_tile_fast,timed_endpoints,18276
-rtu_tile_fast,wire_length_um,166018
+rtu_tile_fast,wire_length_um,169536
 rtu_top,bench_kilotest_cycles,1249
 rtu_top,bench_latency_cycles,55
 rtu_top,cell_area_um2,2941.22
@@ -61,17 +61,17 @@ rtu_top_cull,timed_endpoints,22488
 rtu_top_cull,wire_length_um,706608
 rtu_top_fast,bench_kilotest_cycles,1249
 rtu_top_fast,bench_latency_cycles,55
-rtu_top_fast,cell_area_um2,3146.85
+rtu_top_fast,cell_area_um2,3012.58
 rtu_top_fast,core_area_um2,114155
 rtu_top_fast,die_area_um2,117566
 rtu_top_fast,excepted_endpoints,372
 rtu_top_fast,exceptions,22
-rtu_top_fast,hold_slack_ns,0.008053
+rtu_top_fast,hold_slack_ns,0.006189
 rtu_top_fast,max_delays_ns,0.888889
 rtu_top_fast,multicycles,19
 rtu_top_fast,period_ns,0.888889
-rtu_top_fast,power_mw,124.473
-rtu_top_fast,setup_slack_ns,0.072172
-rtu_top_fast,synth_cells,8708
+rtu_top_fast,power_mw,124.293
+rtu_top_fast,setup_slack_ns,0.078378
+rtu_top_fast,synth_cells,8698
 rtu_top_fast,timed_endpoints,22488
-rtu_top_fast,wire_length_um,709577
+rtu_top_fast,wire_length_um,708130
