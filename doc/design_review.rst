@@ -274,7 +274,8 @@ Review of the 1.125 GHz grade
 
 Rows G1 to G4 come from the review of the plan of the 1.125 GHz grade
 (clarkia-RTU specification, section Speed grade 1.125 GHz). Row G5 was
-found by the first sign-off of the fast top. The runs are named in the runs
+found by the first sign-off of the fast top, and its fix is a locked patch
+of the bench. The runs are named in the runs
 record Closure of the 1.125 GHz grade and in the clean-run record.
 
 .. list-table::
@@ -352,11 +353,17 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        bench's own APB monitor fails the run. The fast tile's bench, which
        lacks that monitor, makes the same access and passes.
      - moderate
-     - None in the grade: the bench is locked and the grade's patch may
-       change only the reset length. The proposed change
-       (``eco/proposed/rtu_fast_apb_tb.patch``) waits for a falling
-       ``pclk`` edge before the write.
-     - Listed in ``tb/pending`` with the coverage and mutant checks of the
-       fast top, which need every run to pass. ``make fast-proposal`` runs
-       the fast top's bench, coverage, mutant draw and gate-level simulation
-       with the proposed change.
+     - The locked ``eco/rtu_fast_apb_tb.patch`` waits for a falling
+       ``pclk`` edge before that write and changes nothing else. Both
+       fast benches apply it after the reset patch (``make
+       fast-sources``), the tile's copy of ``tb/`` and the top's copy of
+       the 1.1 sources; a hunk that does not apply stops the build.
+     - Sign-off of ``rtu_top_fast``: run ``apb`` passes in RTL and in
+       gate-level simulation of both netlists, and coverage and the mutant
+       draw, which need every run, are judged. ``make apb-start-probe``
+       (part of ``make own-checks-fast``) prints the ``pclk`` value at that
+       write in run ``apb``: low in the fast top's bench at 888.889 ps, and
+       low in the benches of 1.0 and 1.1 at 941.176 ps, which stay as
+       released. ``make apb-start-probe-bad`` sees the probe fail on the
+       fast top's bench without the APB patch, where the write starts with
+       ``pclk`` high.

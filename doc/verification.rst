@@ -400,13 +400,35 @@ The window figures are those of the RTL under the ``pclk`` phase of each run.
 The 1.125 GHz grade
 ===================
 
+Which bench each level runs
+---------------------------
+
+===================  ============================================================
+level                testbench
+===================  ============================================================
+``rtu_tile``         ``tb/`` as released in 1.0 (36-cycle reset), at 941.176 ps
+``rtu_top``          the same, at 941.176 ps
+``rtu_top_cull``     ``tb/`` and ``rtl/`` with ``eco/rtu_top_cull_rtl.patch`` and
+                     ``eco/rtu_top_cull_tb.patch`` (release 1.1), at 941.176 ps
+``rtu_tile_fast``    ``tb/`` with ``eco/rtu_fast_reset_tb.patch`` and
+                     ``eco/rtu_fast_apb_tb.patch``, at 888.889 ps
+``rtu_top_fast``     the sources of 1.1 with ``eco/rtu_fast_reset_tb.patch`` and
+                     ``eco/rtu_fast_apb_tb.patch``, at 888.889 ps
+===================  ============================================================
+
 Both fast levels run the testbench of their base: the tile's ten runs, and
 at the top the twelve runs of release 1.1. ``make fast-sources`` copies the
 sources under ``build/rtu_tile_fast/src`` and ``build/rtu_top_fast/src`` and
-applies, after the patches of 1.1 at the top, ``eco/rtu_fast_reset_tb.patch``,
-which raises the core reset from 36 to 38 cycles and changes nothing else.
-The design files give the testbench the period of 888.889 ps, which it
-rounds to a half period of 444 ps.
+applies, after the patches of 1.1 at the top, the two locked patches of the
+grade in this order. ``eco/rtu_fast_reset_tb.patch`` raises the core reset
+from 36 to 38 cycles and changes nothing else. ``eco/rtu_fast_apb_tb.patch``
+makes run ``apb`` wait for a falling ``pclk`` edge before the ``CTRL`` write
+that ends its enable check (below) and changes nothing else; in the tile's
+copy of the 1.0 bench its hunk lands 155 lines earlier than in the 1.1
+bench. A hunk that does not apply stops the build, and both patches are
+inputs of both copies, so a change of either redoes the fast benches. The
+design files give the testbench the period of 888.889 ps, which it rounds
+to a half period of 444 ps.
 
 The testbench prints neither its period nor its reset length, so
 ``make fast-bench`` reads both back from the logs of the bench runs: every
@@ -417,34 +439,43 @@ one write for each offset of a 38-cycle reset. It failed on the logs of a
 testbench otherwise passes at 888 ps, because no run judges the reset's
 length against the specification.
 
-Run apb at 888 ps
------------------
+Run apb and the start of an APB transfer
+----------------------------------------
 
-Run ``apb`` of the fast top fails in RTL and in gate-level simulation of
-both netlists:
-
-.. code-block:: text
+The bench's APB driver starts the setup phase at once and assumes that it
+is called on a falling ``pclk`` edge, as every access of the bench is but
+one: in ``enable_check`` the ``CTRL`` write that sets ``CTRL.enable`` again
+follows 100 falling edges of ``clk``. Without the APB patch, run ``apb`` of
+the fast top failed in RTL and in gate-level simulation of both netlists::
 
    BENCH FAIL cycle 5666 (5031724): APB access phase without a setup phase
 
-The testbench starts the ``CTRL`` write that ends its enable check after 100
-falling edges of ``clk``, not on a falling edge of ``pclk``. At 941.176 ps
-that start falls in the low phase of ``pclk``, at 888 ps in the high phase
-whatever the phase of ``pclk``, so the setup phase lasts half a period and
-the APB monitor of the 1.1 testbench stops the run. The testbench of the
-fast tile, which is that of 1.0 without the monitor, makes the same access
-and passes. The grade's patch may change only the reset length, so the run
-stays a listed miss (``tb/pending``), and sign-off's coverage and mutant
-draw of the fast top, which need every run to pass, stay open with it.
+``make apb-start-probe`` copies a bench, adds one ``$display`` of ``pclk``
+before that write and nothing else, runs the copy's bench with the sign-off
+command, and reads the line from the log of run ``apb``; it fails unless
+``pclk`` is low there. In the development build at commits 35768e2 and
+f898b54 (the same benches):
 
-``make fast-proposal`` runs the fast top's bench, coverage, mutant draw and
-gate-level simulation with the one-line change of
-``eco/proposed/rtu_fast_apb_tb.patch``, which waits for a falling ``pclk``
-edge before the write, under a configuration name of its own. On top-fast-4
-(run fast-proposal-2) every run passed in RTL and on both netlists, coverage
-passed, and the draw caught 28 of 30 mutants and 15 of 20 in control logic
-with the survivors of release 1.1. This stands beside the sign-off and does
-not replace it.
+=============================  ==========  ==========================  =========
+bench                          clock       write starts at             ``pclk``
+=============================  ==========  ==========================  =========
+1.0 (``rtu_tile``)             941.176 ps  4,730.724 ns                low
+1.1 (``rtu_top_cull``)         941.176 ps  5,130.132 ns                low
+fast tile, both grade patches  888.889 ps  4,626.724 ns                low
+fast tile, reset patch only    888.889 ps  4,624.704 ns                high
+fast top, both grade patches   888.889 ps  5,026.724 ns                low
+fast top, reset patch only     888.889 ps  5,025.192 ns                high
+=============================  ==========  ==========================  =========
+
+The last row is ``make apb-start-probe-bad``, which must see the probe
+fail; the fast tile's row without the APB patch was a probe by hand with
+the same script (``--bench tb/rtu_tb.sv --patch
+eco/rtu_fast_reset_tb.patch``). So the released benches of 1.0 and 1.1
+start that write in ``pclk``'s low phase at 941.176 ps, and their runs ``apb`` make a full setup phase;
+they hold that only through the count of 100 ``clk`` edges, and stay as
+released. The fast tile's bench, that of 1.0 without the APB monitor,
+started the write in the high phase without the patch and passed; with it
+the write starts in the low phase, as at the top.
 
 Own checks of the grade
 -----------------------
