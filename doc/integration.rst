@@ -528,17 +528,22 @@ What differs for the chip:
 
 The insertion delays are measured as in section Clocks and resets, by the
 sign-off of each grade with derates and parasitics on the routed top (runs
-top-final-6 and top-fast-4).
+top-final-6 and top-fast-5, both reproduced by clean run clean-7).
 
 =======  ========  ===================  ===================  ===========
 port     grade     insertion delay SS,  port register most   limit at SS
                    TT, FF (ps)          off the mean, SS
 =======  ========  ===================  ===================  ===========
 clk      1.0625    452.9, 334.8, 267.4  10.3 ps              \-
-clk      1.125     426.6, 320.2, 259.0  17.7 ps              452.9 ps
+clk      1.125     445.3, 334.4, 270.4  26.2 ps              452.9 ps
 pclk     1.0625    138.4, 102.2, 81.1   1.9 ps               \-
-pclk     1.125     130.2, 95.9, 75.9    0.9 ps               \-
+pclk     1.125     110.0, 81.2, 64.4    1.3 ps               \-
 =======  ========  ===================  ===================  ===========
 
 The fast top's insertion delay at the slow corner must not exceed that of
 1.0, so that a chip's tree built for 1.0 has room for the faster grade.
+It is 7.6 ps shorter at the slow corner and 0.4 ps at the typical one, and
+3.0 ps longer at the fast corner, where no limit is set. The layout of
+top-fast-4, on the fast tile before its placement padding, had 426.6 ps at
+the slow corner; the cause of the rise with the new tile views was not
+examined.

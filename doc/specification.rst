@@ -1196,10 +1196,15 @@ arrives 354 ps after the clock and keeps 450 ps, which is the least budget
 that the tile's sign-off takes for any input. On ``res_*`` the tile's output
 buffers switch at most 172 ps after the clock, and the wire and OR stages
 beyond the pins use 392 ps with their setup, within the 450 ps. The same
-measure on the final layouts (top-fast-4 with tile-fast-4) gives 586 ps on
-``op_*``, 372 ps on ``rst_sync`` and 410 ps beyond the result pins, all
-within the budgets, and the earliest operand bit 18.2 ps after the clock at
-the fast corner.
+measure on top-fast-4 with tile-fast-4 gave 586 ps on ``op_*``, 372 ps on
+``rst_sync`` and 410 ps beyond the result pins, all within the budgets, and
+the earliest operand bit 18.2 ps after the clock at the fast corner. On the
+layouts of release 1.2 (top-fast-5 with tile-fast-6) it gives 616 ps on
+``op_*``, 4 ps inside the budget, 317 ps on ``rst_sync``, the tiles' result
+buffers at most 191 ps after the clock with 275 ps of setup slack beyond
+the pins, and the earliest operand bit 12.3 ps after the clock at the fast
+corner; flat timing of the top with its tiles meets every path through
+those pins.
 
 Threshold voltages and chains
 -----------------------------
@@ -1211,8 +1216,8 @@ the limit of 28% of the cells at each level.
 =========================  ==========  ==========
 level                      1.0625 GHz  1.125 GHz
 =========================  ==========  ==========
-tile, SLVT share           7.9%        10.5%
-top, SLVT share            1.5%        0.9%
+tile, SLVT share           7.9%        11.4%
+top, SLVT share            1.5%        1.9%
 tile, scan chains          2,217 and   2,217 and
                            2,218       2,218
 top, chains 16 to 18       954, 955,   955 each

@@ -485,8 +485,9 @@ runs on 1.0: the SLVT share of both levels, the floorplan checks of both,
 with every SRAM and tile of the fast top at its place and orientation in
 the top of 1.0 (``--same-places``), the datapath sites, the four-state
 check, scan shift through every chain of the tile and the top, flat timing
-with the eight fast tiles in both modes at both corners, and the
-equivalence of the fast top's netlist with the patched RTL.
+with the eight fast tiles in both modes at both corners, the
+equivalence of the fast top's netlist with the patched RTL, and the APB
+start probe of all four benches with its failing run.
 
 Every own script that times a level reads that level's SDC and checks the
 periods that it timed against those locked for the level and mode
@@ -505,10 +506,28 @@ cells behind the tiles' operand and reset pins and the timing beyond their
 result pins, from which the tile's budgets are derived. It failed on a
 missing parasitics file and on the SDC of 1.0.
 
+Coverage and mutants of the fast top
+------------------------------------
+
+Sign-off of top-fast-5 in the development build (commit f898b54, ``signoff
+run --record``) covered every line and branch, and the mutant draw of the
+fast top caught 28 of 30 mutants in the full draw and 15 of 20 in control
+logic (two more proved equivalent), within the bars. Its survivors are the
+seven of release 1.1 in clean-5 (section Release 1.1, Coverage and
+mutants): draw numbers 11 (rounding carry of ``u_tile_1.u_fma_2``), 20 (tmax
+store read enable), 92 (issue of unit 0 in ``u_tile_3`` stuck at 0), and
+94, 99, 102 and 111 (issues stuck at 1 in ``u_tile_7``, ``u_tile_3`` and
+``u_tile_0``), with the reasons of that table. The draw is taken from the
+RTL, which the grade does not change, so it places the same mutants. The
+fast tile's draw caught every mutant of the full draw and 19 of 20 in
+control logic.
+
 Not covered in the grade
 ------------------------
 
-The fast top's coverage and mutant draw are not judged by sign-off, and run
-``apb`` fails there, for the reason above. The testbench does not judge the
-length of the core reset. The fast tile's run ``apb`` passes with an access
-phase that has no full setup phase.
+The testbench does not judge the length of the core reset, so a 36-cycle
+bench would pass at 888 ps; ``make fast-bench`` reads the length back from
+the logs instead. The benches of 1.0 and 1.1 start the ``CTRL`` write of run
+``apb`` in ``pclk``'s low phase only through their count of ``clk`` edges;
+a change of either clock's period could move it into the high phase, where
+the 1.0 bench, which has no APB monitor, would not notice.

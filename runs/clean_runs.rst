@@ -241,3 +241,37 @@ all five levels (exit 0, no failed line, 29 min 28 s), with the LEF, pins
 and ports of the 1.1 top and of both fast levels equal to 1.0's. A second
 CI run at commit be67a25 passed all 12 steps in 17 min 2 s. Release 1.2 is
 not named.
+
+clean-7
+-------
+
+The seventh clean run was made at commit cd96ca1 in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder, after the
+bench's APB start was fixed by a locked patch and the fast tile got its
+placement padding. It exited 0 after 144 min 37 s. A CI run (``.ci/run``,
+in another fresh clone with an empty home folder) went on beside it and
+passed all 12 steps in 17 min 23 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 226.9 ps ... hold WNS 4.4 ps ...
+   PASS flat rtu_top_fast shift fast at 10000.000 ps: setup WNS 573.8 ps ... hold WNS 3.9 ps ...
+   apb_start_probe: PASS: 1 probed writes start in pclk's low phase   (each of the four benches)
+   apb-start-probe-bad: the probe failed on the bench without the APB patch, as it must
+
+The final DEFs of ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull`` are byte
+for byte those of clean-5, and the ECO's record reads 41 cells added, 13
+removed, 0 moved, 0 resized, 136 nets rerouted. The final DEFs of ``rtu_tile_fast`` and
+``rtu_top_fast`` are byte for byte those of tile-fast-6 and top-fast-5 (the
+tile's GDS too), and their sign-off figures equal those runs': setup
++42.5 and +78.4 ps, hold +8.7 and +6.2 ps, 22,592 and 24,706 placed cells,
+IR drop 0.35% and 1.55%, 7.40 and 124.29 mW, core clock insertion delay of
+the fast top 445.3 ps at the slow corner, mutants 30 of 30 and 19 of 20 in
+the tile, 28 of 30 and 15 of 20 in the top. The record check passed in all
+five. The own checks of the three tops passed, the APB start probe of all
+four benches among them.

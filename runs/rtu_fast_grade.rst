@@ -58,6 +58,10 @@ fast-proposal-2). Its first run, under the name ``rtu_top_fast``, passed the
 same items and failed only where the pending rows had nothing left under
 them.
 
+That change was later locked as ``eco/rtu_fast_apb_tb.patch``, and the
+pending rows, the proposed patch and its target were removed (section
+top-fast-5 below).
+
 Tile port budgets from the fast top's wiring
 ============================================
 
@@ -186,3 +190,50 @@ of setup at the slow corner (``u_fma_2.stage1_b[15]`` to
 cells, 7.40 mW, 169,540 um of wire. The floorplan check reads 58.3% of the
 core placed and 4,388 of 4,435 flops at their scripted sites; 11.4% of the
 cells are SLVT (10.5% in tile-fast-4).
+
+top-fast-5: the fast top on tile-fast-6, with the locked APB patch
+==================================================================
+
+The APB start of run ``apb`` is fixed by the locked
+``eco/rtu_fast_apb_tb.patch``, which both fast benches apply after the reset
+patch, and the pending rows, the proposed patch and ``make fast-proposal``
+are gone (commit ecd6fde). The fast top was rebuilt on the views of
+tile-fast-6 at commit f898b54. Its sign-off (``signoff run --record``) gave
+SIGNOFF PASS with 30 checks passed, the bench (16 of 16 items), coverage,
+gate-level simulation (24 of 24) and the mutant draw included: 28 of 30 and
+15 of 20 caught, survivors those of 1.1.
+
+=======================================  =============  =============
+figure                                   tile-fast-6    top-fast-5
+=======================================  =============  =============
+setup at SS                              +42.5 ps       +78.4 ps
+hold at FF                               +8.7 ps        +6.2 ps
+SLVT share                               11.4%          1.9%
+placed cells                             22,592         24,706
+cell area (sign-off)                     3,520 um2      3,013 um2
+static IR drop                           0.35%          1.55%
+power (sign-off's workload)              7.40 mW        124.29 mW
+core clock insertion delay at SS         \-             445.3 ps
+=======================================  =============  =============
+
+``make own-checks-fast`` on both passed. Flat timing with the eight tiles::
+
+    PASS flat rtu_top_fast func slow at 888.889 ps: setup WNS 42.5 ps ... hold WNS 20.8 ps
+    PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 226.9 ps ... hold WNS 4.4 ps
+    PASS flat rtu_top_fast shift slow at 10000.000 ps: setup WNS 364.5 ps ... hold WNS 18.5 ps
+    PASS flat rtu_top_fast shift fast at 10000.000 ps: setup WNS 573.8 ps ... hold WNS 3.9 ps
+
+The thinnest flat hold figures are +3.9 ps in ``shift`` at the fast corner,
+on the top's input port register ``u_feeder.ray_sz_port_reg[11]`` (an input
+port's path, whose reference in the flat run differs from the top's own
+sign-off, as in release 1.1), and +4.4 ps in ``func`` on a scan input inside
+a tile (``u_tile_7/in_sy_reg[7]/SI``), 4.3 ps below the tile's own +8.7 ps;
+the sign-off command's notes on closing give 4 to 6 ps for hold inside a
+block timed flat. tile-fast-4 and top-fast-4 read +8.1 ps there.
+``make tile-port-arrival CHECK_TOP=rtu_top_fast`` gives the latest operand
+bit 615.7 ps after the tiles' mean clock (586.3 ps on top-fast-4), within
+the 620 ps budget by 4.3 ps, ``rst_sync`` 317.4 ps, and the result pins
+275.0 ps of setup slack beyond the tiles. The top's core clock reaches its
+port registers 18.7 ps later than in top-fast-4 at the slow corner (445.3
+against 426.6 ps), still under 1.0's 452.9 ps; that rise and the later
+operands have the same direction, and their cause was not examined.

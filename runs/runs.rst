@@ -383,6 +383,36 @@ sign-off are sign-off's own.
      - 0, 0, \-, 4, 0
      - 0
      - 3,517, 2,941, 2,944, 3,533, 3,147
+   * - tile-fast-5
+     - on 35768e2
+     - rtu_tile_fast, placer aims at 90% of routing capacity
+     - global route
+     - +14.2
+     - 0
+     - +10.3
+     - 2
+     - \-
+     - \-
+   * - tile-fast-6
+     - f898b54
+     - rtu_tile_fast, one site of padding in global placement
+     - GDS, SIGNOFF PASS
+     - +42.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,520
+   * - top-fast-5
+     - f898b54
+     - rtu_top_fast on tile-fast-6, locked APB patch of the bench
+     - GDS, SIGNOFF PASS
+     - +78.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 3,013
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -406,5 +436,5 @@ Records of the runs that decided something, each under its title:
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
 - Clean runs of make signoff. clean-1 to clean-6.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
-- Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-4, top-fast-1 to top-fast-4, the tile's port budgets
-  and the bench's miss in run apb.
+- Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-6, top-fast-1 to top-fast-5, the tile's port budgets,
+  the bench's miss in run apb and its locked fix, and the fast tile's global route.
