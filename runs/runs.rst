@@ -413,6 +413,16 @@ sign-off are sign-off's own.
      - 0
      - 0
      - 3,013
+   * - clean-7
+     - cd96ca1
+     - all five configurations, fresh clone
+     - GDS, SIGNOFF PASS at all five
+     - +39.0, +110.2, +111.7, +42.5, +78.4
+     - 0
+     - +8.9, +7.5, +7.6, +8.7, +6.2
+     - 0, 0, \-, 0, 0
+     - 0
+     - 3,517, 2,941, 2,944, 3,520, 3,013
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
