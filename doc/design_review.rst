@@ -316,8 +316,8 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        floorplan check with every SRAM and tile at its 1.0 place and
        orientation (``make own-checks-fast``), and the hand-off's comparison
        of LEF, pins and ports with 1.0's. The integration notes give the
-       insertion delays of both grades; the fast top's is 426.6 ps at SS
-       (top-fast-4) against 452.9 ps.
+       insertion delays of both grades; the fast top's is 445.3 ps at SS
+       (top-fast-5, clean-7) against 452.9 ps.
    * - G3
      - A lever of the grade put into a script shared with 1.0 changes the
        databases of 1.0 and 1.1, and the ``[frozen]`` exceptions of 1.1,
@@ -330,7 +330,9 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        files of shared SDC bodies. The development build rebuilt 1.0 and
        1.1 after each such change and compared them with clean-5's byte by
        byte.
-     - Clean run clean-6 (commit fb627fa): the final DEFs of ``rtu_tile``,
+     - Clean runs clean-6 (commit fb627fa) and clean-7 (commit cd96ca1),
+       after the fast tile's own placement padding: the final DEFs of
+       ``rtu_tile``,
        ``rtu_top`` and ``rtu_top_cull`` equal clean-5's byte for byte,
        their sign-off figures are unchanged, and the ECO's counts are 41,
        13, 0, 0 and 136 as before.
@@ -358,7 +360,8 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        fast benches apply it after the reset patch (``make
        fast-sources``), the tile's copy of ``tb/`` and the top's copy of
        the 1.1 sources; a hunk that does not apply stops the build.
-     - Sign-off of ``rtu_top_fast``: run ``apb`` passes in RTL and in
+     - Sign-off of ``rtu_top_fast`` in clean-7 (SIGNOFF PASS) and in its
+       ``--release`` run: run ``apb`` passes in RTL and in
        gate-level simulation of both netlists, and coverage and the mutant
        draw, which need every run, are judged. ``make apb-start-probe``
        (part of ``make own-checks-fast``) prints the ``pclk`` value at that
