@@ -2,17 +2,15 @@
 clarkia-RTU release notes
 =========================
 
-Release 1.2, the 1.125 GHz grade (not named)
-============================================
+Release 1.2, the 1.125 GHz grade
+================================
 
-Release 1.2 is to be the 1.125 GHz speed grade of both levels, with the
-function, outline, pins, pin order and SRAM and tile places of release 1.0
-and the register map of 1.1 (clarkia-RTU specification, section Speed grade
-1.125 GHz). It is not named. The fast top's sign-off stays open on run
-``apb`` of the locked testbench, which fails at 888.889 ps on a race of its
-own (design review, row G5), and with it on coverage and the mutant draw.
-Every other check of both fast levels passes, and releases 1.0 and 1.1 stay
-built and signed off beside the grade by the same ``make signoff``.
+Release 1.2 of clarkia-RTU is commit cd96ca1. It is the 1.125 GHz speed
+grade of both levels, with the function, outline, pins, pin order and SRAM
+and tile places of release 1.0 and the register map of 1.1 (clarkia-RTU
+specification, section Speed grade 1.125 GHz). Both fast levels are signed
+off, and releases 1.0 and 1.1 stay built and signed off beside the grade by
+the same ``make signoff``.
 
 Contents
 --------
@@ -27,19 +25,21 @@ top    ``signoff/rtu_top_fast.toml``   ``rtl/`` with the patch of 1.1,
 =====  ==============================  ====================================
 
 Latency (55 cycles, 48.9 ns) and throughput (1,249 cycles for 1,000 tests)
-are those of 1.0 in cycles. ``rst_n`` must stay low for 38 cycles, and the
-testbench of the fast levels holds it so (``eco/rtu_fast_reset_tb.patch``).
-The settings of the grade are in ``flow/tile_fast`` and ``flow/top_fast``
-and its constraints in the ``*_fast*.sdc`` files, which set the period and
-read the bodies shared with 1.0.
+are those of 1.0 in cycles. ``rst_n`` must stay low for 38 cycles. The
+testbench of the fast levels is that of their base with two locked patches
+(``eco/rtu_fast_reset_tb.patch``, the 38-cycle reset, and
+``eco/rtu_fast_apb_tb.patch``, the CTRL write of run ``apb`` on a falling
+``pclk`` edge). The settings of the grade are in ``flow/tile_fast`` and
+``flow/top_fast`` and its constraints in the ``*_fast*.sdc`` files, which
+set the period and read the bodies shared with 1.0.
 
 Sign-off
 --------
 
-The clean run clean-6, one ``make signoff`` from a fresh clone at commit
-fb627fa with an empty home folder, exited 0 after 124 min 51 s. It built and
-signed off all five configurations and ran every own check on the three
-tops:
+The clean run clean-7, one ``make signoff`` from a fresh clone at commit
+cd96ca1 with an empty home folder and an empty ``build/``, exited 0 after
+144 min 37 s. It built and signed off all five configurations and ran every
+own check on the three tops:
 
 .. code-block:: text
 
@@ -47,26 +47,27 @@ tops:
    SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-   SIGNOFF OPEN rtu_top_fast (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; ...
-   PASS flat rtu_top_fast func slow at 888.889 ps: setup WNS 33.8 ps ... hold WNS 20.6 ps ...
-   PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 223.6 ps ... hold WNS 8.1 ps ...
-   PASS flat rtu_top_fast shift slow at 10000.000 ps: setup WNS 347.1 ps ... hold WNS 20.6 ps ...
-   PASS flat rtu_top_fast shift fast at 10000.000 ps: setup WNS 568.2 ps ... hold WNS 8.1 ps ...
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_fast func slow at 888.889 ps: setup WNS 42.5 ps ... hold WNS 20.8 ps ...
+   PASS flat rtu_top_fast func fast at 888.889 ps: setup WNS 226.9 ps ... hold WNS 4.4 ps ...
+   PASS flat rtu_top_fast shift slow at 10000.000 ps: setup WNS 364.5 ps ... hold WNS 18.5 ps ...
+   PASS flat rtu_top_fast shift fast at 10000.000 ps: setup WNS 573.8 ps ... hold WNS 3.9 ps ...
 
 The final DEFs of ``rtu_tile``, ``rtu_top`` and ``rtu_top_cull`` are byte
 for byte those of clean-5, and their figures and the ECO's counts (41 cells
 added, 13 removed, 0 moved, 0 resized, 136 nets rerouted) are unchanged. The
-fast levels equal tile-fast-4 and top-fast-4 of the development build. On
+fast levels equal tile-fast-6 and top-fast-5 of the development build. On
 the fast top the own checks passed: flat timing above, scan shift through
-the tile's 2 chains and the top's 20 (chains 16 to 18 of 955 flops), the
-four-state check (795 outputs), the SLVT shares, both floorplan checks with
-every SRAM and tile at its 1.0 place, the datapath sites and the equivalence
-of the netlist with the patched RTL.
+the tile's 2 chains and the top's 20, the four-state check (795 outputs),
+the SLVT shares, both floorplan checks with every SRAM and tile at its 1.0
+place, the datapath sites, the equivalence of the netlist with the patched
+RTL, and the APB start probe of all four benches with its failing run.
 
 In the same clone, ``signoff run --release`` gave SIGNOFF PASS on
-``signoff/rtu_tile_fast.toml`` and SIGNOFF FAIL on
-``signoff/rtu_top_fast.toml``, whose four open checks fail under the
-release bars. ``make handoff`` in the same clone built and read back the views of all five levels (exit 0, no failed line, 29 min 28 s), and the LEF, pins and ports of the 1.1 top and of both fast levels equal those of 1.0.
+``signoff/rtu_tile_fast.toml`` and on ``signoff/rtu_top_fast.toml``.
+``make handoff`` in the same clone built and read back the views of all five
+levels (exit 0, no failed line, 29 min 50 s), and the LEF, pins and ports of the 1.1 top and of
+both fast levels equal those of 1.0.
 
 Figures
 -------
@@ -74,14 +75,16 @@ Figures
 =============================================  ==============  ==============
 figure (sign-off, slow corner unless named)    rtu_tile_fast   rtu_top_fast
 =============================================  ==============  ==============
-setup slack at 888.889 ps                      +33.8 ps        +72.2 ps
-hold slack at FF                               +9.9 ps         +8.1 ps
-flat timing with eight tiles, setup / hold FF  \-              +33.8 / +8.1 ps
-core clock insertion delay                     \-              426.6 ps
-static IR drop                                 0.28%           1.36%
-power (sign-off's workload)                    7.39 mW         124.47 mW
-placed cells                                   22,463          24,442
-SLVT share                                     10.5%           0.9%
+setup slack at 888.889 ps                      +42.5 ps        +78.4 ps
+hold slack at FF                               +8.7 ps         +6.2 ps
+flat timing with eight tiles, setup / hold FF  \-              +42.5 / +4.4 ps
+core clock insertion delay                     \-              445.3 ps
+static IR drop                                 0.35%           1.55%
+power (sign-off's workload)                    7.40 mW         124.29 mW
+placed cells                                   22,592          24,706
+SLVT share                                     11.4%           1.9%
+mutants caught, full / control                 30/30, 19/20    28/30, 15/20
+global route overflow                          0               0
 die                                            97.362 x        196.94 x
                                                62.64 um        596.97 um
 =============================================  ==============  ==============
@@ -89,18 +92,23 @@ die                                            97.362 x        196.94 x
 Known limitations
 -----------------
 
-- Run ``apb`` of the fast top fails on the locked testbench, in RTL and in
-  gate-level simulation, so its coverage and mutant draw are not judged by
-  sign-off. With the proposed change of ``eco/proposed/`` they pass (run
-  fast-proposal-2), but that change is not part of the grade.
+- Flat hold at the fast corner is thin: +3.9 ps in ``shift`` on the top's
+  input port ``ray_sz[11]`` and +4.4 ps in ``func`` on a scan input inside
+  a tile, against +8.7 ps in the tile's own sign-off.
+- The latest operand bit reaches a tile 615.7 ps after the tiles' mean
+  clock, 4.3 ps inside the tile's 620 ps budget; flat timing covers those
+  paths. The tile's operand budget of release 1.0 (450 ps) understates the
+  top's operand bus (595 ps); flat timing covers them in 1.0 with
+  +162.9 ps.
+- The fast top's clock insertion delay at the slow corner is 445.3 ps,
+  7.6 ps under 1.0's; it rose by 18.7 ps when the fast tile got its
+  placement padding, and the cause was not examined. At the fast corner it
+  is 3.0 ps longer than 1.0's.
 - The testbench does not judge the length of the core reset, so it would
   pass a 36-cycle reset at 888 ps; ``make fast-bench`` reads the length
-  back from its logs.
-- The fast tile's global route ends with 4 gcell edges one track into the
-  layers' reserve. Detailed routing left no violation.
-- The tile's operand budget of release 1.0 (450 ps) understates the top's
-  operand bus (595 ps); flat timing covers those paths in 1.0 with
-  +162.9 ps, and the grade's budget of 620 ps follows the measurement.
+  back from its logs. The benches of 1.0 and 1.1 start the CTRL write of
+  run ``apb`` in ``pclk``'s low phase only through their count of ``clk``
+  edges.
 - The SRAM figures rest on typical-only views, as in 1.0.
 
 Release 1.1

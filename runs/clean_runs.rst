@@ -275,3 +275,11 @@ the fast top 445.3 ps at the slow corner, mutants 30 of 30 and 19 of 20 in
 the tile, 28 of 30 and 15 of 20 in the top. The record check passed in all
 five. The own checks of the three tops passed, the APB start probe of all
 four benches among them.
+
+In the same clone after clean-7, ``signoff run --release`` gave SIGNOFF PASS
+on ``signoff/rtu_tile_fast.toml`` (29 passed) and on
+``signoff/rtu_top_fast.toml`` (31 passed), each with the release bars and
+its own output folder. ``make handoff`` in the same clone, after them, built
+and read back the views of all five levels (exit 0, no failed line,
+29 min 50 s), with the LEF, pins and ports of the 1.1 top and of both fast
+levels equal to 1.0's. Release 1.2 is named at commit cd96ca1.

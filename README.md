@@ -15,7 +15,7 @@ ECO of release 1.1 changes only by 41 small cells: the SRAM
 column on the west, mirrored so that its pins face the feeder, the eight tiles in one column with 10 um
 channels, and the standard cells in grey. `doc/images/rtu_tile_place.png` shows the placed tile with its
 register columns and the logic of each FMA unit. `doc/images/rtu_top_fast.png` and
-`doc/images/rtu_tile_fast_place.png` show the same for the 1.125 GHz grade (runs top-fast-4 and tile-fast-4),
+`doc/images/rtu_tile_fast_place.png` show the same for the 1.125 GHz grade (runs top-fast-5 and tile-fast-6, reproduced by clean-7),
 whose SRAMs and tiles stand where those of 1.0 do.
 
 ## Status
@@ -54,46 +54,50 @@ top-final-6 and cull-1. The RTL of `rtl/` is frozen at commit 76e50b3; the chang
 | DRC and LVS | no violation | 0 at both levels and on the 1.1 top | clean-5 |
 | testbench, coverage, mutants | all runs pass, 90% lines and branches, bars of both draws | pass at both levels and on the 1.1 top | clean-5 |
 
-The 1.125 GHz grade (release 1.2 when named) lays out the tile from `rtl/` and the top from the sources of
-1.1 afresh at 888.889 ps, with the outline, pins, pin order and SRAM and tile places of 1.0; it is signed off as
-`rtu_tile_fast` and `rtu_top_fast` (specification, section Speed grade 1.125 GHz). Release 1.2 is not named:
-clean run clean-6, one `make signoff` from a fresh clone at commit fb627fa with an empty home folder, exited 0
-after 124 min 51 s with SIGNOFF PASS for `rtu_tile`, `rtu_top`, `rtu_top_cull` and `rtu_tile_fast`, the layouts of 1.0 and
-1.1 byte-identical to clean-5's and the ECO's counts unchanged, and every own check passing on the three tops.
-`signoff run --release` passed on `rtu_tile_fast` and failed on `rtu_top_fast` on its open items. The commits after
-fb627fa change documents, records and the pictures target only. The fast top stays SIGNOFF OPEN on one listed miss of the locked testbench: its run `apb`
-starts an APB write off the `pclk` edge, which at 888 ps falls in the clock's high phase, and its own monitor
-stops the run; the patch of the grade may change only the reset length (design review, row G5). Coverage and
-the mutant draw of the fast top need that run and are open with it. With the proposed one-line change of
-`eco/proposed/` the bench, coverage, gate-level simulation and mutant draw of the fast top all pass
-(`make fast-proposal`, run fast-proposal-2), but that change is not part of the grade.
+Release 1.2 is commit cd96ca1 and is signed off (clean run clean-7). It is the 1.125 GHz grade: the tile laid
+out from `rtl/` and the top from the sources of 1.1 afresh at 888.889 ps, with the outline, pins, pin order and
+SRAM and tile places of 1.0, signed off as `rtu_tile_fast` and `rtu_top_fast` (specification, section Speed
+grade 1.125 GHz). Their testbench is that of the base with two locked patches: a 38-cycle core reset, and run
+`apb` starting the CTRL write of its enable check on a falling `pclk` edge (design review, rows G1 and G5).
+Clean run clean-7, one `make signoff` from a fresh clone at commit cd96ca1 with an empty home folder and an
+empty `build/`, exited 0 after 144 min 37 s with SIGNOFF PASS for all five configurations (`rtu_tile`, `rtu_top`,
+`rtu_top_cull`, `rtu_tile_fast`, `rtu_top_fast`), the layouts of 1.0 and 1.1 byte-identical to clean-5's, and
+every own check passing on the three tops. In the same clone `signoff run --release` passed on both fast
+configurations, and `make handoff` built and read back the views of all five levels. The figures of the
+1.125 GHz column are clean-7's, equal to those of the stage-by-stage runs tile-fast-6 and top-fast-5. CI (`.ci/run`, fresh clone,
+empty home folder) passed its 12 steps in 17 min 23 s at cd96ca1. The commits after cd96ca1 change documents,
+records and the pictures only.
 
-| target | limit | 1.0625 GHz (release 1.1) | 1.125 GHz | run |
+| target | limit | 1.0625 GHz (release 1.1) | 1.125 GHz (release 1.2) | run |
 |---|---|---|---|---|
 | core clock | | 941.176 ps | 888.889 ps | |
-| setup at SS | no negative slack, aim +10 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | tile +33.8 ps, top +72.2 ps, flat +33.8 ps | clean-5, clean-6 |
-| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps | tile +9.9 ps, top +8.1 ps, flat +8.1 ps | clean-5, clean-6 |
-| scan shift at 100 MHz, flat | no negative slack | setup +372.7 ps, hold +4.0 ps (SS), +4.9 ps (FF) | setup +347.1 ps, hold +20.6 ps (SS), +8.1 ps (FF) | clean-5, clean-6 |
-| core clock insertion delay at SS | fast grade at most 1.0's | 452.9 ps | 426.6 ps | clean-5, clean-6 |
+| setup at SS | no negative slack, aim +10 ps | tile +39.0 ps, top +111.7 ps, flat +38.9 ps | tile +42.5 ps, top +78.4 ps, flat +42.5 ps | clean-5, clean-7 |
+| hold at FF | no negative slack | tile +8.9 ps, top +7.6 ps, flat +5.8 ps | tile +8.7 ps, top +6.2 ps, flat +4.4 ps | clean-5, clean-7 |
+| scan shift at 100 MHz, flat | no negative slack | setup +372.7 ps, hold +4.0 ps (SS), +4.9 ps (FF) | setup +364.5 ps, hold +18.5 ps (SS), +3.9 ps (FF) | clean-5, clean-7 |
+| core clock insertion delay at SS | fast grade at most 1.0's | 452.9 ps | 445.3 ps | clean-5, clean-7 |
 | minimum low time of `rst_n` | 30 ns and four core cycles | 36 cycles | 38 cycles | specification |
-| SLVT share | at most 28% | tile 7.9%, top 1.5% | tile 10.5%, top 0.9% | clean-5, clean-6 |
-| static IR drop | 1% tile, 2% top | 0.37%, 1.31% | 0.28%, 1.36% (estimate: the SRAMs have typical views only) | clean-5, clean-6 |
-| power (sign-off's workload) | | tile 7.01 mW, top 119.1 mW | tile 7.39 mW, top 124.5 mW | clean-5, clean-6 |
-| placed cells | | tile 22,265, top 23,915 | tile 22,463, top 24,442 | clean-5, clean-6 |
-| tile placed utilization | 58% plus or minus 1 | 57.8% | 58.3% | clean-5, clean-6 |
-| outline, pins, pin order against 1.0 | unchanged | frozen 7/7 (1.1) | frozen 4/4 at both levels, SRAMs and tiles at 1.0's places | clean-5, clean-6 |
-| global route overflow | none | 0 at both levels | tile 4 gcell edges one track into the reserve, top 0 | clean-5, clean-6 |
-| sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top`, `rtu_top_cull` PASS | `rtu_tile_fast` PASS, `rtu_top_fast` OPEN (run `apb`) | clean-5, clean-6 |
+| SLVT share | at most 28% | tile 7.9%, top 1.5% | tile 11.4%, top 1.9% | clean-5, clean-7 |
+| static IR drop | 1% tile, 2% top | 0.37%, 1.31% | 0.35%, 1.55% (estimate: the SRAMs have typical views only) | clean-5, clean-7 |
+| power (sign-off's workload) | | tile 7.01 mW, top 119.1 mW | tile 7.40 mW, top 124.3 mW | clean-5, clean-7 |
+| placed cells | | tile 22,265, top 23,915 | tile 22,592, top 24,706 | clean-5, clean-7 |
+| tile placed utilization | 58% plus or minus 1 | 57.8% | 58.3% | clean-5, clean-7 |
+| outline, pins, pin order against 1.0 | unchanged | frozen 7/7 (1.1) | frozen 4/4 at both levels, SRAMs and tiles at 1.0's places | clean-5, clean-7 |
+| global route overflow | none | 0 at both levels | 0 at both levels | clean-5, clean-7 |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass | pass at both levels (top 28 of 30 and 15 of 20, the survivors of 1.1) | clean-5, clean-7 |
+| sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top`, `rtu_top_cull` PASS | `rtu_tile_fast`, `rtu_top_fast` PASS, `--release` PASS on both | clean-5, clean-7 |
 
-What is open: the fast top's sign-off (run `apb` of the locked bench, and with it coverage and mutants, listed in
-`tb/pending`); release 1.2 is therefore not named. The SRAM figures rest on typical-only views. The multicycle exceptions on the top's scan ports
-rest on equivalence proofs with `scan_en` held at 0, which do not cover glitches, crossings or shift mode. The
-surviving mutants are listed with their reasons in the verification notes; the draw on the 1.1 sources placed
-none in the `DEBUG` logic, for which hand-made faults stand in. The thinnest margin is the flat run's hold of
-+4.0 ps at the slow corner in shift, on a top input port (`tmax_value[9]`). The fast tile's global route ends
-with 4 gcell edges one track into the layers' reserve, with free tracks left and no violation after detailed
-routing. The tile's operand budget of 1.0 (450 ps) understates the top's operand bus (595 ps measured), which flat
-timing covers; the fast grade's budget (620 ps) follows the measurement.
+What is open: nothing of the issues is open. The SRAM figures rest on typical-only views. The multicycle
+exceptions on the top's scan ports rest on equivalence proofs with `scan_en` held at 0, which do not cover
+glitches, crossings or shift mode. The surviving mutants are listed with their reasons in the verification
+notes; the draw on the 1.1 sources placed none in the `DEBUG` logic, for which hand-made faults stand in. The
+thinnest margins are flat hold: +3.9 ps at the fast corner in shift on the fast top's input port `ray_sz[11]`,
++4.4 ps in func on a scan input inside a fast tile, and +4.0 ps at the slow corner in shift on the 1.0 top's
+input port `tmax_value[9]`. The latest operand bit reaches a fast tile 615.7 ps after the tiles' mean clock,
+4.3 ps inside its 620 ps budget; the tile's operand budget of 1.0 (450 ps) understates the top's operand bus
+(595 ps measured), which flat timing covers. The fast top's clock insertion delay rose by 18.7 ps with the
+padded fast tile (to 445.3 ps, 7.6 ps under 1.0's), and the cause was not examined. The benches of 1.0 and 1.1
+start the CTRL write of run `apb` in `pclk`'s low phase only through their count of `clk` edges (verification
+notes, The 1.125 GHz grade).
 
 The runs table (`runs/runs.rst`) lists the layout runs with their figures, and the records beside it give the
 causes and fixes, with excerpts of the sign-off reports. The ECO has its own record, Top: the ECO of release 1.1.
