@@ -11,6 +11,7 @@ include flow/tile_fast/tile_fast.mk
 include flow/top/top.mk
 include eco/eco.mk
 include eco/fast.mk
+include eco/metal.mk
 include flow/top_fast/top_fast.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk

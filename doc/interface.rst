@@ -214,6 +214,10 @@ previous access needs to finish its handshake.
      - 0
      - 0
      - bit 0 is written
+   * - write of ``COUNT_FREEZE`` (release 1.3, ``rtu_top_metal``)
+     - 0
+     - 0
+     - bit 0 is written
    * - write of ``ID`` or of a counter
      - 1
      - 0
@@ -229,7 +233,7 @@ previous access needs to finish its handshake.
 
 The register map is in the clarkia-RTU specification, section APB register
 map. Release 1.0 has no ``DEBUG`` register, an access to 0x00C there ends
-with ``pslverr`` = 1, and its ``ID`` reads 0x52545501 instead of 0x52545502. Bits that the map does not name read 0, and writing them has no effect.
+with ``pslverr`` = 1, and its ``ID`` reads 0x52545501 instead of 0x52545502. Release 1.3's metal-only change (``rtu_top_metal``) adds ``COUNT_FREEZE`` at 0x020 and reads ``ID`` 0x52545503; there an access to 0x020 ends with ``pslverr`` = 0, and one to 0x024 or above still with 1. Bits that the map does not name read 0, and writing them has no effect.
 An access that starts while the APB side is itself in reset waits with
 ``pready`` at 0 and is taken when that reset ends.
 
@@ -335,6 +339,14 @@ that samples it high again.
        ``cull_disable``, and one accepted at or after the edge at which the
        access completes with ``pready`` = 1 with the new value. A test
        accepted between them is judged with one of the two.
+   * - Counter events around a write of ``COUNT_FREEZE`` (release 1.3)
+     - An event (test, launch or fill accepted, or hit record presented) at
+       or before the ``pclk`` edge that begins the write's access phase is
+       counted or not by the old value of ``freeze``, and one at or after
+       the edge at which the access completes with ``pready`` = 1 by the new
+       value. An event between them follows one of the two, and those that
+       follow the old value come first. In core edges, the rule is exact:
+       clarkia-RTU specification, section COUNT_FREEZE register.
    * - APB access after ``presetn`` is released
      - An access may start in the first cycle after ``presetn`` rises. It
        waits with ``pready`` at 0 until the APB side has left its reset and

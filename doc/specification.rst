@@ -741,7 +741,15 @@ offset  name          access  reset       content
 0x014   HIT_COUNT     RO      0x00000000  records with ``hit_flag`` = 1
 0x018   LAUNCH_COUNT  RO      0x00000000  launches accepted
 0x01C   FILL_COUNT    RO      0x00000000  fills accepted
+0x020   COUNT_FREEZE  RW      0x00000000  bit 0 ``freeze``: the four
+                                          counters hold (release 1.3)
 ======  ============  ======  ==========  ==================================
+
+``ID`` reads 0x52545501 in release 1.0, 0x52545502 in releases 1.1 and 1.2
+and in the base of release 1.3 (``rtu_top_spare``), and 0x52545503 after the
+metal-only change of release 1.3 (``rtu_top_metal``). ``DEBUG`` exists from
+release 1.1 on and ``COUNT_FREEZE`` only in ``rtu_top_metal``; where a
+register does not exist, an access to its address ends with ``pslverr`` = 1.
 
 The counters are 32 bits wide and wrap. Unused bits read 0. An access to any
 other address, or a write to a read-only register, ends with ``pslverr`` = 1
@@ -1228,6 +1236,89 @@ top, chain 19              52          52
 The fast top is stitched with ``u_regs.debug_cull_disable`` among the other
 core clock flops, so its chains 16 to 18 are balanced. In release 1.1 the
 ECO put that flop into chain 16.
+
+Release 1.3
+===========
+
+Release 1.3 is a new base revision of the 1.0625 GHz grade that holds spare
+cells in both levels, and a first change of function made on it in metal and
+via layers only. Releases 1.0, 1.1 and 1.2 stay as released beside it.
+
+=====================  ==================  ====================================
+sign-off name          level               function and start
+=====================  ==================  ====================================
+``rtu_tile_spare``     tile                RTL of release 1.0, synthesized and
+                                           laid out afresh at 941.176 ps with
+                                           spare cells
+``rtu_top_spare``      top, base           sources of release 1.1 (``ID``
+                                           0x52545502, ``DEBUG``), synthesized
+                                           and laid out afresh at 941.176 ps
+                                           with spare cells, on the views of
+                                           ``rtu_tile_spare``
+``rtu_top_metal``      top, ECO            the base with ``COUNT_FREEZE`` and
+                                           ``ID`` 0x52545503, changed in metal
+                                           and via layers only
+=====================  ==================  ====================================
+
+Both levels keep the outline, core, pins and pin order of release 1.0, and
+the top keeps every SRAM and tile at its place and orientation of 1.0. The
+metal-only change keeps every cell of the base at its place, fill included.
+
+COUNT_FREEZE register
+---------------------
+
+``COUNT_FREEZE`` (0x020, RW, reset 0) has one bit, ``freeze``. While it is
+1, ``TEST_COUNT``, ``HIT_COUNT``, ``LAUNCH_COUNT`` and ``FILL_COUNT`` hold
+and count no event, so the driver can read a consistent set of the four
+under traffic: write 1, read the four counters, write 0. Events that occur
+while the bit is 1 are not counted later. The core reset clears the bit, and
+the APB reset does not. Bits 31:1 read 0 and ignore writes. An access to
+0x020 ends with ``pslverr`` = 0; an access to 0x024 or any higher address
+still ends with ``pslverr`` = 1 and ``prdata`` = 0 and has no effect.
+``ID`` reads 0x52545503.
+
+The register is a flop of the core clock domain in ``u_regs``
+(``count_freeze``), written by the bridge's core-side access like ``CTRL``,
+``ERROR`` and ``DEBUG``. It takes bit 0 of the held write data, because
+synthesis removed the held write data of bits 31:1, whose only loads would
+be unread bits.
+
+Each counter counts an event one edge after the event's own edge:
+
+==================  =========================================================
+counter             event edge e, counted at edge e+1
+==================  =========================================================
+``TEST_COUNT``      a test accepted at edge e (``req_valid`` and
+                    ``req_ready`` sampled 1)
+``HIT_COUNT``       a record with ``hit_flag`` = 1 that the hit port
+                    presents from edge e (``hit_valid`` = 1 in the cycle
+                    after e)
+``LAUNCH_COUNT``    a launch accepted at edge e
+``FILL_COUNT``      a fill accepted at edge e
+==================  =========================================================
+
+A write of ``COUNT_FREEZE`` that the core performs at core edge w (the edge
+at which ``count_freeze`` takes the new value) decides exactly the events
+whose edge e is w or later. An event at edge w-1 or earlier is counted or not
+by the old value, and one at edge w or later by the new value. An event and
+a write at the same edge therefore give one result on all four counters:
+written 1 at w, an event at edge w-1 is counted at edge w, and one at edge w
+is not counted. A core reset clears the counters and the bit together, and
+the first event after it is counted.
+
+At the ports, an event at or before the rising edge of ``pclk`` that begins
+the write's access phase follows the old value, and one at or after the
+edge at which the access completes (``pready`` = 1) follows the new value.
+Events between those two edges follow one of the two, because the access
+crosses into the core clock domain in between; each event has exactly one
+of the two outcomes, and the events that follow the old value come before
+those that follow the new. A read of a counter returns the count at the edge
+at which the core performs the read, so a read that the core performs after
+a write of 1 returns the same value until a write of 0 or a core reset.
+
+An access that the APB reset abandons is performed once or not at all, as
+for ``DEBUG``. After such a reset, a read of ``COUNT_FREEZE`` gives the
+value that every later event follows.
 
 RTL freeze
 ==========
