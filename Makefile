@@ -8,11 +8,14 @@ include tools/tools.mk
 include tools/top.mk
 include flow/tile/tile.mk
 include flow/tile_fast/tile_fast.mk
+include flow/tile_spare/tile_spare.mk
 include flow/top/top.mk
 include eco/eco.mk
 include eco/fast.mk
-include eco/metal.mk
 include flow/top_fast/top_fast.mk
+include flow/top_spare/top_spare.mk
+include eco/metal.mk
+include flow/spare/spare_check.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk
 include flow/handoff.mk

@@ -1,0 +1,2 @@
+source flow/spare/spares.tcl
+source flow/top/scan.tcl
