@@ -4,8 +4,11 @@ CHECK_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/as
 
 CHECK_FAST_TILE_LEF := $(TILE_FAST_VIEWS)/rtu_tile.lef
 CHECK_FAST_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(CHECK_FAST_TILE_LEF)
+CHECK_SPARE_TILE_LEF := $(TILE_SPARE_VIEWS)/rtu_tile.lef
+CHECK_SPARE_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(CHECK_SPARE_TILE_LEF)
 
-.PHONY: scan-shift-tile scan-shift-top flat-timing xprop own-checks-cull own-checks-fast floorplan-checks-fast
+.PHONY: scan-shift-tile scan-shift-top flat-timing xprop own-checks-cull own-checks-fast floorplan-checks-fast \
+        own-checks-spare own-checks-metal floorplan-checks-spare
 
 # the top under check
 # rtu_top is the top of release 1.0. rtu_top_cull is the top of release 1.1, an ECO on the routed top of 1.0,
@@ -40,8 +43,26 @@ CHECK_TILE_RTL := $(TOP_FAST_TILE_RTL)
 CHECK_ID := 32'h52545502
 CHECK_BASE :=
 CHECK_ADDED_REGISTERS :=
+else ifeq ($(CHECK_TOP),rtu_top_spare)
+CHECK_TOP_BUILD := $(TOP_SPARE_BUILD)
+CHECK_SOURCES := $(CULL_SRC)
+CHECK_SOURCES_MADE := $(CULL_SRC)/applied
+CHECK_TOP_RTL := $(CULL_RTL)
+CHECK_TILE_RTL := $(patsubst %,$(CULL_SRC)/%,$(TOP_TILE_RTL))
+CHECK_ID := 32'h52545502
+CHECK_BASE :=
+CHECK_ADDED_REGISTERS :=
+else ifeq ($(CHECK_TOP),rtu_top_metal)
+CHECK_TOP_BUILD := $(METAL_BUILD)
+CHECK_SOURCES := $(METAL_SRC)
+CHECK_SOURCES_MADE := $(METAL_SRC)/applied
+CHECK_TOP_RTL := $(METAL_RTL)
+CHECK_TILE_RTL := $(patsubst %,$(METAL_SRC)/%,$(TOP_TILE_RTL))
+CHECK_ID := 32'h52545503
+CHECK_BASE := rtu_top_spare
+CHECK_ADDED_REGISTERS :=
 else
-$(error CHECK_TOP must be rtu_top, rtu_top_cull or rtu_top_fast, not $(CHECK_TOP))
+$(error CHECK_TOP must be rtu_top, rtu_top_cull, rtu_top_fast, rtu_top_spare or rtu_top_metal, not $(CHECK_TOP))
 endif
 
 # the tile level and the constraints of each mode
@@ -50,6 +71,11 @@ CHECK_TILE := rtu_tile_fast
 CHECK_TILE_LEF = $(CHECK_FAST_TILE_LEF)
 CHECK_TILE_SLOW_LIB = $(TILE_FAST_VIEWS)/rtu_tile_slow.lib
 CHECK_CONSTRAINTS := constraints/rtu_top_fast
+else ifneq ($(filter rtu_top_spare rtu_top_metal,$(CHECK_TOP)),)
+CHECK_TILE := rtu_tile_spare
+CHECK_TILE_LEF = $(CHECK_SPARE_TILE_LEF)
+CHECK_TILE_SLOW_LIB = $(TILE_SPARE_VIEWS)/rtu_tile_slow.lib
+CHECK_CONSTRAINTS := constraints/rtu_top
 else
 CHECK_TILE := rtu_tile
 CHECK_TILE_LEF = $(TILE_LEF)
@@ -66,7 +92,7 @@ CHECK_LIMITS := signoff/$(CHECK_TOP).limits.toml
 $(CHECKS_BUILD)/%.v: FORCE
 	test -f build/$*.def
 	mkdir -p $(@D)
-	MACRO_LEFS='$(if $(filter rtu_tile rtu_tile_fast,$(*D)),,$(if $(filter rtu_top_fast,$(*D)),$(CHECK_FAST_MACRO_LEFS),$(CHECK_MACRO_LEFS)))' \
+	MACRO_LEFS='$(if $(filter rtu_tile rtu_tile_fast rtu_tile_spare,$(*D)),,$(if $(filter rtu_top_fast,$(*D)),$(CHECK_FAST_MACRO_LEFS),$(if $(filter rtu_top_spare rtu_top_metal,$(*D)),$(CHECK_SPARE_MACRO_LEFS),$(CHECK_MACRO_LEFS))))' \
 	  DEF_FILE=build/$*.def NETLIST_FILE=$@ \
 	  openroad -exit -threads 1 checks/write_netlist.tcl > $@.log 2>&1
 
@@ -218,3 +244,27 @@ tile-port-arrival:
 	    || { grep -E '^(FAIL|Error)' $(ARRIVAL_WORK)/$$corner.log; exit 1; }; \
 	  cat $(ARRIVAL_WORK)/$$corner.rpt; \
 	done
+
+# floorplans of both spare levels and of the metal-only change: outline, core and rows of release 1.0, every
+# scripted register at its site, and every SRAM and tile of the top where release 1.0 has it
+floorplan-checks-spare:
+	$(PYTHON) checks/check_floorplan.py $(TILE_SPARE_BUILD)/place.def --config flow/tile_spare/config.mk
+	$(PYTHON) checks/check_datapath_sites.py $(TILE_SPARE_BUILD)/datapath_sites.txt $(TILE_SPARE_BUILD)/final.def
+	$(PYTHON) checks/check_top_floorplan.py --def $(TOP_SPARE_BUILD)/place.def $(addprefix --lef ,$(CHECK_SPARE_MACRO_LEFS)) \
+	  --config flow/top_spare/config.mk --same-places $(TOP_BUILD)/final.def
+	$(PYTHON) checks/check_top_floorplan.py --def $(METAL_BUILD)/final.def $(addprefix --lef ,$(CHECK_SPARE_MACRO_LEFS)) \
+	  --config flow/top_spare/config.mk --same-places $(TOP_BUILD)/final.def
+
+# the own checks of the spare base, on both levels and their sign-off runs
+own-checks-spare:
+	$(PYTHON) checks/check_slvt.py $(TILE_SPARE_BUILD)/final.def
+	$(PYTHON) checks/check_slvt.py $(TOP_SPARE_BUILD)/final.def
+	$(MAKE) --no-print-directory floorplan-checks-spare spare-check-tile spare-check-top spare-check-bad
+	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_spare xprop scan-shift-tile scan-shift-top flat-timing top-equivalence
+
+# the own checks of the metal-only change; the spares that it uses are named in its patch
+METAL_USED = $(shell sed -n 's/^  {\(spare_c[0-9]*_[a-z]*[0-9]*\)} .*/\1/p' $(METAL_BUILD)/patch.tcl | sort -u | paste -sd, -)
+own-checks-metal:
+	$(PYTHON) checks/check_slvt.py $(METAL_BUILD)/final.def
+	$(MAKE) --no-print-directory spare-check-top SPARE_TOP_DEF=$(METAL_BUILD)/final.def SPARE_USED=$(METAL_USED)
+	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_metal xprop scan-shift-top flat-timing top-equivalence

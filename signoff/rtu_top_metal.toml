@@ -97,3 +97,25 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_data*", "u_apb_bridge.response_error*"]
 reason = "held response, taken into prdata and pslverr only once the synchronized acknowledge is seen"
 
+
+# a metal-only change: every cell of the base at its place with its master, fill included, and the base's
+# ports, pins, outline and clock tree
+[frozen]
+start = "build/rtu_top_spare/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
