@@ -107,21 +107,40 @@ prerequisites:
 	if [ $$missing -ne 0 ]; then echo "prerequisites of make signoff missing, see Installing in README.md"; exit 1; fi
 	@echo "prerequisites of make signoff found"
 
-# every level from the sources to GDS, the ECO of release 1.1 on the top of 1.0, both levels of the 1.125 GHz
-# grade, the full sign-off of each, then the project's own checks on the three tops
+# every level from the sources to GDS and its full sign-off, then the project's own checks on every top
+# The layouts of release 1.0 come first, because every later configuration keeps their outline, pins and places.
+# Three chains follow, two at a time: releases 1.0 and 1.1, the 1.125 GHz grade, and the spare base of release 1.3
+# with its metal-only change. Each layout keeps its own thread count, so it repeats exactly beside the others.
+SIGNOFF_CHAINS := signoff-base signoff-fast signoff-spare
+.PHONY: $(SIGNOFF_CHAINS)
 signoff:
 	$(MAKE) --no-print-directory prerequisites
-	$(MAKE) --no-print-directory tile-final tile-views
+	$(MAKE) --no-print-directory cull-sources fast-sources metal-sources
+	$(MAKE) --no-print-directory tile-final tile-views top-final
+	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_CHAINS)
+
+signoff-base:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory cull-final cull-repair-check
 	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory fast-sources tile-fast-final tile-fast-views
+	$(MAKE) --no-print-directory own-checks own-checks-cull
+
+signoff-fast:
+	$(MAKE) --no-print-directory tile-fast-final tile-fast-views
 	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory top-fast-final
 	$(SIGNOFF) run signoff/rtu_top_fast.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks own-checks-cull own-checks-fast
+	$(MAKE) --no-print-directory own-checks-fast
+
+signoff-spare:
+	$(MAKE) --no-print-directory tile-spare-final tile-spare-views
+	$(SIGNOFF) run signoff/rtu_tile_spare.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top-spare-final
+	$(SIGNOFF) run signoff/rtu_top_spare.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory metal-synth metal-final
+	$(SIGNOFF) run signoff/rtu_top_metal.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks-spare own-checks-metal
 
 own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
@@ -161,4 +180,5 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_FAST_BUILD)/place.def doc/images/rtu_tile_fast_place.png
 
 clean-build:
-	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/rtu_tile_fast build/rtu_top_fast build/signoff
+	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/rtu_tile_fast build/rtu_top_fast build/rtu_tile_spare \
+	  build/rtu_top_spare build/rtu_top_metal build/signoff

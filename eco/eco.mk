@@ -11,8 +11,8 @@ cull-sources: $(CULL_SRC)/applied
 
 $(CULL_BUILD)/sources.inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # copies of rtl/ and tb/ with the patches of 1.1 applied
 $(CULL_SRC)/applied: $(CULL_BUILD)/sources.inputs
@@ -26,8 +26,8 @@ $(CULL_SRC)/applied: $(CULL_BUILD)/sources.inputs
 # synthesis of the patched top, as the top of 1.0 is synthesized
 $(CULL_BUILD)/synth.inputs: $(CULL_SRC)/applied $(TOP_SDC) $(TOP_SDC_BODY) $(TILE_SLOW_LIB) tools/synth_top.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(CULL_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) $(CULL_RTL) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(CULL_BUILD)/synth.v: $(CULL_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_SDC),$(CULL_BUILD),$(TILE_SLOW_LIB),$(CULL_RTL))
@@ -58,8 +58,8 @@ $(CULL_BUILD)/eco.inputs: $(CULL_BUILD)/start.odb $(CULL_BUILD)/patch.tcl flow/c
 $(CULL_BUILD)/final.inputs: $(CULL_BUILD)/eco.odb $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(CULL_BUILD)/start.inputs $(CULL_BUILD)/patch.inputs $(CULL_BUILD)/eco.inputs $(CULL_BUILD)/final.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(CULL_BUILD)/start.odb $(CULL_BUILD)/start.def &: $(CULL_BUILD)/start.inputs
 	cp $(TOP_BUILD)/eco.odb $(CULL_BUILD)/start.odb

@@ -19,8 +19,8 @@ $(TILE_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(FAST_PATCHES) FORCE
 $(TOP_FAST_SRC).inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(FAST_PATCHES) FORCE
 $(TILE_FAST_SRC).inputs $(TOP_FAST_SRC).inputs:
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # the tile's bench: tb/ with the patches of the grade (the APB hunk lands 155 lines earlier than in the 1.1 bench)
 $(TILE_FAST_SRC)/applied: $(TILE_FAST_SRC).inputs

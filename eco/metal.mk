@@ -11,8 +11,8 @@ metal-sources: $(METAL_SRC)/applied
 
 $(METAL_BUILD)/sources.inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(METAL_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(METAL_SRC)/applied: $(METAL_BUILD)/sources.inputs
 	rm -rf $(METAL_SRC)
@@ -35,8 +35,8 @@ metal-mutants: metal-sources
 # layout with it
 $(METAL_BUILD)/synth.inputs: $(METAL_SRC)/applied $(TOP_SDC) $(TOP_SDC_BODY) $(TILE_SPARE_SLOW_LIB) tools/synth_top.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(METAL_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) $(METAL_RTL) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(METAL_BUILD)/synth.v: $(METAL_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_SDC),$(METAL_BUILD),$(TILE_SPARE_SLOW_LIB),$(METAL_RTL))
@@ -66,8 +66,8 @@ $(METAL_BUILD)/final.inputs: $(METAL_BUILD)/eco.odb $(TOP_SPARE_BUILD)/final.sdc
                              flow/gds_cells.py
 $(METAL_BUILD)/patch.inputs $(METAL_BUILD)/eco.inputs $(METAL_BUILD)/final.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(METAL_BUILD)/patch.tcl: $(METAL_BUILD)/patch.inputs
 	$(PYTHON) eco/metal_patch.py $(TOP_SPARE_BUILD)/final.v --def $(TOP_SPARE_BUILD)/final.def \

@@ -48,8 +48,8 @@ $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def constraints/rtu_tile_views.s
                             checks/locked_period.py checks/locked_period.tcl signoff/rtu_tile.limits.toml $(TILE_BACK_SETTINGS)
 $(TILE_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
 	$(call synthesize,rtu_tile,constraints/rtu_tile.sdc,$(TILE_BUILD),$(TILE_RTL))

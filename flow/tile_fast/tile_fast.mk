@@ -49,8 +49,8 @@ $(TILE_FAST_BUILD)/views.inputs: $(TILE_FAST_BUILD)/final.def constraints/rtu_ti
                                  $(TILE_FAST_BACK_SETTINGS)
 $(TILE_FAST_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TILE_FAST_BUILD)/synth.v: $(TILE_FAST_BUILD)/synth.inputs
 	$(call synthesize,rtu_tile,constraints/rtu_tile_fast.sdc,$(TILE_FAST_BUILD),$(TILE_RTL))

@@ -50,8 +50,8 @@ $(TILE_SPARE_BUILD)/views.inputs: $(TILE_SPARE_BUILD)/final.def constraints/rtu_
                                  $(TILE_SPARE_BACK_SETTINGS)
 $(TILE_SPARE_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TILE_SPARE_BUILD)/synth.v: $(TILE_SPARE_BUILD)/synth.inputs
 	$(call synthesize,rtu_tile,constraints/rtu_tile.sdc,$(TILE_SPARE_BUILD),$(TILE_RTL))

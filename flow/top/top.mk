@@ -52,8 +52,8 @@ $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.def $(filter %.sdc,$(TOP_ECO_MODES))
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.def $(TOP_BACK_SETTINGS) $(TILE_GDS) flow/gds_cells.py
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_SDC),$(TOP_BUILD),$(TILE_SLOW_LIB),$(TOP_RTL))

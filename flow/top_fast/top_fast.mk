@@ -46,8 +46,8 @@ $(TOP_FAST_BUILD)/eco.inputs: $(TOP_FAST_BUILD)/route.def $(filter %.sdc,$(TOP_F
 $(TOP_FAST_BUILD)/final.inputs: $(TOP_FAST_BUILD)/eco.def $(TOP_FAST_BACK_SETTINGS) $(TILE_FAST_GDS) flow/gds_cells.py
 $(TOP_FAST_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TOP_FAST_BUILD)/synth.v: $(TOP_FAST_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_FAST_SDC),$(TOP_FAST_BUILD),$(TILE_FAST_SLOW_LIB),$(TOP_FAST_RTL))

@@ -48,8 +48,8 @@ $(TOP_SPARE_BUILD)/eco.inputs: $(TOP_SPARE_BUILD)/route.def $(filter %.sdc,$(TOP
 $(TOP_SPARE_BUILD)/final.inputs: $(TOP_SPARE_BUILD)/eco.def $(TOP_SPARE_BACK_SETTINGS) $(TILE_SPARE_GDS) flow/gds_cells.py
 $(TOP_SPARE_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
+	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(TOP_SPARE_BUILD)/synth.v: $(TOP_SPARE_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_SPARE_SDC),$(TOP_SPARE_BUILD),$(TILE_SPARE_SLOW_LIB),$(CULL_RTL))
