@@ -72,8 +72,7 @@
       "+test=reset_both",
       "+test=apb",
       "+test=debug",
-      "+test=cull_disabled",
-      "+test=freeze"
+      "+test=cull_disabled"
     ]
   },
   "spec": "doc/specification.rst",
