@@ -9,6 +9,9 @@ HANDOFF_TOP_RUN ?=
 HANDOFF_CULL_RUN ?=
 HANDOFF_TILE_FAST_RUN ?=
 HANDOFF_TOP_FAST_RUN ?=
+HANDOFF_TILE_SPARE_RUN ?=
+HANDOFF_TOP_SPARE_RUN ?=
+HANDOFF_METAL_RUN ?=
 HANDOFF_SIGNOFF ?= build/signoff
 
 # the tile
@@ -93,6 +96,54 @@ HANDOFF_top_fast_RUN = $(HANDOFF_TOP_FAST_RUN)
 HANDOFF_top_fast_SAME_AS := $(abspath $(HANDOFF))/rtu_top
 HANDOFF_top_fast_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_fast/parasitics/SS.spef
 
+# the spare base of release 1.3, held to the abstract, pins and ports of release 1.0
+HANDOFF_tile_spare_DESIGN := rtu_tile
+HANDOFF_tile_spare_FOLDER := rtu_tile_spare
+HANDOFF_tile_spare_BUILD := $(TILE_SPARE_BUILD)
+HANDOFF_tile_spare_FLOW = $(TILE_SPARE_BACK_FLOW)
+HANDOFF_tile_spare_CLOCKS := $(HANDOFF_tile_CLOCKS)
+HANDOFF_tile_spare_MEMORIES :=
+HANDOFF_tile_spare_BLOCK_LIBS :=
+HANDOFF_tile_spare_MACRO_LEFS :=
+HANDOFF_tile_spare_GDS_CHECK :=
+HANDOFF_tile_spare_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_spare/rtu_tile.v
+HANDOFF_tile_spare_FLAT_PARASITICS :=
+HANDOFF_tile_spare_RUN = $(HANDOFF_TILE_SPARE_RUN)
+HANDOFF_tile_spare_SAME_AS := $(abspath $(HANDOFF))/rtu_tile
+HANDOFF_tile_spare_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_tile_spare/parasitics/SS.spef
+
+HANDOFF_top_spare_DESIGN := rtu_top
+HANDOFF_top_spare_FOLDER := rtu_top_spare
+HANDOFF_top_spare_BUILD := $(TOP_SPARE_BUILD)
+HANDOFF_top_spare_FLOW = $(TOP_SPARE_BACK_FLOW)
+HANDOFF_top_spare_CLOCKS := $(HANDOFF_top_CLOCKS)
+HANDOFF_top_spare_MEMORIES := $(HANDOFF_MEMORIES)
+HANDOFF_top_spare_BLOCK_LIBS := $(abspath $(HANDOFF))/rtu_tile_spare/rtu_tile_CORNER.lib
+HANDOFF_top_spare_MACRO_LEFS := $(foreach memory,$(HANDOFF_MEMORIES),$(HANDOFF_PLATFORM)/lef/$(memory).lef) \
+                                $(abspath $(HANDOFF))/rtu_tile_spare/rtu_tile.lef
+HANDOFF_top_spare_GDS_CHECK := --block $(TILE_SPARE_BUILD)/final.gds --black-box 'fake.*'
+HANDOFF_top_spare_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_spare/rtu_tile.v $(HANDOFF)/rtu_top_spare/rtu_top.v
+HANDOFF_top_spare_FLAT_PARASITICS := rtu_tile $(abspath $(HANDOFF))/rtu_tile_spare/rtu_tile_CORNER.spef
+HANDOFF_top_spare_RUN = $(HANDOFF_TOP_SPARE_RUN)
+HANDOFF_top_spare_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+HANDOFF_top_spare_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_spare/parasitics/SS.spef
+
+# the metal-only change of release 1.3, whose layout tool runs in the change's flow folder
+HANDOFF_metal_DESIGN := rtu_top
+HANDOFF_metal_FOLDER := rtu_top_metal
+HANDOFF_metal_BUILD := $(METAL_BUILD)
+HANDOFF_metal_FLOW = $(METAL_FLOW)
+HANDOFF_metal_CLOCKS := $(HANDOFF_top_CLOCKS)
+HANDOFF_metal_MEMORIES := $(HANDOFF_MEMORIES)
+HANDOFF_metal_BLOCK_LIBS := $(HANDOFF_top_spare_BLOCK_LIBS)
+HANDOFF_metal_MACRO_LEFS := $(HANDOFF_top_spare_MACRO_LEFS)
+HANDOFF_metal_GDS_CHECK := $(HANDOFF_top_spare_GDS_CHECK)
+HANDOFF_metal_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_spare/rtu_tile.v $(HANDOFF)/rtu_top_metal/rtu_top.v
+HANDOFF_metal_FLAT_PARASITICS := $(HANDOFF_top_spare_FLAT_PARASITICS)
+HANDOFF_metal_RUN = $(HANDOFF_METAL_RUN)
+HANDOFF_metal_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+HANDOFF_metal_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_metal/parasitics/SS.spef
+
 # what every script of a level reads, with $* the level in the target's name (tile-fast for tile_fast)
 # Each folder is named as the level's sign-off configuration, whose limits lock the clock periods.
 handoff_level = $(subst -,_,$*)
@@ -111,8 +162,9 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 # a step's log, shown when the step fails, and its verdicts and notes
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
-.PHONY: handoff handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-spef handoff-spef-tile \
-        handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast
+.PHONY: handoff handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-tile-spare handoff-top-spare \
+        handoff-metal handoff-spef handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast \
+        handoff-spef-tile-spare handoff-spef-top-spare handoff-spef-metal
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
@@ -120,17 +172,20 @@ handoff:
 	$(MAKE) --no-print-directory handoff-cull
 	$(MAKE) --no-print-directory handoff-tile-fast
 	$(MAKE) --no-print-directory handoff-top-fast
+	$(MAKE) --no-print-directory handoff-tile-spare
+	$(MAKE) --no-print-directory handoff-top-spare
+	$(MAKE) --no-print-directory handoff-metal
 
 # Views of the final stage as it stands: the layout is no prerequisite, so that a hand-off never starts a
-# layout run. The tops read the tile's hand-off, so handoff-tile comes first, and the views of 1.1 and of the
-# 1.125 GHz grade are compared with those of 1.0, so handoff-tile and handoff-top come before the others.
-handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast: handoff-%:
+# layout run. The tops read their tile's hand-off, so each tile comes before its tops, and the views of 1.1, of
+# the 1.125 GHz grade and of release 1.3 are compared with those of 1.0, so handoff-tile and handoff-top come first.
+handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-tile-spare handoff-top-spare handoff-metal: handoff-%:
 	$(if $(strip $(HANDOFF_$(handoff_level)_FLOW)),,echo "no layout flow for the $(handoff_level) level"; exit 1)
 	for name in odb def gds; do \
 	  test -s $(HANDOFF_$(handoff_level)_BUILD)/final.$$name || { echo "no $(HANDOFF_$(handoff_level)_BUILD)/final.$$name"; exit 1; }; \
 	done
 	$(if $(HANDOFF_$(handoff_level)_BLOCK_LIBS),for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(subst CORNER,$$corner,$(HANDOFF_$(handoff_level)_BLOCK_LIBS)) || { echo "no tile views: make $(if $(findstring fast,$*),handoff-tile-fast,handoff-tile)"; exit 1; }; \
+	  test -s $(subst CORNER,$$corner,$(HANDOFF_$(handoff_level)_BLOCK_LIBS)) || { echo "no tile views: make $(if $(findstring fast,$*),handoff-tile-fast,$(if $(filter top-spare metal,$*),handoff-tile-spare,handoff-tile))"; exit 1; }; \
 	done)
 	rm -rf $(handoff_folder)
 	mkdir -p $(handoff_checks)
@@ -199,8 +254,10 @@ handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast: handof
 
 # The SPEF of every corner holds the same values, so the slow one stands for all three. Sign-off's extraction of
 # the same layout must be in HANDOFF_SIGNOFF, where make signoff leaves it.
-handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast
+handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast handoff-spef-tile-spare \
+              handoff-spef-top-spare handoff-spef-metal
 
-handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast: handoff-spef-%:
+handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast handoff-spef-tile-spare \
+handoff-spef-top-spare handoff-spef-metal: handoff-spef-%:
 	$(PYTHON) flow/handoff/compare_spef.py --design $(handoff_design) --handoff $(handoff_folder)/$(handoff_design)_slow.spef \
 	  --signoff $(HANDOFF_$(handoff_level)_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt
