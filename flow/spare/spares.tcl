@@ -98,11 +98,37 @@ proc find_box {x y radius} {
 lassign $::env(SPARE_GRID) columns grid_rows
 set pitch_x [expr {([$::core xMax] - [$::core xMin]) / $columns}]
 set pitch_y [expr {([$::core yMax] - [$::core yMin]) / $grid_rows}]
+
+# With SPARE_GRID_REACH set, a grid point with no placed register within that many um is left out. A spare
+# flop far from every other sink pulls a branch of the clock tree of its own into an empty corner or a channel,
+# which on the top spread the flops' clock arrival from 16 to 77 ps; near a register it joins that register's
+# leaf.
+set registers {}
+if {[info exists ::env(SPARE_GRID_REACH)]} {
+  set reach [expr {$::env(SPARE_GRID_REACH) * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      lappend registers [$inst getLocation]
+    }
+  }
+}
 set sites {}
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {[$::core xMin] + round(($column + 0.5) * $pitch_x)}]
     set y [expr {[$::core yMin] + round(($row + 0.5) * $pitch_y)}]
+    if {[llength $registers]} {
+      set near 0
+      foreach place $registers {
+        if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+    }
     set box [find_box $x $y [expr {min($pitch_x, $pitch_y) / 3}]]
     if {$box ne ""} {
       lappend sites [list grid $box 0]

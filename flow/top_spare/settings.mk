@@ -14,11 +14,12 @@ export SPARE_CLUSTER_WIDTH = 3.24
 export SPARE_CLUSTER_ROWS = 3
 export SPARE_KEEPOUT = 3
 
-# a grid over the rows, and denser clusters at the APB bridge and registers, the feeder's control and the
+# a grid over the rows where registers lie within 20 um, and denser clusters at the APB bridge and registers, the feeder's control and the
 # result collection
 # The two clusters at the bridge also hold a flop on pclk, for a register that needs write data the bridge
 # no longer holds.
-export SPARE_GRID = 3 6
+export SPARE_GRID = 4 10
+export SPARE_GRID_REACH = 20
 export SPARE_ZONE_PITCH = 6
 export SPARE_ZONES = bridge u_apb_bridge.* 2 2 registers u_regs.* 2 0 \
                      feeder {u_feeder.[a-z]*_valid*} 2 0 results u_result_collect.* 2 0
