@@ -370,3 +370,56 @@ record Closure of the 1.125 GHz grade and in the clean-run record.
        released. ``make apb-start-probe-bad`` sees the probe fail on the
        fast top's bench without the APB patch, where the write starts with
        ``pclk`` high.
+
+Review of the release 1.3 plan
+==============================
+
+Rows M1 to M3 come from the review of the plan of release 1.3, spare cells
+in both levels and a metal-only ECO (clarkia-RTU specification, section
+Release 1.3). Only M1 stood; M2 and M3 needed no change of method, and the
+plan now states the points that they raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - Every spare flop is a sink of ``core_clk``'s tree, yet the clusters
+       are closest together at the APB bridge. A later change that gives
+       ``DEBUG`` a second bit needs a new ``apb_clk`` register for write
+       data bit 1, which synthesis removed. No core spare can become that
+       register in metal, because its clock pin would move to the other
+       tree and its chain is a core chain.
+     - medium
+     - The two clusters beside the bridge also hold a spare scan flop on
+       ``pclk``'s tree, stitched into the APB domain's chain 19. An ECO that
+       uses one names it in its configuration's crossing table.
+     - The spare check (``make spare-check-top``) counts the APB spare flops
+       of the bridge's clusters (2 of 2) and finds both on ``pclk`` and on
+       chain 19. The scan shift through the APB chain of ``rtu_top_spare``
+       and ``rtu_top_metal`` (``make own-checks-spare own-checks-metal``)
+       runs with them in it.
+   * - M2
+     - The spare flop that becomes ``freeze`` keeps its spare name, so the
+       equivalence check was said to find no partner for the RTL register
+       and to fail on the counters, the read data and ``pslverr``.
+     - none
+     - No change of method: the sign-off's equivalence check pairs renamed
+       registers by function, and a renamed cell would count as removed and
+       added against ``base_layers``. ``spare_c17_flop0`` keeps its name and
+       stands for ``u_regs.count_freeze``.
+     - ``equiv`` of ``rtu_top_metal`` against the synthesis of the patched
+       sources: every register's next state proved (2,946 of 2,946).
+   * - M3
+     - About 360 spares on a top of about 24,000 placed cells were said to
+       exceed the locked ``cells`` of 24,000.
+     - none
+     - No change: the size check holds synthesized cells to 1.5 times
+       ``cells`` (the spare top synthesizes to 8,718), and spares are placed
+       after synthesis.
+     - The size check of ``rtu_top_spare``.

@@ -1264,6 +1264,107 @@ Both levels keep the outline, core, pins and pin order of release 1.0, and
 the top keeps every SRAM and tile at its place and orientation of 1.0. The
 metal-only change keeps every cell of the base at its place, fill included.
 
+Spare cells
+-----------
+
+Spare cells are placed after global placement, before the scan chains are
+stitched and the clock tree is built, in clusters of a fixed mix. The mix
+follows the 40 gates that the ECO of release 1.1 added, mapped onto
+two-input gates:
+
+=========================  =====  ============================================
+1.1 ECO gates              count  as spare gates
+=========================  =====  ============================================
+INV                        10     10 INV
+AND2, AND3, AND4           15     22 NAND2, 12 NOR2, 8 INV
+AO and OA complex gates    9      9 AOI22 or OAI22, 9 INV
+NAND2, OAI22               3      2 NAND2, 1 OAI22
+=========================  =====  ============================================
+
+Inverters, NAND2 and NOR2 make up about 37%, 33% and 16% of that patch, and
+one cluster of 12 gates holds them in about that ratio, with a mux, a buffer,
+a flop and the two tie cells:
+
+==========================  =====  =========================================
+cell                        count  use
+==========================  =====  =========================================
+``NAND2x1_ASAP7_75t_L``     4      ``spare_c<k>_nand<i>``
+``NOR2x1_ASAP7_75t_L``      2      ``spare_c<k>_nor<i>``
+``INVx1_ASAP7_75t_L``       4      ``spare_c<k>_inv<i>``
+``AOI22x1_ASAP7_75t_L``     1      ``spare_c<k>_aoi0``
+``OAI22x1_ASAP7_75t_L``     1      ``spare_c<k>_oai0``
+``AO22x1_ASAP7_75t_L``      1      ``spare_c<k>_mux0``, the 2:1 mux with an
+                                   inverter on its select
+``BUFx2_ASAP7_75t_L``       1      ``spare_c<k>_buf0``
+``SDFHx1_ASAP7_75t_L``      1      ``spare_c<k>_flop0`` on ``clk``
+``TIEHIx1_ASAP7_75t_L``     1      ``spare_c<k>_tiehi``, net ``spare_c<k>_high``
+``TIELOx1_ASAP7_75t_L``     1      ``spare_c<k>_tielo``, net ``spare_c<k>_low``
+==========================  =====  =========================================
+
+The library has no 2:1 mux cell, so ``AO22`` stands in for it. The inputs
+of NAND2 and OAI22 are tied to the cluster's tie-high cell and every other
+input to its tie-low cell, and the outputs stay open. Gates and tie cells
+are dont_touch, so no repair or resizing takes them. The flop is not
+dont_touch, because the tree builder stops on one. It is a sink of its
+clock's tree, its data input is tied low, and it is stitched into a scan
+chain of its clock domain, so an ECO that uses it changes neither the tree's
+sinks nor a chain. The two clusters beside the APB bridge also hold
+``spare_c<k>_apbflop0`` on ``pclk``, in the APB domain's chain 19, for a
+register that needs write data that the bridge no longer holds. An ECO that
+uses one names it in its configuration's crossing table.
+
+Clusters lie on a regular grid over the core and, closer together, around
+the registers of the logic that ECOs touch most often. A grid point with no
+free place within a third of the grid pitch (macro halos, missing rows,
+scripted register columns) is left out. At the top a grid point is also
+left out where no register lies within 20 um: a spare flop alone in an
+empty corner or a tile channel pulls a branch of the clock tree of its own,
+and with such points kept the flops' clock arrival spread over 77 ps
+instead of 27 ps and hold repair added 1,800 more buffers.
+
+==========================  ===========================  ===========================
+item                        ``rtu_tile_spare``           ``rtu_top_spare``
+==========================  ===========================  ===========================
+grid                        2 x 2, 4 clusters            4 x 10, 15 clusters near
+                                                         registers
+denser zones                2 at ``u_schedule``, 1 at    2 at ``u_apb_bridge`` (with
+                            the hit compare's result     a ``pclk`` flop each), 2 at
+                            registers (``out_flag``)     ``u_regs``, 2 at the
+                                                         feeder's valid registers,
+                                                         2 at ``u_result_collect``
+clusters                    7                            23
+spare cells, ties included  119                          393
+share of the level's cells  0.53% of 22,353              1.60% of 24,521
+==========================  ===========================  ===========================
+
+The spare tile's placed cells fill 58.0% of the core of release 1.0
+(3,262.4 of 5,627.2 um2), and 4,388 of its 4,442 flops stay at their
+scripted sites. The sign-off's size check counts synthesized cells, and the
+spares, which are placed after synthesis, are outside it. The cell
+accounting counts them apart from the function's cells.
+
+Metal-only change
+-----------------
+
+``rtu_top_metal`` is made on the routed ``rtu_top_spare``. The logic is
+designed at the nets of the base's routed netlist: each net that the change
+reads (the access strobe, the held address and write data bits, the core
+reset) is found by its function over the registers that it depends on. Each
+counter is cut where its event enters: at the one net nearest the counter
+that every path of the event passes, where one exists, or else at every net
+through which the event enters the gates that feed that counter alone. The
+cut net is replaced, for the counter's loads only, by the same net ANDed
+with NOT ``freeze`` (a net that is 0 while the event is 0) or ORed with
+``freeze`` (a net that is 1 then). The new gates and the register are spares
+of the base, chosen nearest to their loads. The spare gates drive weakly, so
+``freeze`` reaches gates more than 60 um away over a chain of spare buffers
+about 80 um apart, with an inverter beside a far gate that needs the true
+value. ``spare_c17_flop0`` becomes ``count_freeze`` and keeps its name and
+its place in the scan chain. No cell is added, removed, moved or resized,
+fill included; only pin connections and the routing of the nets that they
+touch change. The change must keep the base's margins on its pins: 5 ps of
+setup and 8 ps of hold at both corners in both modes.
+
 COUNT_FREEZE register
 ---------------------
 

@@ -531,3 +531,122 @@ the logs instead. The benches of 1.0 and 1.1 start the ``CTRL`` write of run
 ``apb`` in ``pclk``'s low phase only through their count of ``clk`` edges;
 a change of either clock's period could move it into the high phase, where
 the 1.0 bench, which has no APB monitor, would not notice.
+
+Release 1.3
+===========
+
+Which bench each level runs
+---------------------------
+
+``rtu_tile_spare`` runs the tile's bench of release 1.0 and
+``rtu_top_spare`` the twelve runs of release 1.1 on the patched copy of
+1.1's sources (``build/rtu_top_cull/src``), at 941.176 ps. The spares
+change no function, so these benches are unchanged. ``rtu_top_metal`` runs
+the sources of 1.1 with ``eco/rtu_top_metal_rtl.patch`` and
+``eco/rtu_top_metal_tb.patch`` applied after them (``make
+metal-sources``); a hunk that does not apply stops the build.
+
+The bench patch was written from the specification (section COUNT_FREEZE
+register) by an engineer who did not write the RTL patch. It changes the
+expected ``ID`` to 0x52545503, reads ``COUNT_FREEZE`` in every register
+check, moves the error reads of 0x020 in runs ``apb`` and the background
+traffic to 0x024 and adds a write of 0x024 that must end with
+``pslverr`` = 1. The sign-off takes at most twelve runs, so the checks of
+``COUNT_FREEZE`` follow the ``DEBUG`` checks in run ``debug``, from a fresh
+reset:
+
+- The register: 0 after reset, bit 0 written and read back, bits 31:1 read
+  0, accesses to 0x020 end with ``pslverr`` = 0, and accesses to 0x024 to
+  0xFE0 and to the unaligned 0x021 to 0x023 end with ``pslverr`` = 1 and
+  ``prdata`` = 0 and change nothing, with the bit at 0 and at 1.
+- The exact rule of a write. Tests run back to back with a launch and a
+  fill in every write phase, so an event falls on every core edge. The
+  bench records each event at its edge (test, launch or fill accepted,
+  record with ``hit_flag`` = 1 presented) and, for ten writes of 1 and ten of
+  0 whose crossing falls in ten different half-cycle positions, looks for
+  one core edge w inside the window that the specification gives at the
+  ports such that all four counters equal their events before w (write of
+  1) or count exactly their events from w on (write of 0). Under this
+  traffic exactly one edge fits every time, and the run fails unless w
+  falls 0 to 4 edges after a write phase for both values.
+- The counters held: one to three reads of all four, 10 to 73 core cycles
+  apart, while the bit is 1 and traffic runs.
+- Each reset alone: a core reset with the bit at 1 clears it and the
+  counters, which then count exactly the events after the reset; an APB
+  reset with the bit at 1 leaves it at 1 and the counters held, and a
+  write of 0 after it follows the rule above. Writes of 1 and 0 cut by
+  ``presetn`` 0 to 4 ``pclk`` cycles into the access are performed once or
+  not at all, and the following read decides which.
+- The new ``ID``.
+
+``make metal-bench`` passed all twelve runs at commit 49b2afe. The bench
+failed on these designs, each run as run ``debug`` (the first eight with
+``+test=freeze`` as a run of its own, before the checks were moved into
+run ``debug``; the last with the final patch, through the sign-off's bench
+step on a copy of the sources under ``build/``):
+
+=================================================  =============================================
+design                                             first failure printed
+=================================================  =============================================
+RTL of release 1.1 (no ``COUNT_FREEZE``)           ``APB read of 000: ... prdata 52545502,
+                                                   expected ... 52545503``
+``HIT_COUNT`` ignores ``freeze``                   ``no core edge from 8548 to 8622 explains the
+                                                   counters after a write of 1``
+APB reset clears ``freeze``                        ``APB read of 020: ... prdata 00000000,
+                                                   expected ... 00000001``
+core reset leaves ``freeze``                       ``APB read of 020: ... prdata 00000001,
+                                                   expected ... 00000000``
+0x024 decoded without an error                     ``APB read of 024: pslverr 0 ..., expected
+                                                   pslverr 1``
+``ID`` left at 0x52545502                          ``APB read of 000: ... prdata 52545502``
+``HIT_COUNT`` counts while frozen when a launch    ``no core edge from 8548 to 8622 explains the
+is taken at the same edge                          counters after a write of 1``
+only ``TEST_COUNT`` takes ``freeze`` one edge late ``no core edge from 9450 to 9524 explains the
+                                                   counters after a write of 0``
+``HIT_COUNT`` ignores ``freeze`` (final patch)     ``no core edge from 19945 to 20019 explains
+                                                   the counters after a write of 1``
+=================================================  =============================================
+
+All four counters taking ``freeze`` one core edge late passed: at the ports
+it looks like a write performed one edge later, inside the same window.
+The specification states the rule against the edge at which
+``count_freeze`` takes its value, which the ports do not show, so only a
+counter out of step with the others is caught. The equivalence of the
+changed layout with the synthesis of the patched RTL covers the edge of the
+layout itself.
+
+Spare cells
+-----------
+
+``make spare-check-tile`` and ``make spare-check-top`` read the routed DEF
+of each spare level with the cluster table that the placement script
+writes, and count the spares by type, cluster and zone against the mix of
+the level's settings. Every spare gate's inputs must be on its cluster's tie
+net of the right polarity, driven by the cluster's tie cell alone, its
+output on no net, and its master the one of the mix, so that a resized,
+threshold-swapped, removed or used spare is found. Every spare flop must
+have its data input on the low tie net, its scan enable on the ``scan_en``
+tree, its clock on the tree of ``clk`` (``pclk`` for the bridge's flops,
+which must be on chain 19) and a chain neighbour on each side. With the
+metal-only change, the spares that its patch names are allowed to be
+connected and are checked only for their place in the layout and their
+master. ``make spare-check-bad`` writes five bad copies of the tile's DEF
+(an output joined to a net, a spare resized to SLVT, an input moved to the
+other tie net, a spare removed, a flop's scan input opened) and passes only
+if the check fails on each with the fault that was put in.
+
+Own checks of release 1.3
+-------------------------
+
+``make own-checks-spare`` runs on the spare base what ``make own-checks``
+runs on 1.0, with the sources of 1.1: the SLVT share of both levels, the
+floorplan checks (the tile's outline, rows and utilization, every scripted
+register at its site, and every SRAM and tile of the top at its place in
+1.0), the spare checks with their failing run, the four-state check, the
+scan shift through every chain of both levels with the spare flops in them,
+flat timing with eight spare tiles in both modes at both corners, and the
+equivalence of the top's netlist with its RTL. ``make own-checks-metal``
+runs on the changed top its SLVT share, the spare check with the used
+spares named, the four-state check with ``ID`` 0x52545503, the scan shift of
+every chain against the chains of the base (each as long as in the base),
+flat timing and the equivalence with the patched RTL.

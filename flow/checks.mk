@@ -267,4 +267,17 @@ METAL_USED = $(shell sed -n 's/^  {\(spare_c[0-9]*_[a-z]*[0-9]*\)} .*/\1/p' $(ME
 own-checks-metal:
 	$(PYTHON) checks/check_slvt.py $(METAL_BUILD)/final.def
 	$(MAKE) --no-print-directory spare-check-top SPARE_TOP_DEF=$(METAL_BUILD)/final.def SPARE_USED=$(METAL_USED)
+	$(MAKE) --no-print-directory metal-layers metal-layers-bad
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_metal xprop scan-shift-top flat-timing top-equivalence
+
+# layers that the metal-only change touched, from the base's and the change's DEF; it must fail on a layout
+# whose cells differ from the base's, such as the top of release 1.0
+.PHONY: metal-layers metal-layers-bad
+metal-layers:
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/metal_layers.py $(TOP_SPARE_BUILD)/final.def $(METAL_BUILD)/final.def | tee $(CHECKS_BUILD)/metal_layers.rpt
+
+metal-layers-bad:
+	! $(PYTHON) checks/metal_layers.py $(TOP_SPARE_BUILD)/final.def $(TOP_BUILD)/final.def > $(CHECKS_BUILD)/metal_layers_bad.log
+	grep -q "^METAL LAYERS FAIL: cells differ" $(CHECKS_BUILD)/metal_layers_bad.log
+	@echo "metal-layers-bad: the check failed on the layout of release 1.0, as it must"
