@@ -199,6 +199,11 @@ def main():
         sys.exit("metal patch: no Liberty for " + ", ".join(missing))
     netlist = Netlist(instances, library)
     positions = read_positions(arguments.def_file)
+
+    def place(name):
+        if name in positions:
+            return positions[name]
+        sys.exit(f"metal patch: {name} has no place")
     report = open(arguments.report, "w")
 
     def register(pattern):
@@ -407,8 +412,17 @@ def main():
         ("data_old_n", "inv", ["@data_old"]),
         ("data_d", "oai", ["data_old_n", "data_old_n", "read_hit_n", "frozen_bit5"]),
     ]
+    # The register's output already drives its scan link, so the change loads it with one buffer alone.
+    gates.insert(0, ("freeze_q_buffer", "buf", ["@freeze_q"]))
     for index, (counter, net, kind, complement, loads) in enumerate(entries):
         label = f"{counter}_{index}"
+        # A complement far from the cut would hang a long wire on a net of the base; the cut net itself
+        # already reaches its loads.
+        if complement and complement in netlist.driver:
+            loads_centre = (sum(place(gate)[0] for gate, _ in loads) / len(loads),
+                            sum(place(gate)[1] for gate, _ in loads) / len(loads))
+            if math.dist(place(netlist.driver[complement][0]), loads_centre) > 40:
+                complement = None
         if kind == "and" and complement:
             gates.append((label, "nor", [complement, "freeze"]))
         elif kind == "or" and complement:
@@ -420,6 +434,9 @@ def main():
             gates.append((label + "_n", "nor", [net, "freeze"]))
             gates.append((label, "inv", [label + "_n"]))
 
+    gates = [(label, kind, inputs if label == "freeze_q_buffer" else
+              ["freeze_q_buffer" if source == "@freeze_q" else source for source in inputs])
+             for label, kind, inputs in gates]
     error_flop = register(r"u_apb_bridge\.response_error.*")
     data_flop = register(r"u_apb_bridge\.response_data\[0\].*")
     sinks = {"freeze_d": [], "error_d": [(error_flop, "D")], "data_d": [(data_flop, "D")]}
@@ -427,11 +444,6 @@ def main():
         sinks[f"{counter}_{index}"] = loads
 
     # spares nearest the loads, outputs first
-    def place(name):
-        if name in positions:
-            return positions[name]
-        sys.exit(f"metal patch: {name} has no place")
-
     chosen = {}
     used = set()
     consumers = defaultdict(list)
@@ -482,10 +494,10 @@ def main():
     # buffers about 80 um apart, and a far gate that needs the true value gets an inverter beside it.
     reach = 60.0
     step = 80.0
-    origin = place(freeze_flop)
-    trunk = [("@freeze_q", origin)]
+    origin = place(chosen["freeze_q_buffer"])
+    trunk = [("freeze_q_buffer", origin)]
     far = [label for label, kind, inputs in gates if label != "freeze"
-           and any(source in ("freeze", "@freeze_q") for source in inputs)
+           and any(source in ("freeze", "freeze_q_buffer") for source in inputs)
            and math.dist(place(chosen[label]), origin) > reach]
     far.sort(key=lambda label: math.dist(place(chosen[label]), origin))
     local_inverters = {}
@@ -513,7 +525,7 @@ def main():
         inputs = dict((g[0], g[2]) for g in gates)[label]
         changed = []
         for source in inputs:
-            if source == "@freeze_q":
+            if source == "freeze_q_buffer":
                 changed.append(node)
             elif source == "freeze":
                 if node not in local_inverters:
@@ -532,6 +544,13 @@ def main():
     for label, kind, inputs in gates:
         for source in inputs:
             consumers[source].append(label)
+
+    # the true value now serves only the near gates, so its inverter moves to them
+    used.discard(chosen["freeze"])
+    goal = centre([place(chosen[user]) for user in consumers["freeze"]])
+    chosen["freeze"] = min((name for name in spares["inv"] if name not in used),
+                           key=lambda name: math.dist(place(name), goal))
+    used.add(chosen["freeze"])
 
     # nets
     pins_of = {"inv": ["A"], "buf": ["A"], "nand": ["A", "B"], "nor": ["A", "B"], "aoi": ["A1", "A2", "B1", "B2"],

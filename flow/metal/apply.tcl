@@ -45,6 +45,10 @@ proc slacks {} {
   return $found
 }
 
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 proc extract_corners {} {
   foreach corner $::corners {
     define_process_corner -ext_model_index 0 $corner
@@ -69,6 +73,7 @@ foreach {mode sdc} $modes {
 }
 set_mode [lindex $modes 0]
 set before [slacks]
+set limits_before [limit_violations]
 
 # every cell of the base, fill included, for the record
 set base_cells {}
@@ -142,6 +147,7 @@ if {![design_is_routed -verbose]} {
 # the change timed on extracted wires
 extract_corners
 set after [slacks]
+set limits_after [limit_violations]
 set endpoints {}
 foreach {name pin net_name} $metal_connections {
   if {![string match spare_* $name] || $name eq $metal_freeze_flop && $pin eq "D"} {
@@ -201,6 +207,7 @@ puts $record [format "%-28s %d" "cells added" $added]
 puts $record [format "%-28s %d" "cells removed" $removed]
 puts $record [format "%-28s %d" "cells moved" $moved]
 puts $record [format "%-28s %d" "cells resized" $resized]
+puts $record [format "%-28s %d before, %d after" "slew, load, fanout misses" $limits_before $limits_after]
 puts $record [format "%-28s %d" "router violations" $violations]
 puts $record [format "%-28s %d" "antenna violations" $antennas]
 puts $record [format "%-28s %d s" "run time" [expr {[clock seconds] - $started}]]
@@ -210,6 +217,11 @@ close $record
 
 if {$added || $removed || $moved || $resized || $violations || $antennas} {
   puts "metal ECO: $added cells added, $removed removed, $moved moved, $resized resized, $violations router violations, $antennas antenna violations"
+  exit 1
+}
+if {$limits_after > $limits_before} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts "metal ECO: $limits_after slew, load and fanout misses after the change, $limits_before before"
   exit 1
 }
 if {$worst_setup < $setup_margin || $worst_hold < $hold_margin} {
