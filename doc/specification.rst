@@ -1355,15 +1355,19 @@ that every path of the event passes, where one exists, or else at every net
 through which the event enters the gates that feed that counter alone. The
 cut net is replaced, for the counter's loads only, by the same net ANDed
 with NOT ``freeze`` (a net that is 0 while the event is 0) or ORed with
-``freeze`` (a net that is 1 then). The new gates and the register are spares
-of the base, chosen nearest to their loads. The spare gates drive weakly, so
-``freeze`` reaches gates more than 60 um away over a chain of spare buffers
-about 80 um apart, with an inverter beside a far gate that needs the true
-value. ``spare_c17_flop0`` becomes ``count_freeze`` and keeps its name and
+``freeze`` (a net that is 1 then). The cut takes one gate where the
+complement of the cut net is driven within 40 um of the cut's loads, and
+two otherwise, so that no long wire is hung on a net of the base. The new
+gates and the register are spares of the base, chosen nearest to their
+loads. The spare gates drive weakly, so the register drives only its scan
+link and one spare buffer, and ``freeze`` reaches gates more than 60 um
+away over a chain of spare buffers about 80 um apart, with an inverter
+beside a far gate that needs the true value. ``spare_c17_flop0`` becomes ``count_freeze`` and keeps its name and
 its place in the scan chain. No cell is added, removed, moved or resized,
 fill included; only pin connections and the routing of the nets that they
-touch change. The change must keep the base's margins on its pins: 5 ps of
-setup and 8 ps of hold at both corners in both modes.
+touch change. The change must keep the base's margins on its pins (5 ps of
+setup and 8 ps of hold at both corners in both modes) and add no slew, load
+or fanout miss, and timing repair may use spare buffers only.
 
 COUNT_FREEZE register
 ---------------------

@@ -27,6 +27,20 @@ rtu_tile_fast,setup_slack_ns,0.042487
 rtu_tile_fast,synth_cells,18126
 rtu_tile_fast,timed_endpoints,18276
 rtu_tile_fast,wire_length_um,169536
+rtu_tile_spare,bench_kilotest_cycles,1249
+rtu_tile_spare,bench_latency_cycles,55
+rtu_tile_spare,cell_area_um2,3527.85
+rtu_tile_spare,core_area_um2,5627.18
+rtu_tile_spare,die_area_um2,6098.76
+rtu_tile_spare,excepted_endpoints,0
+rtu_tile_spare,exceptions,2
+rtu_tile_spare,hold_slack_ns,0.009168
+rtu_tile_spare,period_ns,0.941176
+rtu_tile_spare,power_mw,6.95885
+rtu_tile_spare,setup_slack_ns,0.033534
+rtu_tile_spare,synth_cells,17796
+rtu_tile_spare,timed_endpoints,18290
+rtu_tile_spare,wire_length_um,166031
 rtu_top,bench_kilotest_cycles,1249
 rtu_top,bench_latency_cycles,55
 rtu_top,cell_area_um2,2941.22
@@ -75,3 +89,35 @@ rtu_top_fast,setup_slack_ns,0.078378
 rtu_top_fast,synth_cells,8698
 rtu_top_fast,timed_endpoints,22488
 rtu_top_fast,wire_length_um,708130
+rtu_top_metal,bench_kilotest_cycles,1249
+rtu_top_metal,bench_latency_cycles,55
+rtu_top_metal,cell_area_um2,3148.32
+rtu_top_metal,core_area_um2,114155
+rtu_top_metal,die_area_um2,117566
+rtu_top_metal,excepted_endpoints,376
+rtu_top_metal,exceptions,22
+rtu_top_metal,hold_slack_ns,0.0069
+rtu_top_metal,max_delays_ns,0.941176
+rtu_top_metal,multicycles,19
+rtu_top_metal,period_ns,0.941176
+rtu_top_metal,power_mw,118.802
+rtu_top_metal,setup_slack_ns,0.052412
+rtu_top_metal,synth_cells,8775
+rtu_top_metal,timed_endpoints,22540
+rtu_top_metal,wire_length_um,706697
+rtu_top_spare,bench_kilotest_cycles,1249
+rtu_top_spare,bench_latency_cycles,55
+rtu_top_spare,cell_area_um2,3148.32
+rtu_top_spare,core_area_um2,114155
+rtu_top_spare,die_area_um2,117566
+rtu_top_spare,excepted_endpoints,372
+rtu_top_spare,exceptions,22
+rtu_top_spare,hold_slack_ns,0.006843
+rtu_top_spare,max_delays_ns,0.941176
+rtu_top_spare,multicycles,19
+rtu_top_spare,period_ns,0.941176
+rtu_top_spare,power_mw,118.921
+rtu_top_spare,setup_slack_ns,0.105005
+rtu_top_spare,synth_cells,8703
+rtu_top_spare,timed_endpoints,22538
+rtu_top_spare,wire_length_um,705530
