@@ -601,8 +601,8 @@ core reset leaves ``freeze``                       ``APB read of 020: ... prdata
 ``ID`` left at 0x52545502                          ``APB read of 000: ... prdata 52545502``
 ``HIT_COUNT`` counts while frozen when a launch    ``no core edge from 8548 to 8622 explains the
 is taken at the same edge                          counters after a write of 1``
-only ``TEST_COUNT`` takes ``freeze`` one edge late ``no core edge from 9450 to 9524 explains the
-                                                   counters after a write of 0``
+``TEST_COUNT`` alone takes ``freeze`` one edge     ``no core edge from 9450 to 9524 explains the
+late                                               counters after a write of 0``
 ``HIT_COUNT`` ignores ``freeze`` (final patch)     ``no core edge from 19945 to 20019 explains
                                                    the counters after a write of 1``
 =================================================  =============================================

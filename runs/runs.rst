@@ -423,6 +423,86 @@ sign-off are sign-off's own.
      - 0, 0, \-, 0, 0
      - 0
      - 3,517, 2,941, 2,944, 3,520, 3,013
+   * - tile-spare-1
+     - 394cedd
+     - rtu_tile_spare, 7 spare clusters (119 cells)
+     - GDS, SIGNOFF PASS
+     - +33.5
+     - 0
+     - +9.2
+     - 1 (one track into the reserve)
+     - 0
+     - 3,528
+   * - top-spare-1
+     - 394cedd
+     - rtu_top_spare, 22 clusters on a 3 x 6 grid and in zones
+     - GDS, clocks check failed (port skew)
+     - +103.4
+     - 0
+     - +8.2
+     - 0
+     - \-
+     - 3,308
+   * - top-spare-2
+     - 34f8b57
+     - rtu_top_spare, grid points beside registers only, 23 clusters
+     - GDS, SIGNOFF PASS
+     - +105.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,148
+   * - metal-1
+     - before 7e884be
+     - rtu_top_metal on top-spare-1, spares nearest their loads
+     - metal-only ECO
+     - -280.7
+     - \-
+     - +8.0
+     - \-
+     - 0
+     - 3,308
+   * - metal-2
+     - before 7e884be
+     - rtu_top_metal on top-spare-1, spare buffers to far cuts
+     - metal-only ECO
+     - -109.5
+     - \-
+     - +8.0
+     - \-
+     - 0
+     - 3,308
+   * - metal-3
+     - before 7e884be
+     - rtu_top_metal on top-spare-1, HIT_COUNT cut nearer its counter
+     - metal-only ECO
+     - +28.0
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 3,308
+   * - metal-4
+     - 7e884be
+     - rtu_top_metal, buffer chain from the register's output
+     - GDS; on top-spare-2 the slew check failed (8 pins)
+     - +48.6, +46.4
+     - 0
+     - +8.1, +9.3
+     - \-
+     - 0
+     - 3,308, 3,148
+   * - metal-5
+     - db2ee0c
+     - rtu_top_metal on top-spare-2, register buffered, near complements only
+     - GDS, SIGNOFF PASS
+     - +52.4
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 3,148
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -448,3 +528,5 @@ Records of the runs that decided something, each under its title:
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
 - Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-6, top-fast-1 to top-fast-5, the tile's port budgets,
   the bench's miss in run apb and its locked fix, and the fast tile's global route.
+- Release 1.3: spare base and metal-only ECO. tile-spare-1, top-spare-1 and top-spare-2, metal-1 to metal-5,
+  the patch and the layers that it changed.
