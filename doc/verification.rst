@@ -585,27 +585,30 @@ failed on these designs, each run as run ``debug`` (the first eight with
 run ``debug``; the last with the final patch, through the sign-off's bench
 step on a copy of the sources under ``build/``):
 
-=================================================  =============================================
-design                                             first failure printed
-=================================================  =============================================
-RTL of release 1.1 (no ``COUNT_FREEZE``)           ``APB read of 000: ... prdata 52545502,
-                                                   expected ... 52545503``
-``HIT_COUNT`` ignores ``freeze``                   ``no core edge from 8548 to 8622 explains the
-                                                   counters after a write of 1``
-APB reset clears ``freeze``                        ``APB read of 020: ... prdata 00000000,
-                                                   expected ... 00000001``
-core reset leaves ``freeze``                       ``APB read of 020: ... prdata 00000001,
-                                                   expected ... 00000000``
-0x024 decoded without an error                     ``APB read of 024: pslverr 0 ..., expected
-                                                   pslverr 1``
-``ID`` left at 0x52545502                          ``APB read of 000: ... prdata 52545502``
-``HIT_COUNT`` counts while frozen when a launch    ``no core edge from 8548 to 8622 explains the
-is taken at the same edge                          counters after a write of 1``
-``TEST_COUNT`` alone takes ``freeze`` one edge     ``no core edge from 9450 to 9524 explains the
-late                                               counters after a write of 0``
-``HIT_COUNT`` ignores ``freeze`` (final patch)     ``no core edge from 19945 to 20019 explains
-                                                   the counters after a write of 1``
-=================================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - design
+     - first failure printed
+   * - RTL of release 1.1 (no ``COUNT_FREEZE``)
+     - ``APB read of 000: ... prdata 52545502, expected ... 52545503``
+   * - ``HIT_COUNT`` ignores ``freeze``
+     - ``no core edge from 8548 to 8622 explains the counters after a write of 1``
+   * - APB reset clears ``freeze``
+     - ``APB read of 020: ... prdata 00000000, expected ... 00000001``
+   * - core reset leaves ``freeze``
+     - ``APB read of 020: ... prdata 00000001, expected ... 00000000``
+   * - 0x024 decoded without an error
+     - ``APB read of 024: pslverr 0 ..., expected pslverr 1``
+   * - ``ID`` left at 0x52545502
+     - ``APB read of 000: ... prdata 52545502``
+   * - ``HIT_COUNT`` counts while frozen when a launch is taken at the same edge
+     - ``no core edge from 8548 to 8622 explains the counters after a write of 1``
+   * - ``TEST_COUNT`` alone takes ``freeze`` one edge late
+     - ``no core edge from 9450 to 9524 explains the counters after a write of 0``
+   * - ``HIT_COUNT`` ignores ``freeze`` (final patch)
+     - ``no core edge from 19945 to 20019 explains the counters after a write of 1``
 
 All four counters taking ``freeze`` one core edge late passed: at the ports
 it looks like a write performed one edge later, inside the same window.
