@@ -547,3 +547,83 @@ It is 7.6 ps shorter at the slow corner and 0.4 ps at the typical one, and
 top-fast-4, on the fast tile before its placement padding, had 426.6 ps at
 the slow corner; the cause of the rise with the new tile views was not
 examined.
+
+Release 1.3
+===========
+
+Release 1.3 (clarkia-RTU specification, section Release 1.3) is the base
+``rtu_top_spare`` on the spare tile ``rtu_tile_spare``, and ``rtu_top_metal``,
+which adds ``COUNT_FREEZE`` and ``ID`` 0x52545503 to that base in metal and
+via layers only. Both tops have the outline, pins, pin order, ports and
+SRAM and tile places of release 1.0, and ``rtu_top_metal`` has every cell
+of the base at its place. Their views are named ``rtu_tile`` and ``rtu_top``
+as those of 1.0, in the folders ``build/handoff/rtu_tile_spare``,
+``build/handoff/rtu_top_spare`` and ``build/handoff/rtu_top_metal``, and
+``make handoff`` compares their abstract, Liberty pins and netlist ports
+with those of 1.0 (targets ``handoff-tile-spare``, ``handoff-top-spare``
+and ``handoff-metal``). A chip built for 1.0 takes either top in the same
+place with the same wiring; the driver sees ``COUNT_FREEZE`` only on
+``rtu_top_metal``.
+
+Clocks and port arrivals
+------------------------
+
+The insertion delays are measured as in section Clocks and resets, by the
+sign-off of each top on its routed layout (top-final-6, top-spare-2 and
+metal-5). The metal-only change keeps the base's clock tree, so
+``rtu_top_metal`` has the base's delays within 0.1 ps.
+
+=======  ===================  ===================  ===================  ==========
+port     1.0, SS, TT, FF      spare base and       port register most   1.0
+         (ps)                 metal change (ps)    off the mean, SS     base
+=======  ===================  ===================  ===================  ==========
+clk      452.9, 334.8, 267.4  403.7, 299.9, 240.3  19.2 ps              10.3 ps
+pclk     138.4, 102.2, 81.1   136.3, 100.1, 78.9   1.3 ps               1.9 ps
+=======  ===================  ===================  ===================  ==========
+
+Neither clock's insertion delay rises. The spare top's core tree has 176
+buffers in 9 levels where that of 1.0 has 208 in 11 (``make clock-tree-top
+CHECK_TOP=rtu_top_spare``), and its flops are clocked 416.5 to 449.4 ps
+after the pin against 474.8 to 491.0 ps. A chip's tree built for 1.0
+therefore reaches the spare tops 49.2 ps early at the slow corner and has
+to be balanced to these figures. The spare tile's own tree is 5.2 ps
+shorter at the slow corner than that of 1.0 (mean 177.7 against 182.9 ps)
+and 4.8 ps at the fast corner.
+
+``make tile-port-arrival CHECK_TOP=rtu_top_spare`` gives, from the mean
+clock arrival at the tiles' registers (432.5 ps at SS, 258.6 ps at FF):
+
+=============  ==========================  ==========================
+tile ports     spare base                  release 1.0
+=============  ==========================  ==========================
+``op_*``       latest 591.1 ps, earliest   latest 595 ps, earliest
+               5.0 ps at FF                about 13 ps at FF
+``rst_sync``   latest 349.1 ps             \-
+``res_*``      buffers switch at most      \-
+               165.6 ps after the clock,
+               305.8 ps of setup slack
+               beyond the pins
+=============  ==========================  ==========================
+
+The earliest operand bit reaches a tile 5.0 ps after its registers' mean
+clock at the fast corner, which is the tile's minimum budget for
+``op_*`` (5 ps). Flat timing with the eight tiles meets hold on those paths
+(+6.8 ps at the fast corner), so the tile's own sign-off and the top's
+agree, with no margin to spare in the budget.
+
+Spare cells
+-----------
+
+The spares are internal. Their clusters sit inside the standard-cell
+rows, so no blockage, pin or obstruction of the abstract changes. Each spare
+flop is a scan flop of its domain's chains: the tile's two chains hold 2,221
+flops each, seven of them spares in all, and the top's chains 16 to 18 hold 962,
+962 and 963 and chain 19 holds 54, two of them the bridge's ``pclk``
+spares. The chain lengths are in the scan shift check; a tester's patterns
+for 1.0 need the new lengths. The spare gates add leakage only; the sign-off
+workload gives 118.92 mW for the spare top against 119.20 mW for 1.0.
+
+The spare top's hold repair added 5,328 buffers where 1.0's added 4,281,
+most of them in front of flops and other logic; the layout record gives the
+split, and the cause was not examined beyond the spare flops' clock
+branches (section Spare cells of the specification).
