@@ -86,7 +86,13 @@ records and the pictures only.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass | pass at both levels (top 28 of 30 and 15 of 20, the survivors of 1.1) | clean-5, clean-7 |
 | sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top`, `rtu_top_cull` PASS | `rtu_tile_fast`, `rtu_top_fast` PASS, `--release` PASS on both | clean-5, clean-7 |
 
-What is open: nothing of the issues is open. The SRAM figures rest on typical-only views. The multicycle
+Release 1.3 (spare cells in both levels and a metal-only ECO adding `COUNT_FREEZE` at 0x020 and `ID`
+0x52545503) is built and signed off in the development build: SIGNOFF PASS for `rtu_tile_spare` (tile-spare-1),
+`rtu_top_spare` (top-spare-2) and `rtu_top_metal` (metal-5), each with `--record` at commit 477f25b, and the own
+checks of both new tops passed; the runs record Release 1.3 has the figures. Its clean run has not finished, so
+release 1.3 is not named yet.
+
+What else is open: nothing of the earlier issues. The SRAM figures rest on typical-only views. The multicycle
 exceptions on the top's scan ports rest on equivalence proofs with `scan_en` held at 0, which do not cover
 glitches, crossings or shift mode. The surviving mutants are listed with their reasons in the verification
 notes; the draw on the 1.1 sources placed none in the `DEBUG` logic, for which hand-made faults stand in. The
@@ -126,8 +132,11 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top and on both fast levels (with the read-back of the fast bench's period and reset length), coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
-| `make signoff` | the prerequisites, both levels from the sources to GDS with their ECO stages, the full sign-off of each, the functional ECO of release 1.1 with its repair check and full sign-off, both levels of the 1.125 GHz grade with their full sign-off, then the project's own checks on the three tops |
+| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top, on both fast levels (with the read-back of the fast bench's period and reset length) and on the metal-only change of 1.3, coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
+| `make signoff` | the prerequisites and the copies of the patched sources, the layouts of 1.0, then three chains two at a time, each level's full sign-off after its layout: 1.0 and the functional ECO of release 1.1 (with its repair check), both levels of the 1.125 GHz grade, and the spare base of release 1.3 with its metal-only change; each chain ends with the project's own checks on its tops |
+| `make tile-spare-final tile-spare-views`, `make top-spare-final`, `make metal-final` | the spare tile and top of release 1.3 stage by stage under `build/rtu_tile_spare` and `build/rtu_top_spare`, and the metal-only change on the routed spare top under `build/rtu_top_metal` (`make metal-patch` designs it, `make metal-eco` applies it) |
+| `make metal-sources`, `make metal-bench`, `make metal-mutants`, `make metal-synth` | the sources of the metal-only change (the patches of 1.1, then `eco/rtu_top_metal_rtl.patch` and `eco/rtu_top_metal_tb.patch`), its testbench, its coverage and mutants, and the synthesis that its equivalence is checked against |
+| `make own-checks-spare`, `make own-checks-metal` | the own checks of the spare base (with `make spare-check-tile spare-check-top spare-check-bad`) and of the metal-only change (with `make metal-layers metal-layers-bad`, the layers that it changed) |
 | `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
 | `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the bench's 38-cycle reset and its CTRL write of run `apb` on a falling `pclk` edge, the two locked patches of the grade), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
 | `make own-checks-fast`, `make tile-port-arrival CHECK_TOP=rtu_top_fast` | the own checks of the fast grade (with the APB start probe below), and the arrival of the top's wiring at the tiles' pins from which the tile's budgets follow |
@@ -135,7 +144,7 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
-| `make handoff` | the hand-off views of both levels, of the 1.1 top and of both fast levels from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of the 1.1 top and of the fast levels compared with 1.0's and the hand-off SPEF with sign-off's |
+| `make handoff` | the hand-off views of both levels, of the 1.1 top, of both fast levels and of the three levels of 1.3 from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of every later level compared with 1.0's and the hand-off SPEF with sign-off's |
 | `make pictures`, `make cell-accounting`, `make hold-paths` | the layout pictures in `doc/images/`, the placed cells by class, and where the hold buffers lead |
 | `make scan-enable-arrival`, `make clock-tree-top` | the arrival of `scan_en` at every scan enable pin, and the top's clock tree by level |
 | `make prerequisites` | every command and Python module that `make signoff` needs |
