@@ -204,6 +204,8 @@ def draw_top(arguments, macros):
     ink = picture.layer(0xffffff, width=2)
     leaders = picture.layer(0x27528f, 0x27528f, hollow=True)
 
+    spare = picture.layer(0xd7301f, 0xd7301f)
+
     picture.box(outline, die)
     for name, cell in cells.items():
         master = macros[cell['master']]
@@ -211,6 +213,12 @@ def draw_top(arguments, macros):
             continue
         if not PHYSICAL.match(cell['master']):
             picture.box(standard, cell['box'])
+
+    # spare cells, each drawn 3 um larger so that a cluster shows at the picture's scale
+    if arguments.spares:
+        for name, cell in cells.items():
+            if name.startswith('spare_c'):
+                picture.box(spare, cell['box'].enlarged(3.0, 3.0))
 
     # tiles carry their name inside, the SRAMs in a column of labels west of the die
     margin = arguments.label_margin
@@ -281,6 +289,7 @@ def main():
     parser.add_argument('def_file', metavar='DEF')
     parser.add_argument('png', metavar='PNG')
     parser.add_argument('--lef', action='append', default=[], help='LEF of a macro (repeatable)')
+    parser.add_argument('--spares', action='store_true', help='mark the spare cells (spare_c*) in red')
     parser.add_argument('--width', type=int, help='picture width in pixels (top 600, tile 1000)')
     parser.add_argument('--label-size', type=float, help='text height in um (top 5, tile 2)')
     parser.add_argument('--label-margin', type=float, default=66.0, help='label column west of the top in um')
