@@ -109,9 +109,12 @@ prerequisites:
 
 # every level from the sources to GDS and its full sign-off, then the project's own checks on every top
 # The layouts of release 1.0 come first, because every later configuration keeps their outline, pins and places.
-# Three chains follow, two at a time: releases 1.0 and 1.1, the 1.125 GHz grade, and the spare base of release 1.3
-# with its metal-only change. Each layout keeps its own thread count, so it repeats exactly beside the others.
-SIGNOFF_CHAINS := signoff-base signoff-fast signoff-spare
+# Three chains follow, two at a time and the longest first: the spare base of release 1.3 with its metal-only
+# change, releases 1.0 and 1.1, and the 1.125 GHz grade. Each layout keeps its own thread count, so it repeats
+# exactly beside the others.
+# Inside a chain every make runs one job at a time: the flow's steps (do-1_synth do-floorplan, say) are ordered
+# only by the command line, and a parallel make started the floorplan before synthesis had ended.
+SIGNOFF_CHAINS := signoff-spare signoff-base signoff-fast
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
 	$(MAKE) --no-print-directory prerequisites
@@ -122,25 +125,25 @@ signoff:
 signoff-base:
 	$(SIGNOFF) run signoff/rtu_tile.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rtu_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory cull-final cull-repair-check
+	$(MAKE) --no-print-directory -j 1 cull-final cull-repair-check
 	$(SIGNOFF) run signoff/rtu_top_cull.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks own-checks-cull
+	$(MAKE) --no-print-directory -j 1 own-checks own-checks-cull
 
 signoff-fast:
-	$(MAKE) --no-print-directory tile-fast-final tile-fast-views
+	$(MAKE) --no-print-directory -j 1 tile-fast-final tile-fast-views
 	$(SIGNOFF) run signoff/rtu_tile_fast.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory top-fast-final
+	$(MAKE) --no-print-directory -j 1 top-fast-final
 	$(SIGNOFF) run signoff/rtu_top_fast.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks-fast
+	$(MAKE) --no-print-directory -j 1 own-checks-fast
 
 signoff-spare:
-	$(MAKE) --no-print-directory tile-spare-final tile-spare-views
+	$(MAKE) --no-print-directory -j 1 tile-spare-final tile-spare-views
 	$(SIGNOFF) run signoff/rtu_tile_spare.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory top-spare-final
+	$(MAKE) --no-print-directory -j 1 top-spare-final
 	$(SIGNOFF) run signoff/rtu_top_spare.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory metal-synth metal-final
+	$(MAKE) --no-print-directory -j 1 metal-synth metal-final
 	$(SIGNOFF) run signoff/rtu_top_metal.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-checks-spare own-checks-metal
+	$(MAKE) --no-print-directory -j 1 own-checks-spare own-checks-metal
 
 own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
