@@ -27,6 +27,35 @@ The spare tile's clock tree is 4.8 ps shorter at the fast corner (mean
 100.2 ps against 105.0 ps), and its result outputs switch about 20 ps
 earlier than those of 1.0 at that corner.
 
+Global route of the spare tile
+------------------------------
+
+tile-spare-1's global route ends with one gcell edge one track over the
+router's adjusted capacity, with free tracks left (the tile of 1.0 ends with
+none), and detailed routing is clean::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+    violation type: Horizontal congestion
+      comment: capacity:20 usage:21 congestion:1
+      bbox = (23.9400, 30.2100) - (24.5100, 30.7800)
+
+The edge lies beside the operand buffer's register columns, near where the
+fast tile's edges lay (x = 25.7 um), and the nets over it include the
+clock's first leaf. Three changes of global placement were tried in another
+clone, each up to global route, and none removed it:
+
+=====================================================  ==============================
+change to ``flow/tile_spare/settings.mk``              edges over at the end
+=====================================================  ==============================
+none (tile-spare-1)                                    1, one track
+one site of padding, as in the fast tile               1, one track, at (43.9, 21.1)
+``PLACE_DENSITY`` 0.62 in place of 0.65                2, one track each
+padding and a routability target of 0.9               12
+=====================================================  ==============================
+
+The tile of release 1.3 keeps the settings of tile-spare-1. The edge is
+listed as open in the release notes.
+
 top-spare-1 and top-spare-2: the spare top
 ==========================================
 
