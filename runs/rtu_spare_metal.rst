@@ -50,7 +50,7 @@ change to ``flow/tile_spare/settings.mk``              edges over at the end
 none (tile-spare-1)                                    1, one track
 one site of padding, as in the fast tile               1, one track, at (43.9, 21.1)
 ``PLACE_DENSITY`` 0.62 in place of 0.65                2, one track each
-padding and a routability target of 0.9               12
+padding and a routability target of 0.9                12
 =====================================================  ==============================
 
 The tile of release 1.3 keeps the settings of tile-spare-1. The edge is
