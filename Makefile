@@ -163,6 +163,10 @@ cell-accounting:
 	  --netlist $(TILE_BUILD)/synth.v
 	$(PYTHON) checks/cell_accounting.py $(TOP_BUILD)/synth.v $(TOP_BUILD)/place.def $(TOP_BUILD)/final.def \
 	  --netlist $(TOP_BUILD)/synth.v --lef $(TILE_LEF)
+	$(PYTHON) checks/cell_accounting.py $(TILE_SPARE_BUILD)/synth.v $(TILE_SPARE_BUILD)/place.def $(TILE_SPARE_BUILD)/final.def \
+	  --netlist $(TILE_SPARE_BUILD)/synth.v
+	$(PYTHON) checks/cell_accounting.py $(TOP_SPARE_BUILD)/synth.v $(TOP_SPARE_BUILD)/place.def $(TOP_SPARE_BUILD)/final.def \
+	  --netlist $(TOP_SPARE_BUILD)/synth.v --lef $(TILE_SPARE_LEF)
 
 # where the hold buffers of each routed layout lead
 hold-paths:

@@ -10,6 +10,8 @@ VERILOG_INSTANCE = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\
 VERILOG_KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'reg', 'assign', 'endmodule'}
 SEQUENTIAL = re.compile(r'^(DFF|SDF|DHL|DLL|ASYNC_DFF)')
 SYNTHESIZED_NAME = re.compile(r'^_\d+_$|.*[.$]')
+# spare cells and their tie cells, placed after synthesis and counted apart from the function's cells
+SPARE_NAME = re.compile(r'^spare_c\d+_')
 
 # first match wins, so the order matters
 NAME_RULES = [
@@ -28,7 +30,7 @@ MASTER_RULES = [
     ('tie cells', re.compile(r'^TIE(HI|LO)')),
 ]
 CLASSES = ['logic', 'flops', 'clock gates', 'tie cells', 'logic rebuilt by repair', 'clock tree', 'scan',
-           'repeaters and resizing', 'hold buffers', 'tap cells', 'fill and decap', 'macros', 'others']
+           'repeaters and resizing', 'hold buffers', 'spare cells', 'tap cells', 'fill and decap', 'macros', 'others']
 
 
 def read_lefs(paths):
@@ -107,6 +109,8 @@ def read_verilog(path):
 def classify(name, master, sizes, reference):
     if sizes[master][1]:
         return 'macros'
+    if SPARE_NAME.match(name):
+        return 'spare cells'
     for label, rule in MASTER_RULES:
         if rule.match(master):
             return label
