@@ -2,6 +2,123 @@
 clarkia-RTU release notes
 =========================
 
+Release 1.3, spare cells and a metal-only ECO
+=============================================
+
+Release 1.3 of clarkia-RTU is commit 7748cec. It is a new base revision of
+the 1.0625 GHz grade with spare cells in both levels, and a first change of
+function made on it in metal and via layers only: the register
+``COUNT_FREEZE`` at 0x020 and ``ID`` 0x52545503 (clarkia-RTU specification,
+section Release 1.3). Releases 1.0, 1.1 and 1.2 stay built and signed off
+beside it by the same ``make signoff``.
+
+Contents
+--------
+
+=========  ===============================  =========================================
+level      sign-off configuration           sources and start
+=========  ===============================  =========================================
+tile       ``signoff/rtu_tile_spare.toml``  ``rtl/`` as in release 1.0, with 7 spare
+                                            clusters (119 cells)
+top, base  ``signoff/rtu_top_spare.toml``   the sources of 1.1, with 23 spare
+                                            clusters (393 cells), on the spare tile
+top, ECO   ``signoff/rtu_top_metal.toml``   the base changed in metal and vias by
+                                            ``eco/rtu_top_metal_rtl.patch``; bench
+                                            patch ``eco/rtu_top_metal_tb.patch``
+=========  ===============================  =========================================
+
+Both tops have the outline, pins, pin order, ports and SRAM and tile places
+of release 1.0, and their views pass the comparison with 1.0's. The
+metal-only change keeps every cell of the base at its place with its
+master, fill included, and its clock tree; it uses 40 spare gates and the
+spare flop ``spare_c17_flop0``, which is ``u_regs.count_freeze``. Latency
+(55 cycles) and throughput (1,249 cycles for 1,000 tests) are those of 1.0.
+``COUNT_FREEZE`` exists only in ``rtu_top_metal``.
+
+Sign-off
+--------
+
+The clean run clean-8, one ``make signoff`` from a fresh clone at commit
+7748cec with an empty home folder and an empty ``build/``, built and signed
+off all eight configurations and ran every own check on the five tops:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  frozen  6 of 6 items passed          (rtu_top_metal: base_layers, ports, pins, pin_order, outline, clock_tree)
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=76
+   PASS flat rtu_top_metal func fast at 941.176 ps: setup WNS 256.4 ps ... hold WNS 6.9 ps ...
+   SPARE CHECK PASS                           (both spare levels, and the metal change with its 41 spares named)
+   METAL LAYERS PASS: only nets differ
+
+The final DEFs of ``rtu_tile``, ``rtu_top``, ``rtu_top_cull``,
+``rtu_tile_fast`` and ``rtu_top_fast`` are byte for byte those of clean-7,
+and those of the three new configurations are those of the development runs
+tile-spare-1, top-spare-2 and metal-5. In the same clone ``signoff run
+--release`` gave SIGNOFF PASS on ``rtu_tile_spare``, ``rtu_top_spare`` and
+``rtu_top_metal``, each started as soon as that configuration's sign-off had
+passed and each with its own output folder. The hand-off views of every
+level were built and read back in the same clone with no failed line (the
+targets of ``make handoff``, those of the fast levels after the clean run
+ended), and the LEF, pins and ports of every later level equal 1.0's.
+
+Figures
+-------
+
+=============================================  ==============  ==============  ==============
+figure (sign-off, slow corner unless named)    rtu_tile_spare  rtu_top_spare   rtu_top_metal
+=============================================  ==============  ==============  ==============
+setup slack at 941.176 ps                      +33.5 ps        +105.0 ps       +52.4 ps
+hold slack at FF                               +9.2 ps         +6.8 ps         +6.9 ps
+flat timing, setup / hold FF (ps)              \-              +33.6 / +6.8    +33.6 / +6.9
+core clock insertion delay                     \-              403.7 ps        403.7 ps
+static IR drop                                 0.33%           1.31%           1.31%
+power (sign-off's workload)                    6.96 mW         118.92 mW       118.80 mW
+placed cells, spares included                  22,472          24,914          24,914
+spare cells                                    119             393             393, 41 used
+SLVT share                                     8.3%            0.5%            0.5%
+mutants caught, full / control                 30/30, 19/20    28/30, 15/20    28/30, 15/20
+cells added, removed, moved, resized           \-              \-              0, 0, 0, 0
+nets rerouted                                  \-              \-              76
+=============================================  ==============  ==============  ==============
+
+The change rerouted nets on M1 to M7 and their vias; M8 and M9 are
+untouched. Its own timing: worst setup at its pins +52.4 ps, hold +29.5 ps
+at SS and +9.3 ps at FF, no new slew, load or fanout miss.
+
+Known limitations
+-----------------
+
+- The spare tile's global route ends with one gcell edge one track over the
+  router's adjusted capacity (free tracks left; detailed routing clean).
+  Three changes of global placement did not remove it (runs record,
+  Release 1.3).
+- At the ports, a change in which all four counters took ``freeze`` one
+  core edge late would pass the bench, because it looks like a write
+  performed one edge later; the equivalence of the layout with the patched
+  RTL covers the layout itself. The mutant draw placed no mutant in the
+  ``COUNT_FREEZE`` logic; hand-made faults stand in (verification notes,
+  Release 1.3).
+- The equivalence check does not print its pairing of registers; that
+  ``spare_c17_flop0`` stands for ``u_regs.count_freeze`` rests on the patch
+  and on the proof of every register's next state.
+- The spare top's hold repair added 5,328 buffers against 4,281 on 1.0,
+  and its core clock tree is 49.2 ps shorter; a chip's tree built for 1.0
+  must be balanced again. The earliest operand bit reaches a tile 5.0 ps
+  after its clock at the fast corner, at the tile's 5 ps minimum budget;
+  flat timing meets those paths.
+- The scan chains are longer by the spare flops (tile 2 x 2,221, top chains
+  16 to 18 of 962 to 963 flops and chain 19 of 54), so test patterns of 1.0
+  need the new lengths.
+- The SRAM figures rest on typical-only views, as in 1.0.
+
 Release 1.2, the 1.125 GHz grade
 ================================
 

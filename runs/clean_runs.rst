@@ -283,3 +283,56 @@ its own output folder. ``make handoff`` in the same clone, after them, built
 and read back the views of all five levels (exit 0, no failed line,
 29 min 50 s), with the LEF, pins and ports of the 1.1 top and of both fast
 levels equal to 1.0's. Release 1.2 is named at commit cd96ca1.
+
+clean-8
+-------
+
+The eighth clean run was made at commit 7748cec in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder. It is the
+first with eight configurations and with the chains of ``make signoff``
+two at a time. A first start at commit 477f25b (the chains under ``make -j
+2`` without ``-j 1`` inside them) failed after 20 minutes and was stopped: the
+fast tile's floorplan ran beside its synthesis and found no synthesized
+database. Commit 7748cec runs every make inside a chain one job at a time,
+and the run started again from an empty folder. It exited 0 after 157 min 50 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_spare func fast at 941.176 ps: setup WNS 256.4 ps ... hold WNS 6.8 ps ...
+   PASS flat rtu_top_metal shift fast at 10000.000 ps: setup WNS 614.1 ps ... hold WNS 6.9 ps ...
+   SPARE CHECK PASS                        (tile, top, and the metal change with its spares named)
+   METAL LAYERS PASS: only nets differ
+   metal-layers-bad: the check failed on the layout of release 1.0, as it must
+
+The final DEFs of ``rtu_tile``, ``rtu_top``, ``rtu_top_cull``,
+``rtu_tile_fast`` and ``rtu_top_fast`` are byte for byte those of clean-7.
+Those of ``rtu_tile_spare``, ``rtu_top_spare`` and ``rtu_top_metal`` are
+byte for byte those of tile-spare-1, top-spare-2 and metal-5 of the
+development build, and the record check passed in all eight. The own
+checks of all five tops passed, with the spare checks and their five bad
+DEFs and the metal-layers check and its failing run.
+
+In the same clone, ``signoff run --release`` was started on each new
+configuration as soon as its sign-off in the clean run had passed, with
+four threads and an output folder of its own: SIGNOFF PASS on
+``rtu_tile_spare`` (29 passed), ``rtu_top_spare`` (31) and ``rtu_top_metal``
+(31). When ``make signoff`` ended, the run's own script started its release
+loop, which was stopped at once, but not before it had emptied the tile's
+release folder and log; ``signoff run --release`` on
+``signoff/rtu_tile_spare.toml`` was then made again in the same clone with
+eight threads and gave SIGNOFF PASS (29 passed). The targets of ``make handoff`` ran in the same clone in two parts,
+those of 1.0, 1.1 and 1.3 while the fast chain ran (41 min 16 s, exit 0,
+no failed line) and those of the fast levels after the clean run ended
+(11 min 26 s, exit 0, no failed line). The LEF, pins and ports of every later level equal 1.0's, and
+the hand-off SPEF of the spare tile is +9.5% and of both new tops +3.8% over
+sign-off's. CI (``.ci/run``, another fresh clone, empty home folder) passed
+13 steps in 18 min 45 s at commit 477f25b, beside the clean run's first
+start. Release 1.3 is named at commit 7748cec.

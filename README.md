@@ -86,11 +86,45 @@ records and the pictures only.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass | pass at both levels (top 28 of 30 and 15 of 20, the survivors of 1.1) | clean-5, clean-7 |
 | sign-off | SIGNOFF PASS | `rtu_tile`, `rtu_top`, `rtu_top_cull` PASS | `rtu_tile_fast`, `rtu_top_fast` PASS, `--release` PASS on both | clean-5, clean-7 |
 
-Release 1.3 (spare cells in both levels and a metal-only ECO adding `COUNT_FREEZE` at 0x020 and `ID`
-0x52545503) is built and signed off in the development build: SIGNOFF PASS for `rtu_tile_spare` (tile-spare-1),
-`rtu_top_spare` (top-spare-2) and `rtu_top_metal` (metal-5), each with `--record` at commit 477f25b, and the own
-checks of both new tops passed; the runs record Release 1.3 has the figures. Its clean run has not finished, so
-release 1.3 is not named yet.
+Release 1.3 is commit 7748cec and is signed off (clean run clean-8). It is a new base revision of the
+1.0625 GHz grade with spare cells in both levels (`rtu_tile_spare`, `rtu_top_spare`), and a metal-only ECO on
+the routed base (`rtu_top_metal`) that adds the register `COUNT_FREEZE` at 0x020, which holds the four counters
+for a consistent read, and `ID` 0x52545503, using 40 spare gates and one spare flop with no cell added, removed,
+moved or resized (specification, section Release 1.3). Clean run clean-8, one `make signoff` from a fresh clone
+at commit 7748cec with an empty home folder and an empty `build/`, exited 0 after 157 min 50 s with SIGNOFF PASS for
+all eight configurations, the layouts of releases 1.0 to 1.2 byte-identical to clean-7's, and every own check
+passing on the five tops. In the same clone `signoff run --release` passed on the three new configurations, and
+the hand-off views of every level were built and read back. CI (`.ci/run`, fresh clone, empty home folder)
+passed its 13 steps in 18 min 45 s at 477f25b, beside the clean run; the commits after it change only how
+`make signoff` schedules its chains, and documents. The figures are clean-8's, equal to the development runs
+tile-spare-1, top-spare-2 and metal-5 (runs record Release 1.3). `doc/images/rtu_top_spare.png` shows the spare
+clusters of the top in red.
+
+| target | limit | spare base (`rtu_tile_spare`, `rtu_top_spare`) | metal-only ECO (`rtu_top_metal`) | run |
+|---|---|---|---|---|
+| setup at SS, 941.176 ps | no negative slack | tile +33.5 ps, top +105.0 ps, flat +33.6 ps | top +52.4 ps, flat +33.6 ps | clean-8 |
+| hold at FF | no negative slack | tile +9.2 ps, top +6.8 ps, flat +6.8 ps (func and shift) | top +6.9 ps, flat +6.9 ps | clean-8 |
+| spare cells | about 0.5% of the tile's, 1.5% of the top's cells | 119 in 7 clusters (0.53%), 393 in 23 clusters (1.60%) | 41 used (40 gates, 1 flop) | clean-8 |
+| tile placed utilization, spares included | 58% plus or minus 1 | 58.0%, 4,388 scripted registers at their sites | \- | clean-8 |
+| outline, pins, pin order, places against 1.0 | unchanged | frozen 4/4 at both levels, SRAMs and tiles at 1.0's places | frozen 6/6 against the base (base layers, clock tree) | clean-8 |
+| metal-only change | 0 cells added, removed, moved, resized | \- | 0, 0, 0, 0; 76 nets rerouted on M1 to M7 | clean-8 |
+| core clock insertion delay at SS | | 403.7 ps (1.0: 452.9 ps) | 403.7 ps | clean-8 |
+| SLVT share | at most 28% | tile 8.3%, top 0.5% | 0.5% | clean-8 |
+| static IR drop | 1% tile, 2% top | 0.33%, 1.31% | 1.31% | clean-8 |
+| power (sign-off's workload) | | tile 6.96 mW, top 118.92 mW | 118.80 mW | clean-8 |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass (tile 30/30 and 19/20, top 28/30 and 15/20) | pass (28/30 and 15/20, the survivors of 1.1) | clean-8 |
+| sign-off | SIGNOFF PASS | PASS, `--release` PASS on both | PASS, `--release` PASS | clean-8 |
+
+What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
+adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
+remove. A change in which all four counters took `freeze` one core edge late would pass the bench, which sees
+only the ports; the layout's own edge is covered by the equivalence check, which does not print its pairing of
+`spare_c17_flop0` with `u_regs.count_freeze`. The mutant draw placed no mutant in the `COUNT_FREEZE` logic
+(hand-made faults stand in). The spare top's hold repair added 5,328 buffers against 1.0's 4,281 and its clock
+tree is 49.2 ps shorter, so a chip's tree built for 1.0 must be balanced again; the earliest operand bit
+reaches a tile 5.0 ps after its clock at FF, at the tile's 5 ps minimum budget (flat hold +6.8 ps). The scan
+chains are longer by the spare flops. The fast top's insertion delay rise of 18.7 ps (release 1.2) was not
+examined further, because the database of top-fast-4 is no longer kept.
 
 What else is open: nothing of the earlier issues. The SRAM figures rest on typical-only views. The multicycle
 exceptions on the top's scan ports rest on equivalence proofs with `scan_en` held at 0, which do not cover
