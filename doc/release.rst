@@ -64,7 +64,9 @@ and those of the three new configurations are those of the development runs
 tile-spare-1, top-spare-2 and metal-5. In the same clone ``signoff run
 --release`` gave SIGNOFF PASS on ``rtu_tile_spare``, ``rtu_top_spare`` and
 ``rtu_top_metal``, each started as soon as that configuration's sign-off had
-passed and each with its own output folder. The hand-off views of every
+passed and each with its own output folder (the tile's a second time after
+the clean run, because a stopped restart had emptied its folder). The
+hand-off views of every
 level were built and read back in the same clone with no failed line (the
 targets of ``make handoff``, those of the fast levels after the clean run
 ended), and the LEF, pins and ports of every later level equal 1.0's.
