@@ -503,6 +503,16 @@ sign-off are sign-off's own.
      - \-
      - 0
      - 3,148
+   * - clean-8
+     - 7748cec
+     - all eight configurations, fresh clone
+     - GDS, SIGNOFF PASS at all eight
+     - +39.0, +110.2, +111.7, +42.5, +78.4, +33.5, +105.0, +52.4
+     - 0
+     - +8.9, +7.5, +7.6, +8.7, +6.2, +9.2, +6.8, +6.9
+     - 0, 0, \-, 0, 0, 1, 0, \-
+     - 0
+     - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
