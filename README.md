@@ -95,8 +95,9 @@ at commit 7748cec with an empty home folder and an empty `build/`, exited 0 afte
 all eight configurations, the layouts of releases 1.0 to 1.2 byte-identical to clean-7's, and every own check
 passing on the five tops. In the same clone `signoff run --release` passed on the three new configurations, and
 the hand-off views of every level were built and read back. CI (`.ci/run`, fresh clone, empty home folder)
-passed its 13 steps in 18 min 45 s at 477f25b, beside the clean run; the commits after it change only how
-`make signoff` schedules its chains, and documents. The figures are clean-8's, equal to the development runs
+passed its 13 steps in 18 min 45 s at 477f25b, beside the clean run's first start; the commits after it
+change how `make signoff` schedules its chains, the cell accounting's spare class, the picture script and
+documents, and CI was not run again on them. The figures are clean-8's, equal to the development runs
 tile-spare-1, top-spare-2 and metal-5 (runs record Release 1.3). `doc/images/rtu_top_spare.png` shows the spare
 clusters of the top in red.
 
