@@ -15,6 +15,8 @@ include eco/fast.mk
 include flow/top_fast/top_fast.mk
 include flow/top_spare/top_spare.mk
 include eco/metal.mk
+include flow/top_compact/top_compact.mk
+include flow/top_compact/floorplan_checks.mk
 include flow/spare/spare_check.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk
