@@ -1,7 +1,8 @@
 # Setup is aimed 5 ps past zero, because the wires of new cells are only estimated when repair chooses them.
 set setup_margin 5
-# Flat timing across the levels reads hold about 6 ps worse than either level alone, so 8 ps are kept.
-set hold_margin 8
+# Flat timing across the levels reads hold about 6 ps worse than either level alone, so 8 ps are kept unless the
+# level's settings give ECO_HOLD_MARGIN.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 
 set source_database $::env(ECO_DATABASE)
 set result_database $::env(ECO_RESULT)

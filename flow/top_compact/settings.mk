@@ -41,3 +41,10 @@ export SPARE_ZONES = bridge u_apb_bridge.* 2 2 registers u_regs.* 2 0 \
 
 # global route with resources by layer
 export PRE_GLOBAL_ROUTE_TCL = flow/top_compact/global_route.tcl
+
+# the ECO stage's hold margin
+# Flat timing with the eight tiles times the input ports from the mean clock of every register, the tiles' own
+# among them, which lies about 10 ps earlier at the fast corner than the top's alone; with 8 ps of margin the
+# west inputs missed hold there by up to 3.4 ps (run compact-16). More margin in the earlier repairs put hold
+# buffers where the global route then went one track over (runs compact-17 to compact-19).
+export ECO_HOLD_MARGIN = 17
