@@ -24,7 +24,7 @@ include flow/handoff.mk
 include eco/bench.mk
 
 .PHONY: all test cases bench mutants mutants-tile mutants-top early tile-place-check tile-early-views tile-floorplan-check floorplan-check ci signoff own-checks own-checks-cull \
-        prerequisites cell-accounting hold-paths pictures clean-build
+        prerequisites cell-accounting top-utilization hold-paths pictures clean-build
 
 all: tile-final tile-views top-final
 
@@ -83,7 +83,7 @@ floorplan-check: tile-floorplan-check tile-early-views
 
 # The top's draw runs on the sources of release 1.1, whose testbench keeps every case of 1.0, because both
 # top draws do not fit in CI's 20 minutes; make signoff runs both.
-CI_STEPS := test bench cull-bench fast-bench metal-bench mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
+CI_STEPS := test bench cull-bench fast-bench metal-bench compact-design mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
             fast-early floorplan-check
 ci: $(CI_STEPS)
 
@@ -112,7 +112,8 @@ prerequisites:
 # every level from the sources to GDS and its full sign-off, then the project's own checks on every top
 # The layouts of release 1.0 come first, because every later configuration keeps their outline, pins and places.
 # Three chains follow, two at a time and the longest first: the spare base of release 1.3 with its metal-only
-# change, releases 1.0 and 1.1, and the 1.125 GHz grade. Each layout keeps its own thread count, so it repeats
+# change and the compact top of release 1.4, which reads the spare tile and the synthesis of the metal-only
+# change, then releases 1.0 and 1.1, and the 1.125 GHz grade. Each layout keeps its own thread count, so it repeats
 # exactly beside the others.
 # Inside a chain every make runs one job at a time: the flow's steps (do-1_synth do-floorplan, say) are ordered
 # only by the command line, and a parallel make started the floorplan before synthesis had ended.
@@ -146,6 +147,9 @@ signoff-spare:
 	$(MAKE) --no-print-directory -j 1 metal-synth metal-final
 	$(SIGNOFF) run signoff/rtu_top_metal.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -j 1 own-checks-spare own-checks-metal
+	$(MAKE) --no-print-directory -j 1 top-compact-final
+	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory -j 1 own-checks-compact
 
 own-checks: prerequisites
 	$(PYTHON) -m pytest -q tests
@@ -169,6 +173,14 @@ cell-accounting:
 	  --netlist $(TILE_SPARE_BUILD)/synth.v
 	$(PYTHON) checks/cell_accounting.py $(TOP_SPARE_BUILD)/synth.v $(TOP_SPARE_BUILD)/place.def $(TOP_SPARE_BUILD)/final.def \
 	  --netlist $(TOP_SPARE_BUILD)/synth.v --lef $(TILE_SPARE_LEF)
+	$(PYTHON) checks/cell_accounting.py $(METAL_BUILD)/synth.v $(TOP_COMPACT_BUILD)/place.def $(TOP_COMPACT_BUILD)/final.def \
+	  --netlist $(METAL_BUILD)/synth.v --lef $(TOP_COMPACT_TILE_LEF)
+
+# utilization of the tops by cells and macros over the core: release 1.0, the spare top of 1.3 and the compact top
+# of 1.4
+top-utilization:
+	$(PYTHON) checks/cell_accounting.py $(TOP_BUILD)/final.def $(TOP_SPARE_BUILD)/final.def $(TOP_COMPACT_BUILD)/final.def \
+	  --lef $(TILE_LEF) | grep -E 'utilization|not placed'
 
 # where the hold buffers of each routed layout lead
 hold-paths:
@@ -188,7 +200,8 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_FAST_BUILD)/final.def doc/images/rtu_top_fast.png --lef $(TILE_FAST_LEF)
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_FAST_BUILD)/place.def doc/images/rtu_tile_fast_place.png
 	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_SPARE_BUILD)/final.def doc/images/rtu_top_spare.png --lef $(TILE_SPARE_LEF) --spares
+	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_COMPACT_BUILD)/final.def doc/images/rtu_top_compact.png --lef $(TOP_COMPACT_TILE_LEF) --spares
 
 clean-build:
 	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/rtu_tile_fast build/rtu_top_fast build/rtu_tile_spare \
-	  build/rtu_top_spare build/rtu_top_metal build/signoff
+	  build/rtu_top_spare build/rtu_top_metal build/rtu_top_compact build/signoff

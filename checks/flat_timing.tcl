@@ -36,8 +36,10 @@ if {$tile_parasitics ne ""} {
   }
 }
 
-# A placed level has no clock tree yet, so clocks stay ideal unless both levels come with parasitics.
-set propagated [expr {$top_parasitics ne "" && $tile_parasitics ne ""}]
+# A placed level has no clock tree yet, so clocks stay ideal unless both levels come with parasitics. A placed top
+# with its estimated wires and the routed tiles (FLAT_CLOCKS = ideal) keeps them ideal as well.
+set propagated [expr {$top_parasitics ne "" && $tile_parasitics ne "" && \
+  !([info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal")}]
 set ::clock_tree_built $propagated
 
 # constraints of the level and mode, at the period locked for them
@@ -54,7 +56,8 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set total [total_negative_slack -max]
 set hold_total [total_negative_slack -min]
-set parasitics [format "top %s, tiles %s, %s clocks" [expr {$top_parasitics eq "" ? "without parasitics" : "extracted"}] \
+set parasitics [format "top %s, tiles %s, %s clocks" [expr {$top_parasitics eq "" ? "without parasitics" : \
+  ([info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal" ? "estimated" : "extracted")}] \
   [expr {$tile_parasitics eq "" ? "without parasitics" : "extracted"}] [expr {$propagated ? "propagated" : "ideal"}]]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
@@ -64,6 +67,34 @@ set status [expr {$setup < 0 || $hold < 0 ? "FAIL" : "PASS"}]
 
 set channel [open $report w]
 puts $channel "$status $summary"
+close $channel
+# the operand bus into each tile, at the first cells behind its operand pins
+set channel [open $report a]
+foreach tile $tiles {
+  set setup_slack ""
+  set hold_slack ""
+  foreach port [get_pins -quiet $tile/op_*] {
+    set name [get_full_name $port]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+      if {[get_full_name $load] eq $name || ![string match $tile/* [get_full_name $load]]} {
+        continue
+      }
+      set late [get_property $load slack_max]
+      set early [get_property $load slack_min]
+      if {$setup_slack eq "" || $late < $setup_slack} {
+        set setup_slack $late
+      }
+      if {$hold_slack eq "" || $early < $hold_slack} {
+        set hold_slack $early
+      }
+    }
+  }
+  if {$setup_slack eq ""} {
+    puts $channel "FAIL no operand pin of $tile reaches a cell"
+    continue
+  }
+  puts $channel [format "op_* into %s: setup slack %.1f ps, hold slack %.1f ps at the first cells" $tile $setup_slack $hold_slack]
+}
 close $channel
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $report

@@ -99,6 +99,58 @@ foreach pattern {op_* rst_sync} {
     [lindex $earliest 1]]
 }
 
+# earliest operand arrival at each pin of each tile, measured at the pin's first cells
+# With ARRIVAL_EARLIEST set (ps), a pin whose operand arrives earlier than that after the mean fails at the fast
+# corner, where hold binds.
+if {[info exists ::env(ARRIVAL_EACH)]} {
+  set each [open $::env(ARRIVAL_EACH) w]
+  set floor [expr {[info exists ::env(ARRIVAL_EARLIEST)] && $corner eq "fast" ? $::env(ARRIVAL_EARLIEST) : ""}]
+  foreach tile $tiles {
+    set lowest ""
+    set below 0
+    set count 0
+    foreach port [get_pins -quiet $tile/op_*] {
+      set name [get_full_name $port]
+      set loads {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+        if {[get_full_name $load] ne $name && [string match $tile/* [get_full_name $load]]} {
+          lappend loads $load
+        }
+      }
+      set earliest [lindex [extremes $loads] 1]
+      if {$earliest eq ""} {
+        puts $channel "FAIL $name: no arrival at its first cells"
+        set failed 1
+        continue
+      }
+      set early [expr {[lindex $earliest 0] - $mean}]
+      puts $each [format "%s %.1f" $name $early]
+      incr count
+      if {$lowest eq "" || $early < [lindex $lowest 0]} {
+        set lowest [list $early $name]
+      }
+      if {$floor ne "" && $early < $floor} {
+        incr below
+      }
+    }
+    if {$lowest eq ""} {
+      puts $channel "FAIL $tile: no operand pin with an arrival"
+      set failed 1
+      continue
+    }
+    set verdict ""
+    if {$floor ne ""} {
+      set verdict [format ", %d below %.1f ps" $below $floor]
+      if {$below} {
+        set verdict "$verdict FAIL"
+        set failed 1
+      }
+    }
+    puts $channel [format "%-9s %5d op_* pins: earliest %6.1f ps after the mean (%s)%s" $tile $count {*}$lowest $verdict]
+  }
+  close $each
+}
+
 # results: the tiles' output buffers, and what the paths beyond the pins leave
 set buffers {}
 foreach tile $tiles {

@@ -6,9 +6,10 @@ CHECK_FAST_TILE_LEF := $(TILE_FAST_VIEWS)/rtu_tile.lef
 CHECK_FAST_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(CHECK_FAST_TILE_LEF)
 CHECK_SPARE_TILE_LEF := $(TILE_SPARE_VIEWS)/rtu_tile.lef
 CHECK_SPARE_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(CHECK_SPARE_TILE_LEF)
+CHECK_COMPACT_MACRO_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(TOP_COMPACT_TILE_LEF)
 
 .PHONY: scan-shift-tile scan-shift-top flat-timing xprop own-checks-cull own-checks-fast floorplan-checks-fast \
-        own-checks-spare own-checks-metal floorplan-checks-spare
+        own-checks-spare own-checks-metal floorplan-checks-spare own-checks-compact
 
 # the top under check
 # rtu_top is the top of release 1.0. rtu_top_cull is the top of release 1.1, an ECO on the routed top of 1.0,
@@ -61,8 +62,17 @@ CHECK_TILE_RTL := $(patsubst %,$(METAL_SRC)/%,$(TOP_TILE_RTL))
 CHECK_ID := 32'h52545503
 CHECK_BASE := rtu_top_spare
 CHECK_ADDED_REGISTERS :=
+else ifeq ($(CHECK_TOP),rtu_top_compact)
+CHECK_TOP_BUILD := $(TOP_COMPACT_BUILD)
+CHECK_SOURCES := $(METAL_SRC)
+CHECK_SOURCES_MADE := $(METAL_SRC)/applied
+CHECK_TOP_RTL := $(METAL_RTL)
+CHECK_TILE_RTL := $(patsubst %,$(METAL_SRC)/%,$(TOP_TILE_RTL))
+CHECK_ID := 32'h52545503
+CHECK_BASE :=
+CHECK_ADDED_REGISTERS :=
 else
-$(error CHECK_TOP must be rtu_top, rtu_top_cull, rtu_top_fast, rtu_top_spare or rtu_top_metal, not $(CHECK_TOP))
+$(error CHECK_TOP must be rtu_top, rtu_top_cull, rtu_top_fast, rtu_top_spare, rtu_top_metal or rtu_top_compact, not $(CHECK_TOP))
 endif
 
 # the tile level and the constraints of each mode
@@ -74,6 +84,11 @@ CHECK_CONSTRAINTS := constraints/rtu_top_fast
 else ifneq ($(filter rtu_top_spare rtu_top_metal,$(CHECK_TOP)),)
 CHECK_TILE := rtu_tile_spare
 CHECK_TILE_LEF = $(CHECK_SPARE_TILE_LEF)
+CHECK_TILE_SLOW_LIB = $(TILE_SPARE_VIEWS)/rtu_tile_slow.lib
+CHECK_CONSTRAINTS := constraints/rtu_top
+else ifeq ($(CHECK_TOP),rtu_top_compact)
+CHECK_TILE := rtu_tile_spare
+CHECK_TILE_LEF = $(TOP_COMPACT_TILE_LEF)
 CHECK_TILE_SLOW_LIB = $(TILE_SPARE_VIEWS)/rtu_tile_slow.lib
 CHECK_CONSTRAINTS := constraints/rtu_top
 else
@@ -92,7 +107,7 @@ CHECK_LIMITS := signoff/$(CHECK_TOP).limits.toml
 $(CHECKS_BUILD)/%.v: FORCE
 	test -f build/$*.def
 	mkdir -p $(@D)
-	MACRO_LEFS='$(if $(filter rtu_tile rtu_tile_fast rtu_tile_spare,$(*D)),,$(if $(filter rtu_top_fast,$(*D)),$(CHECK_FAST_MACRO_LEFS),$(if $(filter rtu_top_spare rtu_top_metal,$(*D)),$(CHECK_SPARE_MACRO_LEFS),$(CHECK_MACRO_LEFS))))' \
+	MACRO_LEFS='$(if $(filter rtu_tile rtu_tile_fast rtu_tile_spare,$(*D)),,$(if $(filter rtu_top_fast,$(*D)),$(CHECK_FAST_MACRO_LEFS),$(if $(filter rtu_top_spare rtu_top_metal,$(*D)),$(CHECK_SPARE_MACRO_LEFS),$(if $(filter rtu_top_compact,$(*D)),$(CHECK_COMPACT_MACRO_LEFS),$(CHECK_MACRO_LEFS)))))' \
 	  DEF_FILE=build/$*.def NETLIST_FILE=$@ \
 	  openroad -exit -threads 1 checks/write_netlist.tcl > $@.log 2>&1
 
@@ -115,8 +130,17 @@ scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_REFERENCE)
 # flat timing of the top with the eight tiles
 # FLAT_STAGE = final reads sign-off's netlists and parasitics of both levels. FLAT_STAGE = place reads the
 # placed layouts without parasitics, and serves only until both levels are routed.
+# FLAT_STAGE = estimate reads the top after detailed placement and the tree, with the wires that the placer
+# estimates, and the routed tiles, with ideal clocks (make top-compact-estimate writes the estimate).
 FLAT_STAGE ?= final
-ifeq ($(FLAT_STAGE),place)
+FLAT_CLOCKS ?=
+ifeq ($(FLAT_STAGE),estimate)
+FLAT_TILE_NETLIST ?= build/signoff/$(CHECK_TILE)/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_TOP)/cts.v
+FLAT_TILE_PARASITICS ?= build/signoff/$(CHECK_TILE)/parasitics
+FLAT_TOP_PARASITICS ?= $(CHECK_TOP_BUILD)/estimate
+FLAT_CLOCKS := ideal
+else ifeq ($(FLAT_STAGE),place)
 FLAT_TILE_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_TILE)/place.v
 FLAT_TOP_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_TOP)/place.v
 FLAT_TILE_PARASITICS ?=
@@ -139,7 +163,7 @@ $(FLAT_RUNS): flat-timing-%: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 	FLAT_DESIGN=$(CHECK_TOP) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_REPORT=$(FLAT_WORK)/$*.rpt \
 	  FLAT_SDC=$(CHECK_SDC_$(word 1,$(subst -, ,$*))) FLAT_LIMITS=$(CHECK_LIMITS) \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	  FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1 \
 	  || (grep -E '^(FAIL|Error)' $(FLAT_WORK)/$*.log; exit 1)
 	head -1 $(FLAT_WORK)/$*.rpt
@@ -230,6 +254,8 @@ apb-start-probe-bad: cull-sources
 
 # arrival of the top's operand, reset and result wiring at the tiles' pins, from which the tile's port budgets
 # are derived (specification, Speed grade 1.125 GHz), on the sign-off runs of both levels
+# With ARRIVAL_EARLIEST (ps), the earliest operand arrival at each pin of each tile is listed too, and a pin below
+# it at the fast corner fails.
 ARRIVAL_WORK := $(CHECKS_BUILD)/tile_port_arrival_$(CHECK_TOP)
 
 .PHONY: tile-port-arrival
@@ -237,6 +263,7 @@ tile-port-arrival:
 	mkdir -p $(ARRIVAL_WORK)
 	for corner in slow fast; do \
 	  ARRIVAL_DESIGN=$(CHECK_TOP) ARRIVAL_CORNER=$$corner ARRIVAL_REPORT=$(ARRIVAL_WORK)/$$corner.rpt \
+	    $(if $(ARRIVAL_EARLIEST),ARRIVAL_EACH=$(ARRIVAL_WORK)/$$corner.pins ARRIVAL_EARLIEST=$(ARRIVAL_EARLIEST)) \
 	    ARRIVAL_TILE_NETLIST=build/signoff/$(CHECK_TILE)/layout/final.v ARRIVAL_TOP_NETLIST=build/signoff/$(CHECK_TOP)/layout/final.v \
 	    ARRIVAL_TILE_PARASITICS=build/signoff/$(CHECK_TILE)/parasitics ARRIVAL_TOP_PARASITICS=build/signoff/$(CHECK_TOP)/parasitics \
 	    ARRIVAL_SDC=$(CHECK_SDC_func) ARRIVAL_LIMITS=$(CHECK_LIMITS) \
@@ -281,3 +308,14 @@ metal-layers-bad:
 	! $(PYTHON) checks/metal_layers.py $(TOP_SPARE_BUILD)/final.def $(TOP_BUILD)/final.def > $(CHECKS_BUILD)/metal_layers_bad.log
 	grep -q "^METAL LAYERS FAIL: cells differ" $(CHECKS_BUILD)/metal_layers_bad.log
 	@echo "metal-layers-bad: the check failed on the layout of release 1.0, as it must"
+
+# the own checks of the compact top of release 1.4, on its layout and its sign-off run: the earliest operand bit
+# at each tile pin is held to the 5 ps that the tile alone assumes
+COMPACT_SPARE_CHECK = SPARE_TOP_DEF=$(TOP_COMPACT_BUILD)/final.def SPARE_TOP_SETTINGS=flow/top_compact/settings.mk \
+                      SPARE_TOP_SPARES=$(TOP_COMPACT_BUILD)/spares.txt SPARE_TOP_TILE_LEF=$(TOP_COMPACT_TILE_LEF) SPARE_TOP_LOG=_compact
+own-checks-compact:
+	$(PYTHON) checks/check_slvt.py $(TOP_COMPACT_BUILD)/final.def
+	$(MAKE) --no-print-directory floorplan-check-compact-final floorplan-check-compact-bad COMPACT_CHECK_DEF=$(TOP_COMPACT_BUILD)/final.def
+	$(MAKE) --no-print-directory spare-check-top $(COMPACT_SPARE_CHECK)
+	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact xprop scan-shift-top flat-timing top-equivalence
+	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact tile-port-arrival ARRIVAL_EARLIEST=5

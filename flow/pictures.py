@@ -239,6 +239,17 @@ def draw_top(arguments, macros):
         picture.label(ink, cell['master'], die.left - margin, y - 0.7 * size, 0.8 * size, align='left')
         picture.box(leaders, db.DBox(die.left - 3, y - 0.15, box.left + 1.5, y + 0.15))
 
+    # gcell edges that the global route left over capacity, one shade for one track over and one for more
+    if arguments.congestion:
+        light = picture.layer(0xfdae61, 0xfdae61)
+        heavy = picture.layer(0xd7191c, 0xd7191c)
+        text = open(arguments.congestion).read()
+        pattern = r'congestion:(\d+)\s+bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)'
+        for match in re.finditer(pattern, text):
+            over = int(match.group(1))
+            left, bottom, right, top = (float(value) for value in match.groups()[1:])
+            picture.box(light if over == 1 else heavy, db.DBox(left, bottom, right, top))
+
     frame = db.DBox(die.left - margin - 5, die.bottom - 4, die.right + 4, die.top + 4)
     picture.save(arguments.png, frame, arguments.width)
 
@@ -290,6 +301,7 @@ def main():
     parser.add_argument('png', metavar='PNG')
     parser.add_argument('--lef', action='append', default=[], help='LEF of a macro (repeatable)')
     parser.add_argument('--spares', action='store_true', help='mark the spare cells (spare_c*) in red')
+    parser.add_argument('--congestion', metavar='RPT', help="the global route's congestion report, drawn over the top")
     parser.add_argument('--width', type=int, help='picture width in pixels (top 600, tile 1000)')
     parser.add_argument('--label-size', type=float, help='text height in um (top 5, tile 2)')
     parser.add_argument('--label-margin', type=float, default=66.0, help='label column west of the top in um')

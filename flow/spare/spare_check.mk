@@ -5,7 +5,12 @@
 SPARE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_TILE_DEF ?= $(TILE_SPARE_BUILD)/final.def
 SPARE_TOP_DEF ?= $(TOP_SPARE_BUILD)/final.def
+SPARE_TOP_SETTINGS ?= flow/top_spare/settings.mk
+SPARE_TOP_SPARES ?= $(TOP_SPARE_BUILD)/spares.txt
+SPARE_TOP_TILE_LEF ?= $(TILE_SPARE_LEF)
+SPARE_PCLK_CHAIN ?= 19
 SPARE_USED ?=
+SPARE_TOP_LOG ?=
 SPARE_USED_OPTION = $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_BAD := build/checks/spare_bad
 SPARE_CHECK = $(PYTHON) checks/spare_check.py $(addprefix --lef ,$(SPARE_LEFS))
@@ -18,12 +23,12 @@ spare-check-tile:
 	set -o pipefail; $(SPARE_CHECK_TILE) $(SPARE_USED_OPTION) $(SPARE_TILE_DEF) | tee build/checks/spare_check_tile.log
 
 # the memories and the spare tile are macros of the top, and the flops of the bridge's clusters are on chain 19,
-# the chain of the pclk domain
+# the chain of the pclk domain; the compact top gives its own settings, spares and tile abstract
 spare-check-top:
 	mkdir -p build/checks
-	set -o pipefail; $(SPARE_CHECK) $(SPARE_USED_OPTION) --settings flow/top_spare/settings.mk --spares $(TOP_SPARE_BUILD)/spares.txt \
-	  $(addprefix --lef ,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef) $(TILE_SPARE_LEF)) --pclk-chain 19 \
-	  $(SPARE_TOP_DEF) | tee build/checks/spare_check_top.log
+	set -o pipefail; $(SPARE_CHECK) $(SPARE_USED_OPTION) --settings $(SPARE_TOP_SETTINGS) --spares $(SPARE_TOP_SPARES) \
+	  $(addprefix --lef ,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef) $(SPARE_TOP_TILE_LEF)) --pclk-chain $(SPARE_PCLK_CHAIN) \
+	  $(SPARE_TOP_DEF) | tee build/checks/spare_check_top$(SPARE_TOP_LOG).log
 
 # copies of the tile DEF with one spare fault each, every one of which the check must fail on that fault
 spare-check-bad:

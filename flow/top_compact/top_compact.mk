@@ -138,3 +138,8 @@ top-compact-estimate: $(TOP_COMPACT_BUILD)/cts.odb
 	  ESTIMATE_DATABASE=$(abspath $(TOP_COMPACT_BUILD)/cts.odb) ESTIMATE_PARASITICS=$(abspath $(TOP_COMPACT_BUILD)/estimate) \
 	  RUN_LOG_NAME_STEM=4_estimate
 	test -s $(TOP_COMPACT_BUILD)/estimate/SS.spef
+
+# the configuration and design checks of the compact top, which need only the sources (CI)
+.PHONY: compact-design
+compact-design: metal-sources
+	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/design_rtu_top_compact
