@@ -12,6 +12,7 @@ HANDOFF_TOP_FAST_RUN ?=
 HANDOFF_TILE_SPARE_RUN ?=
 HANDOFF_TOP_SPARE_RUN ?=
 HANDOFF_METAL_RUN ?=
+HANDOFF_COMPACT_RUN ?=
 HANDOFF_SIGNOFF ?= build/signoff
 
 # the tile
@@ -144,6 +145,27 @@ HANDOFF_metal_RUN = $(HANDOFF_METAL_RUN)
 HANDOFF_metal_SAME_AS := $(abspath $(HANDOFF))/rtu_top
 HANDOFF_metal_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_metal/parasitics/SS.spef
 
+# the compact top of release 1.4, a new outline with the ports of release 1.0 and every pin on the edge and in the
+# order along it that 1.0 gives it
+# The physical netlist is read with the copy of the spare tile's abstract that the layout read, which allows the
+# mirrored tiles (MY). The abstracts are only linked, not placed, so the tile's hand-off LEF would do as well.
+HANDOFF_compact_DESIGN := rtu_top
+HANDOFF_compact_FOLDER := rtu_top_compact
+HANDOFF_compact_BUILD := $(TOP_COMPACT_BUILD)
+HANDOFF_compact_FLOW = $(TOP_COMPACT_BACK_FLOW)
+HANDOFF_compact_CLOCKS := $(HANDOFF_top_CLOCKS)
+HANDOFF_compact_MEMORIES := $(HANDOFF_MEMORIES)
+HANDOFF_compact_BLOCK_LIBS := $(HANDOFF_top_spare_BLOCK_LIBS)
+HANDOFF_compact_MACRO_LEFS := $(foreach memory,$(HANDOFF_MEMORIES),$(HANDOFF_PLATFORM)/lef/$(memory).lef) \
+                              $(abspath $(TOP_COMPACT_TILE_LEF))
+HANDOFF_compact_GDS_CHECK := $(HANDOFF_top_spare_GDS_CHECK)
+HANDOFF_compact_FLAT_NETLISTS = $(HANDOFF)/rtu_tile_spare/rtu_tile.v $(HANDOFF)/rtu_top_compact/rtu_top.v
+HANDOFF_compact_FLAT_PARASITICS := $(HANDOFF_top_spare_FLAT_PARASITICS)
+HANDOFF_compact_RUN = $(HANDOFF_COMPACT_RUN)
+HANDOFF_compact_SAME_AS := $(abspath $(HANDOFF))/rtu_top
+HANDOFF_compact_COMPARE := --ports-and-pin-order
+HANDOFF_compact_SIGNOFF_SPEF = $(HANDOFF_SIGNOFF)/rtu_top_compact/parasitics/SS.spef
+
 # what every script of a level reads, with $* the level in the target's name (tile-fast for tile_fast)
 # Each folder is named as the level's sign-off configuration, whose limits lock the clock periods.
 handoff_level = $(subst -,_,$*)
@@ -163,8 +185,9 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 handoff_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }; grep -h -E '^(PASS|FAIL|NOTE)' $(1) || true
 
 .PHONY: handoff handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-tile-spare handoff-top-spare \
-        handoff-metal handoff-spef handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast \
-        handoff-spef-tile-spare handoff-spef-top-spare handoff-spef-metal
+        handoff-metal handoff-compact handoff-spef handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast \
+        handoff-spef-top-fast handoff-spef-tile-spare handoff-spef-top-spare handoff-spef-metal handoff-spef-compact \
+        handoff-compare-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-tile
@@ -175,17 +198,21 @@ handoff:
 	$(MAKE) --no-print-directory handoff-tile-spare
 	$(MAKE) --no-print-directory handoff-top-spare
 	$(MAKE) --no-print-directory handoff-metal
+	$(MAKE) --no-print-directory handoff-compact
 
 # Views of the final stage as it stands: the layout is no prerequisite, so that a hand-off never starts a
 # layout run. The tops read their tile's hand-off, so each tile comes before its tops, and the views of 1.1, of
-# the 1.125 GHz grade and of release 1.3 are compared with those of 1.0, so handoff-tile and handoff-top come first.
-handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-tile-spare handoff-top-spare handoff-metal: handoff-%:
+# the 1.125 GHz grade and of releases 1.3 and 1.4 are compared with those of 1.0, so handoff-tile and handoff-top
+# come first. The compact top of 1.4 keeps only the ports and each pin's edge and order along it, which is all
+# that its comparison covers (HANDOFF_compact_COMPARE).
+handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff-tile-spare handoff-top-spare handoff-metal \
+handoff-compact: handoff-%:
 	$(if $(strip $(HANDOFF_$(handoff_level)_FLOW)),,echo "no layout flow for the $(handoff_level) level"; exit 1)
 	for name in odb def gds; do \
 	  test -s $(HANDOFF_$(handoff_level)_BUILD)/final.$$name || { echo "no $(HANDOFF_$(handoff_level)_BUILD)/final.$$name"; exit 1; }; \
 	done
 	$(if $(HANDOFF_$(handoff_level)_BLOCK_LIBS),for corner in $(HANDOFF_CORNERS); do \
-	  test -s $(subst CORNER,$$corner,$(HANDOFF_$(handoff_level)_BLOCK_LIBS)) || { echo "no tile views: make $(if $(findstring fast,$*),handoff-tile-fast,$(if $(filter top-spare metal,$*),handoff-tile-spare,handoff-tile))"; exit 1; }; \
+	  test -s $(subst CORNER,$$corner,$(HANDOFF_$(handoff_level)_BLOCK_LIBS)) || { echo "no tile views: make $(if $(findstring fast,$*),handoff-tile-fast,$(if $(filter top-spare metal compact,$*),handoff-tile-spare,handoff-tile))"; exit 1; }; \
 	done)
 	rm -rf $(handoff_folder)
 	mkdir -p $(handoff_checks)
@@ -245,7 +272,8 @@ handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff
 	$(MAKE) --no-print-directory handoff-spef-$*
 
 	# abstract, pins and ports against the views that these must equal
-	$(if $(HANDOFF_$(handoff_level)_SAME_AS),$(PYTHON) flow/handoff/compare_views.py --design $(handoff_design) \
+	$(if $(HANDOFF_$(handoff_level)_SAME_AS),$(PYTHON) flow/handoff/compare_views.py \
+	  $(if $(HANDOFF_$(handoff_level)_COMPARE),$(HANDOFF_$(handoff_level)_COMPARE) )--design $(handoff_design) \
 	  --reference $(HANDOFF_$(handoff_level)_SAME_AS) --views $(handoff_folder) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
 	  $(call handoff_log,$(handoff_checks)/same_views.log))
 
@@ -255,9 +283,49 @@ handoff-tile handoff-top handoff-cull handoff-tile-fast handoff-top-fast handoff
 # The SPEF of every corner holds the same values, so the slow one stands for all three. Sign-off's extraction of
 # the same layout must be in HANDOFF_SIGNOFF, where make signoff leaves it.
 handoff-spef: handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast handoff-spef-tile-spare \
-              handoff-spef-top-spare handoff-spef-metal
+              handoff-spef-top-spare handoff-spef-metal handoff-spef-compact
 
 handoff-spef-tile handoff-spef-top handoff-spef-cull handoff-spef-tile-fast handoff-spef-top-fast handoff-spef-tile-spare \
-handoff-spef-top-spare handoff-spef-metal: handoff-spef-%:
+handoff-spef-top-spare handoff-spef-metal handoff-spef-compact: handoff-spef-%:
 	$(PYTHON) flow/handoff/compare_spef.py --design $(handoff_design) --handoff $(handoff_folder)/$(handoff_design)_slow.spef \
 	  --signoff $(HANDOFF_$(handoff_level)_SIGNOFF_SPEF) --report $(handoff_folder)/$(handoff_design)_spef_compare.rpt
+
+# The compact top's comparison must fail on a copy of its views in which two pins of the west edge, adjacent there
+# in 1.0, have swapped places. Their shapes are swapped, so that names, file order and directions stay as they were
+# and the order along the edge is the one difference. The copy is made of the compact top's hand-off, so
+# handoff-compact comes first.
+HANDOFF_BAD_PINS := tri_v2_z[0] tri_v2_z[1]
+HANDOFF_BAD_FROM = $(abspath $(HANDOFF))/$(HANDOFF_compact_FOLDER)
+HANDOFF_BAD_VIEWS = $(HANDOFF_BAD_FROM)/readback/swapped_pins
+HANDOFF_BAD_LOG = $(HANDOFF_BAD_VIEWS)/compare.log
+
+handoff-compare-bad:
+	test -s $(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN).lef || { echo "no compact views: make handoff-compact"; exit 1; }
+	rm -rf $(HANDOFF_BAD_VIEWS)
+	mkdir -p $(HANDOFF_BAD_VIEWS)
+	cp $(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN).v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN)_$(corner).lib) $(HANDOFF_BAD_VIEWS)
+
+	# the two pins' shapes exchanged
+	awk -v first='$(word 1,$(HANDOFF_BAD_PINS))' -v second='$(word 2,$(HANDOFF_BAD_PINS))' ' \
+	  FNR == NR { if ($$1 == "PIN") pin = $$2; else if ($$1 == "END" && $$2 == pin) pin = ""; \
+	              else if (pin == first || pin == second) body[pin] = body[pin] $$0 ORS; next } \
+	  FNR == 1 && !(first in body && second in body) { exit 1 } \
+	  $$1 == "PIN" { pin = $$2; print; if (pin == first) printf "%s", body[second]; if (pin == second) printf "%s", body[first]; next } \
+	  $$1 == "END" && $$2 == pin { pin = ""; print; next } \
+	  pin == first || pin == second { next } \
+	  { print }' \
+	  $(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN).lef $(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN).lef \
+	  > $(HANDOFF_BAD_VIEWS)/$(HANDOFF_compact_DESIGN).lef || { echo "no pins $(HANDOFF_BAD_PINS) in the compact abstract"; exit 1; }
+	! cmp -s $(HANDOFF_BAD_FROM)/$(HANDOFF_compact_DESIGN).lef $(HANDOFF_BAD_VIEWS)/$(HANDOFF_compact_DESIGN).lef
+
+	# one failure, the order of the west edge, and no pass
+	$(PYTHON) flow/handoff/compare_views.py $(HANDOFF_compact_COMPARE) --design $(HANDOFF_compact_DESIGN) \
+	  --reference $(HANDOFF_compact_SAME_AS) --views $(HANDOFF_BAD_VIEWS) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
+	  > $(HANDOFF_BAD_LOG) 2>&1; test $$? = 1 || { cat $(HANDOFF_BAD_LOG); echo "FAIL swapped pins not caught"; exit 1; }
+	grep -h -E '^(PASS|FAIL|NOTE)' $(HANDOFF_BAD_LOG)
+	test "$$(grep -c -E '^(FAIL|PASS)' $(HANDOFF_BAD_LOG))" = 1 \
+	  && grep '^FAIL LEF west edge order: same entries in another order, first at [0-9]* ' $(HANDOFF_BAD_LOG) \
+	     | grep -q -F '($(word 1,$(HANDOFF_BAD_PINS)) in the reference, $(word 2,$(HANDOFF_BAD_PINS)) in the views)' \
+	  || { echo "FAIL swapped pins: not the one expected failure"; exit 1; }
+	echo "PASS swapped pins $(HANDOFF_BAD_PINS) of the compact top fail its comparison with the expected line"

@@ -124,11 +124,78 @@ def compare_lists(label, reference, views, failures, limit=10):
                         f"({reference[first]} in the reference, {views[first]} in the views)")
 
 
-def compare(reference, views, design, corners):
-    failures = []
-    notes = []
+# the macro's statement that begins with keyword, without the macro's name
+def macro_statement(header, design, keyword):
+    for entry in header:
+        words = entry.split()
+        if words[:2] == [design, keyword]:
+            return words[2:]
+    return None
 
-    # abstract: header, size, class, pins in order with their shapes and layers, obstructions
+
+# lower left and upper right of a RECT or POLYGON statement
+def bounds(statement):
+    words = statement.split()[1:]
+    if words[:1] == ["MASK"]:
+        words = words[2:]
+    try:
+        values = [Decimal(word) for word in words]
+    except InvalidOperation:
+        raise ValueError(f"shape not understood: {statement}")
+    if words and len(values) % 2 == 0 and (statement.startswith("POLYGON") or len(values) == 4):
+        xs, ys = values[0::2], values[1::2]
+        return min(xs), min(ys), max(xs), max(ys)
+    raise ValueError(f"shape not understood: {statement}")
+
+
+# Each signal pin's edge and its position along it (the middle of its shapes there). Supply pins are
+# stripes over the whole block and have no edge.
+def pin_edges(path, header, pins, design, failures):
+    size = macro_statement(header, design, "SIZE")
+    if size is None or len(size) != 3 or size[1] != "BY":
+        raise ValueError(f"{path}: no SIZE of macro {design}")
+    origin = macro_statement(header, design, "ORIGIN")
+    if origin is not None and any(Decimal(value) != 0 for value in origin):
+        raise ValueError(f"{path}: ORIGIN {' '.join(origin)} is not handled")
+    width, height = Decimal(size[0]), Decimal(size[2])
+    edges = {}
+    supplies = []
+    for name, statements in pins.items():
+        if "USE POWER" in statements or "USE GROUND" in statements:
+            supplies.append(name)
+            continue
+        spans = {}
+        for statement in statements:
+            if not statement.startswith(("RECT", "POLYGON")):
+                continue
+            left, bottom, right, top = bounds(statement)
+            sides = (("west", left <= 0, bottom, top), ("east", right >= width, bottom, top),
+                     ("south", bottom <= 0, left, right), ("north", top >= height, left, right))
+            for edge, touches, low, high in sides:
+                if touches:
+                    span = spans.setdefault(edge, [low, high])
+                    span[0], span[1] = min(span[0], low), max(span[1], high)
+        if len(spans) != 1:
+            where = " and ".join(spans) if spans else "no edge"
+            failures.append(f"{path}: pin {name} touches {where} of the {width} by {height} box")
+            continue
+        edge, (low, high) = next(iter(spans.items()))
+        edges[name] = (edge, (low + high) / 2)
+    return edges, supplies, (size[0], size[2])
+
+
+# pin names of one edge from low to high coordinate, with pins at the same position reported
+def edge_order(path, edges, edge, failures):
+    placed = sorted((position, name) for name, (side, position) in edges.items() if side == edge)
+    for (position, name), (next_position, next_name) in zip(placed, placed[1:]):
+        if position == next_position:
+            failures.append(f"{path}: pins {name} and {next_name} at the same position {position} of the {edge} edge")
+    return [name for _, name in placed]
+
+
+# header, size, class, pins in order with their shapes and layers, obstructions
+def compare_abstract(reference, views, design, failures):
+    notes = []
     lef = f"{design}.lef"
     reference_header, reference_pins, reference_obstructions = read_lef(reference / lef)
     header, pins, obstructions = read_lef(views / lef)
@@ -149,6 +216,58 @@ def compare(reference, views, design, corners):
                      if statement.startswith("LAYER")})
     notes.append(f"LEF: {len(pins)} pins, {rectangles} shapes on {', '.join(layers)}, "
                  f"{len(obstructions)} obstruction statements")
+    return notes
+
+
+def compare_pin_order(reference, views, design, failures):
+    notes = []
+    lef = f"{design}.lef"
+    reference_header, reference_pins, _ = read_lef(reference / lef)
+    header, pins, _ = read_lef(views / lef)
+    compare_lists("LEF pin order", list(reference_pins), list(pins), failures)
+
+    # direction and use
+    def kind(statements):
+        return " ".join(statement for statement in statements if statement.startswith(("DIRECTION", "USE")))
+    changed = [name for name in pins if name in reference_pins and kind(pins[name]) != kind(reference_pins[name])]
+    for name in changed[:10]:
+        failures.append(f"LEF pin {name}: {kind(reference_pins[name]) or 'no direction or use'} in the reference, "
+                        f"{kind(pins[name]) or 'no direction or use'} in the views")
+    if len(changed) > 10:
+        failures.append(f"LEF: {len(changed)} pins differ in direction or use in all")
+
+    # edge of each pin and its rank along that edge
+    reference_edges, reference_supplies, reference_size = pin_edges(reference / lef, reference_header, reference_pins,
+                                                                    design, failures)
+    edges, supplies, size = pin_edges(views / lef, header, pins, design, failures)
+    compare_lists("LEF supply pins", reference_supplies, supplies, failures)
+    moved = [name for name in edges if name in reference_edges and edges[name][0] != reference_edges[name][0]]
+    for name in moved[:10]:
+        failures.append(f"LEF pin {name}: on the {reference_edges[name][0]} edge in the reference, on the "
+                        f"{edges[name][0]} edge in the views")
+    if len(moved) > 10:
+        failures.append(f"LEF: {len(moved)} pins on another edge in all")
+    counts = []
+    for edge in ("west", "east", "south", "north"):
+        reference_order = edge_order(reference / lef, reference_edges, edge, failures)
+        order = edge_order(views / lef, edges, edge, failures)
+        kept = set(reference_order) & set(order)
+        compare_lists(f"LEF {edge} edge order", [name for name in reference_order if name in kept],
+                      [name for name in order if name in kept], failures)
+        counts.append(f"{len(order)} {edge} ({len(reference_order)} in the reference)")
+    notes.append(f"LEF: {len(pins)} pins, {', '.join(counts)}, supply pins {' '.join(supplies) or 'none'}")
+    notes.append(f"LEF: size {size[0]} by {size[1]}, {reference_size[0]} by {reference_size[1]} in the reference")
+    return notes
+
+
+def compare(reference, views, design, corners, pin_order=False):
+    failures = []
+    notes = []
+
+    if pin_order:
+        notes += compare_pin_order(reference, views, design, failures)
+    else:
+        notes += compare_abstract(reference, views, design, failures)
 
     # timing views: pin names, directions and order at each corner
     for corner in corners:
@@ -174,9 +293,13 @@ def main():
     parser.add_argument("--reference", required=True, type=Path, help="folder of the views compared against")
     parser.add_argument("--views", required=True, type=Path, help="folder of the views under check")
     parser.add_argument("--corner", action="append", default=[])
+    parser.add_argument("--ports-and-pin-order", action="store_true",
+                        help="compare the LEF pins' names, directions, uses, edges and order along each edge, "
+                             "not the abstract's size, shapes and obstructions")
     arguments = parser.parse_args()
     try:
-        notes, failures = compare(arguments.reference, arguments.views, arguments.design, arguments.corner)
+        notes, failures = compare(arguments.reference, arguments.views, arguments.design, arguments.corner,
+                                  arguments.ports_and_pin_order)
     except (OSError, ValueError) as error:
         print(f"FAIL views not compared: {error}")
         sys.exit(1)
@@ -186,8 +309,13 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS views of {arguments.design} in {arguments.views}: LEF, pins and ports equal those in "
-          f"{arguments.reference}")
+    if arguments.ports_and_pin_order:
+        print(f"PASS views of {arguments.design} in {arguments.views}: netlist ports, Liberty pins and bus types, and "
+              f"the LEF pins' names, directions, uses, edges and order along each edge equal those in "
+              f"{arguments.reference} (outline and pin shapes not compared)")
+    else:
+        print(f"PASS views of {arguments.design} in {arguments.views}: LEF, pins and ports equal those in "
+              f"{arguments.reference}")
 
 
 if __name__ == "__main__":
