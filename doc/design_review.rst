@@ -423,3 +423,60 @@ plan now states the points that they raised.
        ``cells`` (the spare top synthesizes to 8,718), and spares are placed
        after synthesis.
      - The size check of ``rtu_top_spare``.
+
+Review of the release 1.4 plan
+==============================
+
+Rows C1 and C2 come from the review of the plan of release 1.4, the compact
+top in two columns of four tiles (clarkia-RTU specification, section Release
+1.4). The plan as first reviewed had both columns in R0 and 10.128 um between
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - The farthest operand wire was given as about 260 um, which holds only
+       for bits that cross column A in the centre channel. A bit that
+       crosses in the channel above the second row and must reach the far
+       end of column B runs 333 to 396 um, about 354 um when that channel
+       carries the top third of the pin bands, against about 300 um in
+       release 1.0, whose bus already arrived later than the tile's 450 ps
+       budget. Sending every bit through the middle channel needs about 596
+       tracks against 590.
+     - serious
+     - The operand bus register stays in the feeder: on the first placed
+       floorplan the bus from there met timing into every tile, and moving
+       the register toward the centre channel would not have shortened the
+       wire beyond it. Each bit reaches its pins through two or three taps
+       at the channels' mouths, each fed along its own channel, so that no
+       piece of the bus is longer than about 145 um and no channel carries
+       more than 329 of its bits.
+     - Run compact-2 (runs record, Release 1.4: the compact top): placed top
+       +55.3 ps, operand bit into ``u_tile_3`` +64.7 ps, flat timing of the
+       placed levels +121.4 ps at SS. Flat timing of the routed top with the
+       eight tiles in both modes at both corners (``make own-checks-compact``).
+   * - C2
+     - The vertical track count of the channel between the columns left out
+       column A's result collection. At the top of the first row all 557
+       shared bits and column A's 200 result bits cross, about 757 wires
+       against 650 tracks on M3, M5 and M7 in 10.128 um.
+     - medium
+     - Column A stands mirrored, so that the operand pins of all eight tiles
+       face the centre channel, 12 um wide (770 tracks), and column A's
+       results face west. Column A's first OR stage stands in the feeder and
+       its reduced bus crosses both columns in the two outer channels. The
+       centre channel holds no rows.
+     - Global route of run compact-15 and of the signed-off layout: no gcell
+       edge over capacity after the first route or any round of repair. The
+       floorplan check of the two-column arrangement (``make
+       floorplan-check-compact-final``), seen failing on eight bad
+       floorplans (``make floorplan-check-compact-bad``), and the layout
+       picture.
+

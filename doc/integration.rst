@@ -627,3 +627,95 @@ The spare top's hold repair added 5,328 buffers where 1.0's added 4,281,
 most of them in front of flops and other logic; the layout record gives the
 split, and the cause was not examined beyond the spare flops' clock
 branches (section Spare cells of the specification).
+
+Release 1.4
+===========
+
+Release 1.4 (clarkia-RTU specification, section Release 1.4) is
+``rtu_top_compact``, a hard macro of another outline with the function of
+``rtu_top_metal`` (``ID`` 0x52545503, ``COUNT_FREEZE``) and the ports of
+release 1.0. Its views are named ``rtu_top``, in the folder
+``build/handoff/rtu_top_compact`` (``make handoff-compact``), and the hand-off
+compares their netlist ports, Liberty pins, and the abstract's pin names,
+directions, edges and order along each edge with those of 1.0. The figures
+below are from the sign-off and own checks of run compact-22.
+
+=============================  ==========================  ==========================
+figure                         ``rtu_top_compact``         ``rtu_top_spare`` (1.3)
+=============================  ==========================  ==========================
+die                            306.342 x 305.640 um,       196.938 x 596.970 um,
+                               93,630 um2                  117,566 um2
+cells, taps and macros over    71.9%                       50.4% (1.0: 50.2%)
+the core
+setup at SS, hold at FF        +89.0 ps, +13.8 ps          +105.0 ps, +6.8 ps
+power (sign-off workload)      120.05 mW                   118.92 mW
+static IR drop                 1.31%                       1.31%
+placed cells                   31,228                      24,914
+hold buffers                   8,147                       5,328
+=============================  ==========================  ==========================
+
+The utilization comes from ``make top-utilization``. The same power flows in
+80% of the area through the grid of release 1.0,
+whose layers, pitches and grids over the SRAMs are unchanged, and the drop
+stays at 1.31%.
+
+A chip takes the compact top in place of a top of 1.0 to 1.3 with a new
+floorplan: its outline and the place of every pin differ, while the ports,
+their edges and their order along each edge do not, so the wiring of each
+neighbour keeps its order but not its pitch. The traversal unit's buses reach
+the west pins over about 300 um instead of about 590 um, and the hit-record
+unit finds the east pins centred about 152.8 um above the macro's lower edge.
+The chip's clock tree must be balanced to the compact top's insertion delay,
+and a tester's scan patterns need its chain lengths. The register map, the
+driver's view and the interface timing are those of release 1.3.
+
+Pins
+----
+
+The west and east edges carry the functional ports on M4 at 0.48 um, the
+north and south edges the APB and scan ports on M5. The west pins span the
+whole edge less 5 um at each end, and the east pins are centred on the middle
+channel between the rows of tiles (y 152.8 um).
+
+.. include:: generated/rtu_top_compact_pins.rst
+
+Clocks and port arrivals
+------------------------
+
+The insertion delays come from the sign-off of compact-22, and the tree from
+``make clock-tree-top CHECK_TOP=rtu_top_compact``.
+
+=======  ===================  ===================  =======================
+port     compact, SS, TT, FF  spare base of 1.3,   port register most off
+         (ps)                 SS, TT, FF (ps)      the mean, SS
+=======  ===================  ===================  =======================
+clk      383.5, 286.4, 230.0  403.7, 299.9, 240.3  18.8 ps
+pclk     127.3, 93.2, 73.4    136.3, 100.1, 78.9   \-
+=======  ===================  ===================  =======================
+
+The core tree has 176 buffers in 9 levels, as in 1.3. Its flops are clocked
+387.4 to 417.8 ps after the pin (1.3: 416.5 to 449.4 ps), and the eight tile
+clock pins, all in the centre channel, 233.2 to 244.0 ps after it (1.3: 265.8
+to 302.2 ps). A chip's tree built for 1.3 reaches the compact top 20.2 ps
+early at the slow corner and must be balanced to these figures.
+
+``make tile-port-arrival CHECK_TOP=rtu_top_compact ARRIVAL_EARLIEST=5``
+gives, from the mean clock arrival at the tiles' registers:
+
+=============  ==========================  ==========================
+tile ports     compact top                 spare base of 1.3
+=============  ==========================  ==========================
+``op_*``       latest 578.1 ps at SS,      latest 591.1 ps at SS,
+               earliest 30.0 ps at FF      earliest 5.0 ps at FF
+``rst_sync``   latest 286.4 ps at SS       latest 349.1 ps at SS
+``res_*``      buffers switch at most      buffers switch at most
+               161.1 ps after the clock    165.6 ps after the clock
+               at SS, 318.7 ps of setup    at SS, 305.8 ps of setup
+               slack beyond the pins       slack beyond the pins
+=============  ==========================  ==========================
+
+Every operand pin of every tile sees its earliest bit at least 30.0 ps after
+the tiles' mean clock at FF (``op_start`` of ``u_tile_6``; the shared bits
+arrive later), against the 5 ps that the tile alone assumes, so the tile's own
+sign-off covers these pins with 25 ps to spare. The taps put a buffer and at
+least one channel of wire between every register and every tile pin.

@@ -1425,6 +1425,186 @@ An access that the APB reset abandons is performed once or not at all, as
 for ``DEBUG``. After such a reset, a read of ``COUNT_FREEZE`` gives the
 value that every later event follows.
 
+Release 1.4
+===========
+
+Release 1.4 is a derivative top, ``rtu_top_compact``, with the function of
+release 1.3 in an outline of two columns of four tiles. It is 20% smaller than
+the top of release 1.0, whose SRAM column is half as tall as its tile column.
+Releases 1.0 to 1.3 stay as released beside it.
+
+=====================  ==================  ====================================
+sign-off name          level               function and start
+=====================  ==================  ====================================
+``rtu_top_compact``    top                 sources of release 1.3 (the patches
+                                           of 1.1 and of the metal-only change,
+                                           ``ID`` 0x52545503), synthesized and
+                                           laid out afresh at 941.176 ps on the
+                                           views of ``rtu_tile_spare``
+=====================  ==================  ====================================
+
+The tile is ``rtu_tile_spare`` unchanged. Its abstract allows only R0, so the
+compact top reads a copy that adds ``SYMMETRY X Y`` and differs in nothing
+else. Every port keeps its edge and its rank along that edge from release
+1.0, with the pins spread over the new edges. Latency, register stages,
+interface and register map are those of release 1.3.
+
+Floorplan
+---------
+
+Column A holds ``u_tile_0`` to ``u_tile_3`` and column B ``u_tile_4`` to
+``u_tile_7``, north to south. Column A is mirrored (MY), so that the operand,
+clock, reset and scan pins of all eight tiles face the centre channel between
+the columns and column A's result pins face west, toward the feeder. West of
+column A lie the feeder and the SRAM column, mirrored to face east as in
+release 1.0, and east of column B the result strip.
+
+=============================  ==============================================
+item                           size
+=============================  ==============================================
+core width                     33.25 (widest SRAM) + 2 + 36 (feeder) +
+                               97.362 + 12 (centre channel) + 97.362 + 24
+                               (result strip) = 301.974 um, 302.022 um on the
+                               site grid
+row pitch of tiles             62.64 + 10.128 = 72.768 um, 379 times the
+                               0.192 um common pitch of the M4 and M6 tracks
+                               of the tile pins
+core height                    4 x 62.64 + 5 x 10.128 = 301.2 um, 1,116 rows
+                               of 0.27 um (301.32 um)
+die                            306.342 x 305.640 um (93,630 um2), 2.16 um
+                               margin
+tiles                          column A at x 73.410 um (MY), column B at
+                               x 182.772 um (R0), rows at y 230.592, 157.824,
+                               85.056 and 12.288 um
+channels                       centre 12.0 um, between rows 10.128 um, north
+                               10.248 um, south 10.128 um
+SRAM column                    284.8 um of SRAMs 2 um apart, 296.8 um, centred
+                               on the core, ``u_tmax_store`` fourth from the
+                               north
+=============================  ==============================================
+
+The lowest row of tiles is brought onto the tracks by less than one track
+period, which the outer channels absorb. The SRAMs keep out cells within
+2 um, and every tile keeps out rows within 2 um. The centre channel has no
+rows at all, nor do the first 5 um of the channels on both sides of it
+(their mouths), so that its tracks stay free for the operand bus.
+
+The west pins (587) cross the SRAM column above the SRAMs' own layers, which
+end at M4; the SRAM grids leave M5 and M6 between their straps. Pins are
+placed as in release 1.0 and spread as follows:
+
+=======  =====  ======  ================  ===================================
+edge     pins   layer   pitch             span
+=======  =====  ======  ================  ===================================
+west     587    M4      0.48 um           the whole edge less 5 um at each
+                                          end
+east     239    M4      0.48 um           centred on the middle channel, where
+                                          the tmax update enters
+north    83     M5      whole tracks      west of column A, over the feeder
+                                          and the SRAM column
+south    41     M5      whole tracks      west of column A
+=======  =====  ======  ================  ===================================
+
+Operand bus
+-----------
+
+Each of the 557 shared operand bits must reach a pin on each of the eight
+tiles, and all eight lie in the centre channel at the same height within
+their rows. Over a tile the top has only M7, which is vertical, so a wire
+crosses a column only in a channel between rows of tiles, and the last
+segment to every tile pin runs in the centre channel. The tracks are:
+
+===============================  ========================================
+cut                              tracks
+===============================  ========================================
+centre channel, across           333 on M3, 250 on M5, 187 on M7 (770)
+channel between rows, along      281 on M2, 211 on M4, 158 on M6 (650)
+===============================  ========================================
+
+A bus that leaves the register in one tree per bit meets every bit at a
+horizontal cut through the centre channel, and the trees that repair builds
+double back along it. Each bit therefore reaches its pins through taps, one
+buffer (``BUFx6f``) at the mouth of a channel for each group of rows, which
+drives the pins of the rows beside that channel in both columns. No branch
+in the centre channel is then longer than one row (about 65 um), and a bit
+passes any cut of the centre channel at most once. A tap for all four rows
+from the middle channel was tried and reached 513 ps of slew at the far
+pins.
+
+==========  ======  ==================  ==================  ================
+bits        count   taps at channels    rows served         register beside
+==========  ======  ==================  ==================  ================
+two taps    329     1 and 3             0 and 1; 2 and 3    channel 1 or 3,
+                                                            by pin height
+three taps  228     0, 2 and 4          0; 1 and 2; 3       channel 2
+==========  ======  ==================  ==================  ================
+
+Channels are counted from 0 at the north edge to 4 at the south edge. The
+three-tap bits are every bit whose rank by pin height steps the count of
+0.41 times the rank, so that both kinds interleave along the tile edge. The
+operand registers stand in blocks of the feeder beside the channel of their
+first tap, and every other tap of a bit is fed along its own channel by an
+inverter of its own on the register's output, in a block of the feeder beside
+that channel, so that the register's output runs north and south in the
+feeder and no wire of the bus crosses a tile. The taps are kept from repair.
+Through the mouth of each channel pass:
+
+=======  ===========  ===================================  =================
+channel  taps         other buses                          total
+=======  ===========  ===================================  =================
+0        228          99 bits of column A's result bus     327
+1        329          none                                 329
+2        228          39 bits of the tmax update           267
+3        329          none                                 329
+4        228          100 bits of column A's result bus    328
+=======  ===========  ===================================  =================
+
+The operand bus register keeps its stage and stays in the feeder. From it to
+a bit's farthest pin the wire runs up to about 145 um north or south in the
+feeder to the inverter of a far tap, about 95 um along the channel to the tap
+and up to about 65 um in the centre channel, some 305 um against about 300 um
+in release 1.0, in pieces that each have a driver of their own. Moved toward
+the centre channel, the register would have shortened none of those pieces,
+and its inputs would have crossed column A. Flat timing of the placed top
+decided it (runs record, Release 1.4: the compact top).
+
+Results, tmax update and clock
+------------------------------
+
+Column A's first OR stage of result collection (``lower_record``) stands in
+the feeder beside column A's result pins, its registers in two blocks beside
+the outer channels (odd bits north, even bits south), so that its reduced bus
+crosses both columns there to the second stage and the hit registers at the
+middle of the east edge. Column B's first stage (``upper_record``) stands in
+the result strip. The tmax update enters at the middle of the east edge and
+crosses both columns in the middle channel to ``u_tmax_store``. APB stays at
+the north over the feeder and the scan ports at the south.
+
+The clock tree is built as in release 1.0, with the SRAMs hung on the
+register tree after it is built. Its eight tile clock pins all lie in the
+centre channel.
+
+Hold at the tiles' pins
+-----------------------
+
+The tile alone assumes that no operand bit arrives earlier than 5 ps after
+the mean clock of its registers at the fast corner. In the compact top every
+operand bit passes an inverter in the feeder, a wire along its channel and a
+tap, so no pin of any tile sees its earliest bit that early. The own checks
+measure the earliest arrival at every operand pin of every tile and fail a pin
+below 5 ps. The ECO stage repairs hold with 17 ps of margin in place of 8 ps,
+because flat timing with the tiles times the west input ports from a mean
+clock that the tiles' registers pull about 10 ps earlier at the fast corner.
+
+Spare cells
+-----------
+
+The compact top carries spare clusters by the rules of release 1.3: a grid of
+6 by 5 points (51 by 61 um, against 49 by 60 um in the spare top) over the
+rows where registers lie within 20 um, and pairs of clusters at the APB
+bridge, each with a flop on ``pclk``, at the registers, at the feeder's
+control and at the result collection.
+
 RTL freeze
 ==========
 

@@ -653,3 +653,44 @@ runs on the changed top its SLVT share, the spare check with the used
 spares named, the four-state check with ``ID`` 0x52545503, the scan shift of
 every chain against the chains of the base (each as long as in the base),
 flat timing and the equivalence with the patched RTL.
+
+Release 1.4
+===========
+
+Which bench the compact top runs
+--------------------------------
+
+``rtu_top_compact`` has the function of ``rtu_top_metal`` and runs its bench
+unchanged: the twelve runs of release 1.1 with ``eco/rtu_top_metal_tb.patch``
+on the sources under ``build/rtu_top_metal/src`` (``make metal-sources``),
+with its coverage and mutant draw, at 941.176 ps. Gate simulation runs the
+compact top's own routed netlist, and ``equiv`` compares that netlist with the
+synthesis of the sources of release 1.3 that ``rtu_top_metal`` is also checked
+against (``make metal-synth``).
+
+Own checks of release 1.4
+-------------------------
+
+``make own-checks-compact`` runs on the compact top:
+
+- the SLVT share;
+- the floorplan check of the two-column arrangement on the routed layout
+  (column A mirrored and column B in R0, the rows of both columns at one
+  height, every channel more than 0 and at most 12 um, the SRAMs mirrored and
+  west of column A, the pin edges of release 1.0, the routing layers, and no
+  cell or row within 2 um of a macro or in the centre channel beside a tile),
+  and the same check on eight bad copies of that layout, each of which must
+  fail with its own line (``make floorplan-check-compact-bad``);
+- the spare check with the compact top's settings and spares;
+- the four-state check with ``ID`` 0x52545503;
+- the scan shift through every chain of the top;
+- flat timing with eight spare tiles in both modes at both corners, with the
+  worst operand path into each tile;
+- the equivalence of the netlist with the sources of release 1.3;
+- the earliest operand arrival at every pin of every tile, which must be at
+  least 5 ps after the tiles' mean clock at the fast corner
+  (``make tile-port-arrival CHECK_TOP=rtu_top_compact ARRIVAL_EARLIEST=5``).
+
+``make handoff-compact`` compares the hand-off views with those of 1.0 by
+ports and pin order only, and ``make handoff-compare-bad`` sees that
+comparison fail on a copy with two adjacent west pins swapped.

@@ -514,6 +514,227 @@ sign-off are sign-off's own.
      - 0
      - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148
 
+   * - compact-1
+     - before 9c122cf
+     - rtu_top_compact, channels soft-blocked
+     - global placement
+     - -407.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - compact-2
+     - before 9c122cf
+     - channels open, operand register left to the placer
+     - global route failed
+     - +55.3 (placed)
+     - 0
+     - \-
+     - 12,294
+     - \-
+     - \-
+   * - compact-3
+     - before 9c122cf
+     - operand registers beside two channels
+     - global route
+     - \-
+     - \-
+     - \-
+     - 1,083
+     - \-
+     - \-
+   * - compact-4
+     - before 9c122cf
+     - taps at the mouths, no rows in the centre channel
+     - global route failed
+     - +105.5 (placed)
+     - \-
+     - \-
+     - 4,611
+     - \-
+     - \-
+   * - compact-5
+     - before 9c122cf
+     - single taps for 46% of the bits, result bus at the outer channels
+     - global route
+     - +99.4
+     - 0
+     - \-
+     - 35, 68 after repair
+     - \-
+     - \-
+   * - compact-6
+     - before 9c122cf
+     - single taps for 40%
+     - global route
+     - \-
+     - \-
+     - \-
+     - 3, 3 after repair
+     - \-
+     - \-
+   * - compact-7
+     - before 9c122cf
+     - all operand registers beside the outer inner channels
+     - global route
+     - +151.4
+     - 0
+     - \-
+     - 0, 1 after repair
+     - \-
+     - \-
+   * - compact-8
+     - before 9c122cf
+     - no reserve on M4 to M7
+     - global route
+     - \-
+     - \-
+     - \-
+     - 0, 1 after repair
+     - \-
+     - \-
+   * - compact-9
+     - before 9c122cf
+     - M2 reserve 0.10
+     - GDS, 285 slew misses
+     - +155.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - \-
+   * - compact-10
+     - before 9c122cf
+     - three taps in place of single taps
+     - GDS
+     - +113.3
+     - 0
+     - +8.0
+     - 247, 21 after repair
+     - 0
+     - \-
+   * - compact-11
+     - before 9c122cf
+     - first tap drives the others
+     - GDS, 156 slew misses
+     - +63.0
+     - 0
+     - +6.3
+     - 31, 13 after repair
+     - 0
+     - \-
+   * - compact-12
+     - before 9c122cf
+     - relays between the taps
+     - GDS, 11 slew misses
+     - +95.3
+     - 0
+     - +8.3
+     - 45, 33 after repair
+     - 0
+     - \-
+   * - compact-13
+     - before 9c122cf
+     - stronger first taps, slots by column
+     - GDS, 50 slew misses
+     - +54.5
+     - 0
+     - +8.3
+     - 165, 62 after repair
+     - 0
+     - \-
+   * - compact-14
+     - before 9c122cf
+     - each tap fed along its own channel
+     - GDS
+     - +116.9
+     - 0
+     - +8.8
+     - 1, 5 after repair
+     - 0
+     - \-
+   * - compact-15
+     - before 9c122cf
+     - register blocks 32 um wide
+     - GDS
+     - +100.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - \-
+   * - compact-16
+     - 9c122cf
+     - nets of the taps renamed
+     - GDS, sign-off passed but record, flat hold -3.4 ps at FF
+     - +105.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,404.8
+   * - compact-17
+     - before a0748c5
+     - hold margin 20 ps before detailed routing
+     - GDS
+     - +95.8
+     - 0
+     - +17.0
+     - 2, 1 after repair
+     - 0
+     - \-
+   * - compact-18
+     - before a0748c5
+     - hold margin 15 ps
+     - GDS
+     - +101.1
+     - 0
+     - +12.1
+     - 1, 1 after repair
+     - 0
+     - \-
+   * - compact-19
+     - before a0748c5
+     - register blocks on every other row
+     - GDS
+     - +104.4
+     - 0
+     - +9.7
+     - 0, 2 after repair
+     - 0
+     - \-
+   * - compact-20
+     - before a0748c5
+     - ECO hold margin 20 ps
+     - GDS
+     - +85.6
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - \-
+   * - compact-21
+     - before a0748c5
+     - ECO hold margin 14 ps
+     - GDS, flat hold -0.1 ps at FF
+     - +89.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - \-
+   * - compact-22
+     - a0748c5
+     - ECO hold margin 17 ps
+     - GDS, SIGNOFF PASS
+     - +89.0
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 3,525.6
+
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
 setup at the slow corner and +6.4 ps hold at the fast corner in func (+5.4 ps
@@ -540,3 +761,5 @@ Records of the runs that decided something, each under its title:
   the bench's miss in run apb and its locked fix, and the fast tile's global route.
 - Release 1.3: spare base and metal-only ECO. tile-spare-1, top-spare-1 and top-spare-2, metal-1 to metal-5,
   the patch and the layers that it changed.
+- Release 1.4: the compact top. compact-1 to compact-22: the first placed floorplan and the operand bus
+  register's place, the channel of each bus, the operand taps, the hold margin, sign-off and the hold buffers.

@@ -1,0 +1,222 @@
+============================
+Release 1.4: the compact top
+============================
+
+Release 1.4 lays out the top afresh in two columns of four spare tiles
+(clarkia-RTU specification, section Release 1.4). The runs below were made in
+the development build with ``make top-compact-grt`` and ``make
+top-compact-final``, which redo each stage whose inputs changed, on the views
+of ``rtu_tile_spare`` and the synthesis of the sources of release 1.3. Each
+run took between 20 s and 90 s from placement to GDS on eight threads.
+
+compact-1: the channels kept from placement
+============================================
+
+The first placed floorplan kept the channels between the rows of tiles and
+the centre channel under soft blockages, as release 1.0 keeps its channels.
+Global placement then had no rows near the tiles but the result strip's, and
+timing-driven placement put the operand bus's buffers there, 110 um east of
+the pins, so the bus went from the feeder to the east edge and back::
+
+    rebuffer4391  (72.9, 2.2)      rebuffer4390  (282.8, 26.0)
+    rebuffer4397  (284.4, 184.8)   rebuffer4406  (224.2, 259.9)  -> u_tile_4/op_id[15]
+    worst slack max -407.89
+
+compact-2: the first placed floorplan with open channels
+=========================================================
+
+With the channels open to placement the placed top met timing, with the
+operand bus register left where the placer put it, in the feeder (565 of its
+flops between x 41 and 118 um, 153 of them between y 160 and 180 um)::
+
+    worst slack max 55.32                     (placed top, estimated wires)
+    op_v0_y[15] into u_tile_3: arrival 768.2 ps, slack 64.7 ps
+    PASS flat rtu_top_compact func slow at 941.176 ps: setup WNS 121.4 ps ...
+      top without parasitics, tiles without parasitics, ideal clocks
+
+This decided the register's place (design review, row C1): the bus closes
+from the feeder, so the register keeps its stage and its place, and its
+inputs need not cross column A. Moving it toward the centre channel would
+not have shortened the wire beyond it, whose length is set by the span of
+the eight pins.
+
+The global route of compact-2 failed with 12,294 tracks over capacity. Bins
+of 10 um show where (H horizontal, V vertical)::
+
+    column A, channel between rows 1 and 2   H   8,048
+    centre channel beside row 2              V   1,676
+    centre channel beside row 1              V   1,177
+
+Every bit's tree crossed column A at the median of its eight pins, in the
+middle channel, together with the result bus and the tmax update, and the
+trees that repair built on the bus ran two or three times along the centre
+channel beside the inner rows. The picture of this route
+(``doc/images/rtu_top_compact_congestion_2.png``) shows both.
+
+compact-3 to compact-15: giving each bus its channel
+====================================================
+
+==========  ===========================================  ============  ============  =========
+run         change                                       overflow,     overflow      slew
+                                                         first route   after repair  misses
+==========  ===========================================  ============  ============  =========
+compact-2   first placed floorplan                       12,294        failed        \-
+compact-3   operand registers fixed beside the channels  1,083         \-            \-
+            below row 0 and above row 3; reserve 0.05
+            on M3 to M7
+compact-4   taps at the mouths, two or three a bit; no   4,611         failed        \-
+            rows in the centre channel or 5 um into the
+            channels beside it
+compact-5   one tap for all rows at the middle channel   35            68            \-
+            for 46% of the bits; result bus at the
+            outer channels
+compact-6   40% single taps, blocks 24 um wide           3             3             \-
+compact-7   all operand registers beside the channels    0             1             \-
+            below row 0 and above row 3
+compact-8   no reserve on M4 to M7                       0             1             \-
+compact-9   M2 reserve 0.10                              0             0             285
+compact-10  three taps (outer channels and the middle)   247           21            0
+            in place of single taps, 41% of the bits
+compact-11  first tap drives the others over column A    31            13            156
+compact-12  relays one channel apart, ``BUFx12f`` first  45            33            11
+            taps
+compact-13  ``BUFx16f`` first taps, slots by column      165           62            50
+compact-14  each far tap fed along its own channel by    1             5             0
+            an inverter of its own in the feeder
+compact-15  register and inverter blocks 32 um wide      0             0             0
+==========  ===========================================  ============  ============  =========
+
+compact-3 fixed the operand registers in two blocks of the feeder, beside
+the channels below row 0 and above row 3, by the height of each bit's pins.
+The middle channel cleared, and what was left lay at the channels' mouths
+and in the centre channel beside row 2 (191 tracks), where repair's trees
+still doubled back. compact-4 gave every bit its taps, so that the centre
+channel cleared, but the mouths of the two channels that carried most taps
+(404 each) and the middle channel, which still carried the result bus, did
+not.
+
+A single tap for all four rows (compact-5 to compact-9) routed with no edge
+over capacity once the bus registers stood beside the channels below row 0
+and above row 3 and M2's reserve was 0.10 (compact-9), but its far pins saw
+up to 513 ps of slew against the tile's 320 ps::
+
+    u_tile_4/op_org_y[31]                 319.72  513.49 -193.78 (VIOLATED)
+
+The three-tap bits that replaced them (compact-10) needed their far taps fed
+from the register 145 um away. Repair put its repeaters for those wires
+among the taps of the middle channel, and 351 of its nets crossed that
+channel's mouth. Driving the far taps from the first tap over column A
+(compact-11), then through relays one channel apart (compact-12, compact-13),
+moved the crowding into the tap blocks at the other mouths and left slew
+misses at the relays. compact-14 feeds every far tap along its own channel
+from an inverter of its own on the register's output, in the feeder beside
+that channel, so that the operand bus crosses no tile and each channel
+carries only its own taps' inputs. The last edges over capacity lay in the
+dense register blocks of the feeder (capacity 16 to 22 against 27 to 34
+elsewhere), and blocks 32 um wide in place of 24 (compact-15) cleared them::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          9104179       1480300           16.26%             0 /  0 /  0
+
+No edge is over capacity after the first route or after any round of repair
+that follows it (no GRT-9010 line, and no report of a congested edge after
+repair). The ECO stage found::
+
+    mode   corner   setup before    setup after    hold before     hold after
+    func   slow         100.2 ps       100.2 ps        27.9 ps        29.6 ps
+    func   fast         252.9 ps       252.9 ps         7.5 ps         8.7 ps
+    limit violations         0 before, 0 after
+
+compact-16: names of the bus's nets
+===================================
+
+compact-15's first sign-off stopped in the netlist and parasitics checks: each
+tap's output net had the tap's own name, so the Verilog reader found a cell
+and a wire of one name and the SPEF reader took the net's nodes for the cell's
+pins (1,342 nets without parasitics). The nets were renamed
+(``operand_bus_c<k>_<bit>``), and the layout is otherwise that of compact-15.
+Its sign-off passed every check but the record, which had no row yet
+(setup +105.1 ps at SS, hold +7.3 ps at FF, ``frozen`` 2 of 2 with ``ports``
+and ``pin_order`` against 1.0's DEF). The own checks then failed in flat
+timing at the fast corner in func::
+
+    FAIL flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.7 ps TNS 0.0 ps (0 ends),
+      hold WNS -3.4 ps TNS -57.8 ps (50 ends), 8 tiles, top extracted, tiles extracted, propagated clocks
+    u_feeder.tri_v2_x_port_reg[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  255.5  252.0   -3.4 (VIOLATED)
+
+All 50 ends are west input ports into their port registers. Their budgets
+count from the mean clock arrival at the registers, and flat timing takes
+that mean over the tiles' registers too, which are clocked about 10 ps
+earlier at the fast corner than the top's own; sign-off of the top alone
+gave the same paths +7.3 ps.
+
+compact-17 to compact-22: hold margin
+=====================================
+
+==========  =========================================  ============  ============  ==========  ==========
+run         change                                     overflow,     overflow      hold at FF  flat hold
+                                                       first route   after repair  (flow)      at FF
+==========  =========================================  ============  ============  ==========  ==========
+compact-17  hold margin of the flow's repairs 20 ps    2             1             +17.0 ps    \-
+compact-18  15 ps                                      1             1             +12.1 ps    \-
+compact-19  bus blocks on every other row              0             2             +9.7 ps     \-
+compact-20  repairs at 10 ps, ECO stage at 20 ps       0             0             +19.9 ps    \-
+compact-21  ECO stage at 14 ps                         0             0             +12.3 ps    -0.1 ps
+compact-22  ECO stage at 17 ps                         0             0             +15.4 ps    +2.8 ps
+==========  =========================================  ============  ============  ==========  ==========
+
+A larger margin in the repairs before detailed routing added hold buffers in
+the feeder's register blocks and put the global route one track over there
+again. The ECO stage on the routed layout places only the buffers that it
+adds and reroutes their nets incrementally; its reroute ended with no
+overflow at every margin. At 20 ps it added 2,392 cells, at 17 ps 1,644
+(compact-22), most of them on scan links, which have the least hold slack in
+shift mode.
+
+compact-22 passed sign-off::
+
+    SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: bench_kilotest_cycles=1249 bench_latency_cycles=55 synth_cells=8775 die_area_um2=93630
+      core_area_um2=80380 cell_area_um2=3525.6 wire_length_um=8.4086e+05 power_mw=120.05
+      period_ns=0.94118 setup_slack_ns=0.08904 hold_slack_ns=0.013774
+
+and every own check (``make own-checks-compact``, 14 min 4 s)::
+
+    PASS flat rtu_top_compact func slow at 941.176 ps: setup WNS 33.5 ps ..., hold WNS 24.2 ps
+    PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.5 ps ..., hold WNS 2.8 ps
+    PASS flat rtu_top_compact shift slow at 10000.000 ps: setup WNS 485.0 ps ..., hold WNS 24.8 ps
+    PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps
+    op_*       4464 first cells: latest  578.1 ps after the mean (u_tile_0/input236/A), ...   (SS)
+    u_tile_6    558 op_* pins: earliest   30.0 ps after the mean (u_tile_6/op_start), 0 below 5.0 ps   (FF)
+    rtu_top: EQUIVALENT (exit 0) in 3.4 s, build/rtu_top_compact/final.v
+    SPARE CHECK PASS
+    top floorplan: PASS
+
+The latest operand bit reaches a tile 578.1 ps after the tiles' mean clock
+at SS (591.1 ps in release 1.3), and the worst operand path into a tile has
+186.8 ps of setup slack in flat timing.
+
+Hold buffers
+------------
+
+``checks/hold_buffer_paths.tcl`` counts the hold buffers of each routed top by
+where their fan-out leads:
+
+=============================  ========  =============  ==============
+fan-out leads to               1.0       spare top 1.3  compact-22
+=============================  ========  =============  ==============
+SRAM input                     2,373     2,396          2,277
+SRAM input and logic           356       286            341
+flop D                         903       1,472          1,825
+logic input                    526       823            1,365
+scan input (SI)                123       143            1,678
+logic and scan input           \-        10             8
+output port                    \-        198            653
+in all                         4,281     5,328          8,147
+=============================  ========  =============  ==============
+
+Against 1.3 the compact top adds 1,535 on scan links, from the ECO stage's
+17 ps margin; 455 on the hit record's output ports, whose registers at the
+middle of the east edge are clocked 41.7 ps before the ports' reference clock
+at FF (34.1 ps in 1.3), so each bit needs three buffers where 1.3's needs one;
+and 895 in front of flops and other logic, whose cause was not examined.

@@ -116,6 +116,49 @@ clusters of the top in red.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass (tile 30/30 and 19/20, top 28/30 and 15/20) | pass (28/30 and 15/20, the survivors of 1.1) | clean-8 |
 | sign-off | SIGNOFF PASS | PASS, `--release` PASS on both | PASS, `--release` PASS | clean-8 |
 
+Release 1.4 is laid out and signed off in the development build but not yet named: the clean run of
+`make signoff` with all nine configurations, the `--release` run and the hand-off from one fresh clone are still
+to be made. It is a derivative top, `rtu_top_compact`, with the function of 1.3 (the sources with both patches,
+synthesized afresh), the spare tile of 1.3 unchanged and the ports of 1.0, in two columns of four tiles: column A
+mirrored so that the operand, clock, reset and scan pins of all eight tiles face the 12 um channel between the
+columns (specification, section Release 1.4). Each operand bit reaches its pins through two or three buffers
+at the mouths of the channels between the rows of tiles, each fed along its own channel, so that no channel
+carries more than 329 of the bus's wires and the global route has no edge over capacity. The figures are those
+of run compact-22 at commit a0748c5 (runs record Release 1.4: the compact top); SIGNOFF PASS with 30 checks
+passed and the own checks (`make own-checks-compact`) passed on that layout.
+
+![rtu_top_compact after routing](doc/images/rtu_top_compact.png)
+
+The picture shows the routed `rtu_top_compact` of run compact-22, drawn by `make pictures`, at the scale of the
+1.0 top above: the SRAM column on the west, the feeder, column A (`u_tile_0` to `u_tile_3`, mirrored) and column
+B (`u_tile_4` to `u_tile_7`), and the spare clusters in red. `doc/images/rtu_top_compact_congestion_2.png`
+shows the global route of the first placed floorplan (run compact-2) with its gcell edges over capacity.
+
+| target | limit | `rtu_top_compact` (development, compact-22) | `rtu_top` (1.0) / `rtu_top_spare` (1.3) |
+|---|---|---|---|
+| die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,570 um2 (196.94 x 596.97 um) |
+| cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% |
+| setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps |
+| hold at FF | no negative slack | +13.8 ps | 1.3: +6.8 ps |
+| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +2.8 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps |
+| earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps |
+| core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps |
+| static IR drop | 2% | 1.31% | 1.3: 1.31% |
+| power (sign-off's workload) | | 120.05 mW | 1.3: 118.92 mW |
+| placed cells | | 31,228 (8,147 hold buffers) | 1.3: 24,914 (5,328) |
+| global route overflow | none after every round of repair | 0 | 0 |
+| ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass (28/30 and 15/20) | |
+| sign-off | SIGNOFF PASS | PASS (30 passed), `--release` not yet run | |
+
+What is open in release 1.4: the clean run, the `--release` run and the hand-off from one fresh clone at one
+commit, and with them the release notes' section. The compact top's hold repair added 8,147 buffers against
+1.3's 5,328: 1,535 more on scan links from the ECO stage's 17 ps hold margin, which flat timing of the west
+input ports needs, 455 more on the hit record's outputs, whose registers are clocked 41.7 ps before the ports'
+reference at FF, and 895 more in front of flops and logic, whose cause was not examined. The flat hold margin
+at FF is thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps shorter than 1.3's at
+SS. CI was not run after these commits.
+
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
 remove. A change in which all four counters took `freeze` one core edge late would pass the bench, which sees
@@ -167,10 +210,12 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 
 | command | what it does |
 |---|---|
-| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top, on both fast levels (with the read-back of the fast bench's period and reset length) and on the metal-only change of 1.3, coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
-| `make signoff` | the prerequisites and the copies of the patched sources, the layouts of 1.0, then three chains two at a time, each level's full sign-off after its layout: 1.0 and the functional ECO of release 1.1 (with its repair check), both levels of the 1.125 GHz grade, and the spare base of release 1.3 with its metal-only change; each chain ends with the project's own checks on its tops |
+| `make ci` (or `.ci/run`) | the test command: model tests, `signoff run --only lock,design,bench` on both levels, on the 1.1 top, on both fast levels (with the read-back of the fast bench's period and reset length) and on the metal-only change of 1.3, `signoff run --only lock,design` on the compact top of 1.4, coverage and mutants of the tile and of the 1.1 top, the tile through global placement with its placement check, the equivalence proof of the placed tile, `signoff run --early` on both levels and on the fast tile, and the floorplan checks |
+| `make signoff` | the prerequisites and the copies of the patched sources, the layouts of 1.0, then three chains two at a time, each level's full sign-off after its layout: 1.0 and the functional ECO of release 1.1 (with its repair check), both levels of the 1.125 GHz grade, and the spare base of release 1.3 with its metal-only change followed by the compact top of 1.4; each chain ends with the project's own checks on its tops |
 | `make tile-spare-final tile-spare-views`, `make top-spare-final`, `make metal-final` | the spare tile and top of release 1.3 stage by stage under `build/rtu_tile_spare` and `build/rtu_top_spare`, and the metal-only change on the routed spare top under `build/rtu_top_metal` (`make metal-patch` designs it, `make metal-eco` applies it) |
 | `make metal-sources`, `make metal-bench`, `make metal-mutants`, `make metal-synth` | the sources of the metal-only change (the patches of 1.1, then `eco/rtu_top_metal_rtl.patch` and `eco/rtu_top_metal_tb.patch`), its testbench, its coverage and mutants, and the synthesis that its equivalence is checked against |
+| `make top-compact-final`, `make own-checks-compact`, `make handoff-compact` | the compact top of release 1.4 stage by stage under `build/rtu_top_compact` on the spare tile's views and the synthesis of the sources of 1.3, its own checks (with `make floorplan-check-compact-bad`, `make tile-port-arrival CHECK_TOP=rtu_top_compact ARRIVAL_EARLIEST=5`), and its hand-off views compared with 1.0's by ports and pin order (with `make handoff-compare-bad`) |
+| `make top-utilization`, `make compact-design` | cells, taps and macros over the core of the tops of 1.0, 1.3 and 1.4, and the compact top's configuration and design checks (CI) |
 | `make own-checks-spare`, `make own-checks-metal` | the own checks of the spare base (with `make spare-check-tile spare-check-top spare-check-bad`) and of the metal-only change (with `make metal-layers metal-layers-bad`, the layers that it changed) |
 | `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
 | `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the bench's 38-cycle reset and its CTRL write of run `apb` on a falling `pclk` edge, the two locked patches of the grade), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
@@ -179,7 +224,7 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make tile-final tile-views`, `make top-final`, `make cull-final` | each level and the 1.1 ECO stage by stage under `build/`, a stage redone only when its inputs' content changes |
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
-| `make handoff` | the hand-off views of both levels, of the 1.1 top, of both fast levels and of the three levels of 1.3 from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of every later level compared with 1.0's and the hand-off SPEF with sign-off's |
+| `make handoff` | the hand-off views of both levels, of the 1.1 top, of both fast levels, of the three levels of 1.3 and of the compact top of 1.4 from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of every later level compared with 1.0's (those of the compact top by ports and pin order) and the hand-off SPEF with sign-off's |
 | `make pictures`, `make cell-accounting`, `make hold-paths` | the layout pictures in `doc/images/`, the placed cells by class, and where the hold buffers lead |
 | `make scan-enable-arrival`, `make clock-tree-top` | the arrival of `scan_en` at every scan enable pin, and the top's clock tree by level |
 | `make prerequisites` | every command and Python module that `make signoff` needs |
