@@ -20,6 +20,7 @@ NAME_RULES = [
     ('clock tree', re.compile(r'^(clkbuf_|clkload|clkinv_|clkgate_|cts_)|_clock_buffer$')),
     ('scan', re.compile(r'^(scan_en_(root|leaf|column|row|spine)|scan_(in|out)_buffer_)')),
     ('hold buffers', re.compile(r'^hold\d+$')),
+    ('operand bus taps', re.compile(r'^operand_(tap|inverter)_c\d+_')),
     ('repeaters and resizing', re.compile(
         r'^(rebuffer|split|load_slew|wire|max_cap|max_length|fanout|input|output|place)\d+$')),
     ('logic rebuilt by repair', re.compile(r'^remap\d+$')),
@@ -30,7 +31,8 @@ MASTER_RULES = [
     ('tie cells', re.compile(r'^TIE(HI|LO)')),
 ]
 CLASSES = ['logic', 'flops', 'clock gates', 'tie cells', 'logic rebuilt by repair', 'clock tree', 'scan',
-           'repeaters and resizing', 'hold buffers', 'spare cells', 'tap cells', 'fill and decap', 'macros', 'others']
+           'repeaters and resizing', 'hold buffers', 'operand bus taps', 'spare cells', 'tap cells', 'fill and decap',
+           'macros', 'others']
 
 
 def read_lefs(paths):
