@@ -1539,9 +1539,9 @@ two taps    329     1 and 3             0 and 1; 2 and 3    channel 1 or 3,
 three taps  228     0, 2 and 4          0; 1 and 2; 3       channel 2
 ==========  ======  ==================  ==================  ================
 
-Channels are counted from 0 at the north edge to 4 at the south edge. The
-three-tap bits are every bit whose rank by pin height steps the count of
-0.41 times the rank, so that both kinds interleave along the tile edge. The
+Channels are counted from 0 at the north edge to 4 at the south edge. With
+the bits sorted by pin height, bit r has three taps when floor(0.41 (r + 1))
+exceeds floor(0.41 r), so that both kinds interleave along the tile edge. The
 operand registers stand in blocks of the feeder beside the channel of their
 first tap, and every other tap of a bit is fed along its own channel by an
 inverter of its own on the register's output, in a block of the feeder beside
