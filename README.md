@@ -157,7 +157,8 @@ commit, and with them the release notes' section. The compact top's hold repair 
 input ports needs, 455 more on the hit record's outputs, whose registers are clocked 41.7 ps before the ports'
 reference at FF, and 895 more in front of flops and logic, whose cause was not examined. The flat hold margin
 at FF is thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps shorter than 1.3's at
-SS. CI was not run after these commits.
+SS. CI (`.ci/run`, fresh clone, empty home folder) passed its 14 steps in 16 min 36 s at 40e06e1; the
+commits after it add the cell accounting's class of operand taps and reword the specification.
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
