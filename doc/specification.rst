@@ -1603,7 +1603,8 @@ The compact top carries spare clusters by the rules of release 1.3: a grid of
 6 by 5 points (51 by 61 um, against 49 by 60 um in the spare top) over the
 rows where registers lie within 20 um, and pairs of clusters at the APB
 bridge, each with a flop on ``pclk``, at the registers, at the feeder's
-control and at the result collection.
+control and at the result collection. The compact top holds 22 clusters, 14
+on the grid and 8 in the zones, 376 cells with the two ``pclk`` flops.
 
 RTL freeze
 ==========

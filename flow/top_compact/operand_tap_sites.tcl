@@ -17,7 +17,7 @@ for {set index 0} {$index < $rows_of_tiles} {incr index} {
 }
 lappend edges [$core yMin]
 
-# cells by channel, and the slot pitch
+# taps by channel in the order of their bits, and their pitch
 set cells [dict create]
 set pitch 0
 foreach inst [$block getInsts] {
