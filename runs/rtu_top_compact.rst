@@ -220,3 +220,20 @@ Against 1.3 the compact top adds 1,535 on scan links, from the ECO stage's
 middle of the east edge are clocked 41.7 ps before the ports' reference clock
 at FF (34.1 ps in 1.3), so each bit needs three buffers where 1.3's needs one;
 and 895 in front of flops and other logic, whose cause was not examined.
+
+check-10: the compact top from a fresh clone
+============================================
+
+At commit 40e06e1, a fresh clone with an empty home folder and an empty
+``build/`` built the layouts of release 1.0, the spare tile and its views,
+the synthesis of the sources of 1.3 and the compact top, signed off
+``rtu_tile_spare`` and ``rtu_top_compact`` and ran ``make own-checks-compact``,
+in 45 min 44 s with exit 0 (not the full ``make signoff``, which is left to
+the clean run of the release)::
+
+    SIGNOFF PASS rtu_tile_spare: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The compact top's final DEF is byte for byte that of compact-22, and those of
+``rtu_tile``, ``rtu_top`` and ``rtu_tile_spare`` are those of clean-8. The own
+checks gave the figures of compact-22.

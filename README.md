@@ -125,7 +125,9 @@ columns (specification, section Release 1.4). Each operand bit reaches its pins 
 at the mouths of the channels between the rows of tiles, each fed along its own channel, so that no channel
 carries more than 329 of the bus's wires and the global route has no edge over capacity. The figures are those
 of run compact-22 at commit a0748c5 (runs record Release 1.4: the compact top); SIGNOFF PASS with 30 checks
-passed and the own checks (`make own-checks-compact`) passed on that layout.
+passed and the own checks (`make own-checks-compact`) passed on that layout. A fresh clone at 40e06e1 with an
+empty home folder and an empty `build/` rebuilt the compact top byte for byte, signed it off and passed its own
+checks (check-10, 45 min 44 s), with the layouts of 1.0 and of the spare tile equal to clean-8's.
 
 ![rtu_top_compact after routing](doc/images/rtu_top_compact.png)
 
