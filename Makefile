@@ -192,6 +192,33 @@ hold-paths:
 	  checks/hold_buffer_paths.tcl > $(CHECKS_BUILD)/hold_paths_top.log 2>&1
 	grep -E '^( +[0-9]|hold|FAIL)' $(CHECKS_BUILD)/hold_paths_top.log
 
+# Why the compact top of 1.4 takes more hold buffers than the tops of 1.0 and 1.3: where the buffers of the
+# routed tops lead, before (route) and after the ECO stage, with inverters passed; and for each SRAM, the skew
+# between its clock and the registers that launch into it at FF, their distance, and its hold buffers. Reads the
+# signed-off layouts and parasitics, so each top's sign-off comes first. A report, not a check.
+HOLD_CAUSE_TOPS := rtu_top:$(TOP_BUILD):$(TILE_LEF):$(TILE_VIEWS)/rtu_tile_fast.lib \
+  rtu_top_spare:$(TOP_SPARE_BUILD):$(CHECK_SPARE_TILE_LEF):$(TILE_SPARE_VIEWS)/rtu_tile_fast.lib \
+  rtu_top_compact:$(TOP_COMPACT_BUILD):$(TOP_COMPACT_TILE_LEF):$(TILE_SPARE_VIEWS)/rtu_tile_fast.lib
+.PHONY: hold-causes
+hold-causes:
+	mkdir -p $(CHECKS_BUILD)
+	set -e; for entry in $(HOLD_CAUSE_TOPS); do \
+	  set -- $$(echo $$entry | tr ':' ' '); \
+	  for stage in route final; do \
+	    HOLD_PATHS_INVERTERS=1 MACRO_LEFS="$(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $$3" \
+	      DEF_FILE=$$2/$$stage.def openroad -exit -threads 1 checks/hold_buffer_paths.tcl \
+	      > $(CHECKS_BUILD)/hold_causes_$$1_$$stage.log 2>&1 || { tail -5 $(CHECKS_BUILD)/hold_causes_$$1_$$stage.log; exit 1; }; \
+	    grep -E '^( +[0-9]|hold|FAIL)' $(CHECKS_BUILD)/hold_causes_$$1_$$stage.log; \
+	  done; \
+	  SRAM_HOLD_DEF=build/signoff/$$1/layout/final.def SRAM_HOLD_SPEF=build/signoff/$$1/parasitics/FF.spef \
+	    SRAM_HOLD_SDC=constraints/rtu_top.sdc SRAM_HOLD_LIMITS=signoff/$$1.limits.toml SRAM_HOLD_TILE_LEF=$$3 \
+	    SRAM_HOLD_TILE_LIB=$$4 SRAM_HOLD_REPORT=$(CHECKS_BUILD)/sram_input_hold_$$1.rpt \
+	    openroad -no_init -no_splash -threads 1 -exit checks/sram_input_hold.tcl \
+	    > $(CHECKS_BUILD)/sram_input_hold_$$1.log 2>&1 || { tail -5 $(CHECKS_BUILD)/sram_input_hold_$$1.log; exit 1; }; \
+	  grep -q '^report written' $(CHECKS_BUILD)/sram_input_hold_$$1.log || { tail -5 $(CHECKS_BUILD)/sram_input_hold_$$1.log; exit 1; }; \
+	  cat $(CHECKS_BUILD)/sram_input_hold_$$1.rpt; \
+	done
+
 # pictures for the documents, from the layouts as they stand
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 pictures:

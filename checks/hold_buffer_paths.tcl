@@ -1,7 +1,8 @@
 # Where the hold buffers of a routed layout lead: each hold buffer's fan-out is followed through buffers and
 # other hold buffers to the first pin that is not a buffer's, and the buffer is counted by the kinds of pin
 # found there (an SRAM's or a tile's input, a flop's D or SI, any other cell's input). A buffer whose fan-out
-# ends on more than one kind is counted under all of them, joined by '+'.
+# ends on more than one kind is counted under all of them, joined by '+'. With HOLD_PATHS_INVERTERS=1 the walk also
+# passes through inverters, so that a buffer in front of an inverter that drives an SRAM counts as the SRAM's.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -12,9 +13,11 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
+set passed [expr {[info exists ::env(HOLD_PATHS_INVERTERS)] && $::env(HOLD_PATHS_INVERTERS) eq "1" ? \
+  {^(BUF|HB|INV)} : {^(BUF|HB)}}]
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[regexp {^hold\d+$} [$inst getName]] || [regexp {^(BUF|HB)} $master]}]
+  return [expr {[regexp {^hold\d+$} [$inst getName]] || [regexp $::passed $master]}]
 }
 
 proc pin_kind {iterm} {
@@ -80,7 +83,7 @@ if {$total == 0} {
   puts "FAIL no hold buffer (hold<n>) in $::env(DEF_FILE)"
   exit 1
 }
-puts "hold buffers of $::env(DEF_FILE) by where their fan-out leads"
+puts "hold buffers of $::env(DEF_FILE) by where their fan-out leads[expr {$passed eq {^(BUF|HB)} ? {} : { (through inverters)}}]"
 foreach key [lsort [array names count]] {
   puts [format "%7d  %s" $count($key) $key]
 }
