@@ -193,7 +193,7 @@ hold-paths:
 	grep -E '^( +[0-9]|hold|FAIL)' $(CHECKS_BUILD)/hold_paths_top.log
 
 # Why the compact top of 1.4 takes more hold buffers than the tops of 1.0 and 1.3: where the buffers of the
-# routed tops lead, before (route) and after the ECO stage, with inverters passed; and for each SRAM, the skew
+# routed tops lead after the clock tree (cts), after routing (route) and after the ECO stage (final), with inverters passed; and for each SRAM, the skew
 # between its clock and the registers that launch into it at FF, their distance, and its hold buffers. Reads the
 # signed-off layouts and parasitics, so each top's sign-off comes first. A report, not a check.
 HOLD_CAUSE_TOPS := rtu_top:$(TOP_BUILD):$(TILE_LEF):$(TILE_VIEWS)/rtu_tile_fast.lib \
@@ -204,7 +204,7 @@ hold-causes:
 	mkdir -p $(CHECKS_BUILD)
 	set -e; for entry in $(HOLD_CAUSE_TOPS); do \
 	  set -- $$(echo $$entry | tr ':' ' '); \
-	  for stage in route final; do \
+	  for stage in cts route final; do \
 	    HOLD_PATHS_INVERTERS=1 MACRO_LEFS="$(foreach memory,$(CHECK_MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $$3" \
 	      DEF_FILE=$$2/$$stage.def openroad -exit -threads 1 checks/hold_buffer_paths.tcl \
 	      > $(CHECKS_BUILD)/hold_causes_$$1_$$stage.log 2>&1 || { tail -5 $(CHECKS_BUILD)/hold_causes_$$1_$$stage.log; exit 1; }; \
