@@ -654,7 +654,10 @@ placed cells                   31,228                      24,914
 hold buffers                   8,147                       5,328
 =============================  ==========================  ==========================
 
-The utilization comes from ``make top-utilization``. The same power flows in
+The hold buffers lead to the SRAMs' inputs (3,889, against 3,038 in 1.3),
+flops, scan links and the hit record's output ports; the specification,
+section Release 1.4, gives the causes of their rise. The utilization comes
+from ``make top-utilization``. The same power flows in
 80% of the area through the grid of release 1.0,
 whose layers, pitches and grids over the SRAMs are unchanged, and the drop
 stays at 1.31%.

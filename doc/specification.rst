@@ -1596,6 +1596,18 @@ below 5 ps. The ECO stage repairs hold with 17 ps of margin in place of 8 ps,
 because flat timing with the tiles times the west input ports from a mean
 clock that the tiles' registers pull about 10 ps earlier at the fast corner.
 
+The hold repairs of the compact top add 8,147 buffers, against 4,281 in
+release 1.0 and 5,328 in release 1.3 (``make hold-causes``, run compact-22;
+the class table is in the layout record of release 1.4). Against 1.3 they
+lead to scan inputs 1,543 more times, 1,483 of them from the ECO stage's
+larger margin; to the hit record's output ports 455 more, because their
+registers at the middle of the east edge are clocked 41.7 ps before the
+ports' reference clock at FF; to flops' D pins 353 more; and to the SRAMs'
+inputs and the logic on their nets 468 more, of which ``u_tri_store_3``,
+whose clock comes 7.9 ps later against its launching registers than in 1.3,
+takes 425. The rest of the SRAMs' rise is not explained by their final skew
+or wire.
+
 Spare cells
 -----------
 

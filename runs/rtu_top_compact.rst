@@ -199,27 +199,64 @@ at SS (591.1 ps in release 1.3), and the worst operand path into a tile has
 Hold buffers
 ------------
 
-``checks/hold_buffer_paths.tcl`` counts the hold buffers of each routed top by
-where their fan-out leads:
+``make hold-causes`` (commit 7914eba, on the development layouts of 1.0,
+top-spare-2 and compact-22, whose final DEFs equal clean-8's and check-10's)
+counts the hold
+buffers of each top by where their fan-out leads, passing buffers, other hold
+buffers and inverters, after the clock tree (cts), after routing (route) and
+after the ECO stage (final):
 
-=============================  ========  =============  ==============
-fan-out leads to               1.0       spare top 1.3  compact-22
-=============================  ========  =============  ==============
-SRAM input                     2,373     2,396          2,277
-SRAM input and logic           356       286            341
-flop D                         903       1,472          1,825
-logic input                    526       823            1,365
-scan input (SI)                123       143            1,678
-logic and scan input           \-        10             8
-output port                    \-        198            653
-in all                         4,281     5,328          8,147
-=============================  ========  =============  ==============
+=============================  ======  ======  ======  ======  ======
+fan-out leads to               1.0     1.3     1.4     1.4     1.4
+                               final   final   cts     route   final
+=============================  ======  ======  ======  ======  ======
+SRAM input                     2,373   2,396   2,060   2,277   2,277
+SRAM input and logic           634     576     1,342   1,556   1,556
+logic input                    248     543     115     149     150
+flop D                         903     1,472   972     1,665   1,825
+scan input (SI)                123     143     133     203     1,686
+output port                    \-      198     \-      653     653
+in all                         4,281   5,328   4,622   6,503   8,147
+=============================  ======  ======  ======  ======  ======
 
-Against 1.3 the compact top adds 1,535 on scan links, from the ECO stage's
-17 ps margin; 455 on the hit record's output ports, whose registers at the
-middle of the east edge are clocked 41.7 ps before the ports' reference clock
-at FF (34.1 ps in 1.3), so each bit needs three buffers where 1.3's needs one;
-and 895 in front of flops and other logic, whose cause was not examined.
+(SRAM input and logic includes 10 buffers of 1.3 that also lead to a scan
+input; scan input includes 7 and 8 of 1.4 that also lead to logic.) Against
+1.3 the compact top adds:
+
+- 1,543 on scan links, 1,483 of them in the ECO stage, whose hold margin is
+  17 ps in place of 8 ps for the flat hold of the west input ports;
+- 455 on the hit record's output ports, whose registers at the middle of the
+  east edge are clocked 41.7 ps before the ports' reference clock at FF (34.1
+  ps in 1.3), so each bit needs three buffers where 1.3's needs one;
+- 353 in front of flops' D pins, 160 of them in the ECO stage;
+- 468 on the SRAMs' inputs and the logic on their nets.
+
+For each SRAM the report gives the skew at FF between its clock and the
+registers that launch into it, and the hold buffers before its inputs
+(3,889 against 3,038 in 1.3 and 3,076 in 1.0):
+
+=======================  ===============  ===============  =========  =========
+SRAM                     skew 1.3 (ps)    skew 1.4 (ps)    hold 1.3   hold 1.4
+=======================  ===============  ===============  =========  =========
+``u_ray_store``          8.9              3.1              1,268      1,394
+``u_tmax_store``         11.5             11.7             241        282
+``u_tri_store_0``        4.8              3.0              287        379
+``u_tri_store_1``        5.4              3.8              284        392
+``u_tri_store_2``        -6.6             4.8              413        371
+``u_tri_store_3``        1.0              8.9              241        666
+``u_tri_store_4``        -1.5             3.2              304        405
+=======================  ===============  ===============  =========  =========
+
+``u_tri_store_3``, whose clock comes 7.9 ps later against its registers than
+in 1.3, takes 425 more. The other SRAMs take 10 to 38% more with skews
+below 1.3's or within 0.2 ps of them, except ``u_tri_store_2`` (fewer,
+although its skew rose by 11.4 ps) and ``u_tri_store_4`` (skew up 4.7 ps). The registers that launch
+into the SRAMs stand 5.0 to 28.3 um from their pins in the compact top and
+19.9 to 66.3 um in 1.3, which by estimate changes the wire delay at FF by
+less than one buffer's delay. So the final skew and wire explain ``u_tri_store_3`` and not the
+rest; most of the rise is already there after the repair that follows the
+clock tree (SRAM classes 3,402 against 2,694 in 1.3), which times the tree
+before routing, and that repair's view of the skew was not traced further.
 
 check-10: the compact top from a fresh clone
 ============================================

@@ -155,9 +155,11 @@ shows the global route of the first placed floorplan (run compact-2) with its gc
 
 What is open in release 1.4: the clean run, the `--release` run and the hand-off from one fresh clone at one
 commit, and with them the release notes' section. The compact top's hold repair added 8,147 buffers against
-1.3's 5,328: 1,535 more on scan links from the ECO stage's 17 ps hold margin, which flat timing of the west
-input ports needs, 455 more on the hit record's outputs, whose registers are clocked 41.7 ps before the ports'
-reference at FF, and 895 more in front of flops and logic, whose cause was not examined. The flat hold margin
+1.3's 5,328 (`make hold-causes`): 1,543 more on scan links, 1,483 of them from the ECO stage's 17 ps hold
+margin, which flat timing of the west input ports needs; 455 more on the hit record's outputs, whose registers
+are clocked 41.7 ps before the ports' reference at FF; 353 more in front of flops; and 468 more on the SRAMs'
+inputs and the logic on their nets, of which 425 at `u_tri_store_3`, whose clock comes 7.9 ps later against its
+launching registers than in 1.3. The rest of the SRAMs' rise is not explained by their final skew or wire. The flat hold margin
 at FF is thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps shorter than 1.3's at
 SS. CI (`.ci/run`, fresh clone, empty home folder) passed its 14 steps in 16 min 36 s at 40e06e1; the
 commits after it add the cell accounting's class of operand taps and reword the specification.
@@ -228,7 +230,7 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make cull-sources`, `make cull-bench`, `make cull-mutants` | the patched copy of `rtl/` and `tb/` for 1.1, its testbench, and its coverage and mutants |
 | `make own-checks`, `make own-checks-cull` | the project's own checks on the 1.0 top with the tile, and on the 1.1 top |
 | `make handoff` | the hand-off views of both levels, of the 1.1 top, of both fast levels, of the three levels of 1.3 and of the compact top of 1.4 from the final databases, each read back by the tool that uses it, with the LEF, pins and ports of every later level compared with 1.0's (those of the compact top by ports and pin order) and the hand-off SPEF with sign-off's |
-| `make pictures`, `make cell-accounting`, `make hold-paths` | the layout pictures in `doc/images/`, the placed cells by class, and where the hold buffers lead |
+| `make pictures`, `make cell-accounting`, `make hold-paths`, `make hold-causes` | the layout pictures in `doc/images/`, the placed cells by class, where the hold buffers lead, and why the tops of 1.0, 1.3 and 1.4 differ in them |
 | `make scan-enable-arrival`, `make clock-tree-top` | the arrival of `scan_en` at every scan enable pin, and the top's clock tree by level |
 | `make prerequisites` | every command and Python module that `make signoff` needs |
 | `make cases` | regenerates the vector files in `tests/cases/` from the reference model |
