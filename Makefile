@@ -227,7 +227,9 @@ pictures:
 	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_FAST_BUILD)/final.def doc/images/rtu_top_fast.png --lef $(TILE_FAST_LEF)
 	$(KLAYOUT_PYTHON) flow/pictures.py tile $(TILE_FAST_BUILD)/place.def doc/images/rtu_tile_fast_place.png
 	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_SPARE_BUILD)/final.def doc/images/rtu_top_spare.png --lef $(TILE_SPARE_LEF) --spares
-	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_COMPACT_BUILD)/final.def doc/images/rtu_top_compact.png --lef $(TOP_COMPACT_TILE_LEF) --spares
+	# the compact top at the scale of the 1.0 top's picture (about 2.23 pixels per um)
+	$(KLAYOUT_PYTHON) flow/pictures.py top $(TOP_COMPACT_BUILD)/final.def doc/images/rtu_top_compact.png --lef $(TOP_COMPACT_TILE_LEF) --spares \
+	  --width 834
 
 clean-build:
 	rm -rf build/rtu_tile build/rtu_top build/rtu_top_cull build/rtu_tile_fast build/rtu_top_fast build/rtu_tile_spare \
