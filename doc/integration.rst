@@ -638,7 +638,8 @@ release 1.0. Its views are named ``rtu_top``, in the folder
 ``build/handoff/rtu_top_compact`` (``make handoff-compact``), and the hand-off
 compares their netlist ports, Liberty pins, and the abstract's pin names,
 directions, edges and order along each edge with those of 1.0. The figures
-below are from the sign-off and own checks of run compact-22.
+below are from the sign-off and own checks of run compact-22, which the clean
+run clean-9 of release 1.4 rebuilt byte for byte with the same figures.
 
 =============================  ==========================  ==========================
 figure                         ``rtu_top_compact``         ``rtu_top_spare`` (1.3)

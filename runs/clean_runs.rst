@@ -336,3 +336,56 @@ the hand-off SPEF of the spare tile is +9.5% and of both new tops +3.8% over
 sign-off's. CI (``.ci/run``, another fresh clone, empty home folder) passed
 13 steps in 18 min 45 s at commit 477f25b, beside the clean run's first
 start. Release 1.3 is named at commit 7748cec.
+
+clean-9
+-------
+
+The ninth clean run was made at commit b21c774 in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder. It is the
+first with nine configurations: the compact top of release 1.4 is laid out,
+signed off and checked at the end of the chain of the spare levels. It
+exited 0 after 140 min 26 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_tile_spare: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.5 ps ..., hold WNS 2.8 ps ...
+   PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps ...
+   rtu_top: EQUIVALENT (exit 0) in 3.9 s, build/rtu_top_compact/final.v
+   apb-start-probe-bad: the probe failed on the bench without the APB patch, as it must
+
+The first four sign-offs started before the locked files were reachable
+from the clone's place, so their lock check had nothing to compare (not
+applicable); the other five compared the lock and passed it. After the
+clean run, ``signoff run --only lock`` on each of the four, in the same
+clone with an output folder of its own, passed (3 of 3 items each).
+
+The final DEFs of ``rtu_tile``, ``rtu_top``, ``rtu_top_cull``,
+``rtu_tile_fast``, ``rtu_top_fast``, ``rtu_tile_spare``, ``rtu_top_spare``
+and ``rtu_top_metal`` are byte for byte those of clean-8, and that of
+``rtu_top_compact`` is byte for byte that of compact-22 of the development
+build; the record check passed in all nine. The own checks of all six tops
+passed, the compact top's with the figures of compact-22 (flat timing 4/4,
+earliest operand bit 30.0 ps at FF with no pin below 5 ps, scan shift of 20
+chains, four-state check of 795 outputs, equivalence, spare check, floorplan
+check and its eight bad floorplans).
+
+In the same clone, ``signoff run --release`` on
+``signoff/rtu_top_compact.toml`` (eight threads, an output folder of its
+own) started when ``make signoff`` ended and gave SIGNOFF PASS with the
+release bars (31 passed) in 22 min. ``make handoff`` in the same clone, after it, built and read back
+the views of all nine levels (exit 0, no failed line, 67 min 32 s). The LEF,
+pins and ports of every later level of 1.0's outline equal 1.0's, and the
+compact top's netlist ports, Liberty pins and bus types and its abstract's
+pin names, directions, uses, edges and order along each edge equal 1.0's;
+its hand-off SPEF is +5.0% over sign-off's. CI (``.ci/run``, another fresh clone, empty
+home folder) passed 14 steps in 19 min 5 s at commit cd8117e, beside the
+clean run. Release 1.4 is named at commit b21c774.

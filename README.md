@@ -6,7 +6,9 @@ cycle, 54 cycles after a request that is accepted at once. Arithmetic is IEEE bi
 computed as a difference of two exact products rounded once, so a ray through an edge or vertex common to two
 triangles hits exactly one of them. It is a two-level hard macro in ASAP7 at 1.0625 GHz: the tile `rtu_tile`
 with three pipelined FMA units, placed eight times, and the top `rtu_top` with seven SRAM macros. A second
-speed grade at 1.125 GHz lays out both levels again with the same function, outline and pins.
+speed grade at 1.125 GHz lays out both levels again with the same function, outline and pins. Release 1.3 adds
+spare cells to both levels and a first change of function in metal only, and release 1.4 is a derivative top,
+`rtu_top_compact`, with the function of 1.3 and the ports of 1.0 in two columns of four tiles, 20.4% smaller.
 
 ![rtu_top after routing](doc/images/rtu_top.png)
 
@@ -116,53 +118,61 @@ clusters of the top in red.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass (tile 30/30 and 19/20, top 28/30 and 15/20) | pass (28/30 and 15/20, the survivors of 1.1) | clean-8 |
 | sign-off | SIGNOFF PASS | PASS, `--release` PASS on both | PASS, `--release` PASS | clean-8 |
 
-Release 1.4 is laid out and signed off in the development build but not yet named: the clean run of
-`make signoff` with all nine configurations, the `--release` run and the hand-off from one fresh clone are still
-to be made. It is a derivative top, `rtu_top_compact`, with the function of 1.3 (the sources with both patches,
-synthesized afresh), the spare tile of 1.3 unchanged and the ports of 1.0, in two columns of four tiles: column A
-mirrored so that the operand, clock, reset and scan pins of all eight tiles face the 12 um channel between the
-columns (specification, section Release 1.4). Each operand bit reaches its pins through two or three buffers
-at the mouths of the channels between the rows of tiles, each fed along its own channel, so that no channel
-carries more than 329 of the bus's wires and the global route has no edge over capacity. The figures are those
-of run compact-22 at commit a0748c5 (runs record Release 1.4: the compact top); SIGNOFF PASS with 30 checks
-passed and the own checks (`make own-checks-compact`) passed on that layout. A fresh clone at 40e06e1 with an
-empty home folder and an empty `build/` rebuilt the compact top byte for byte, signed it off and passed its own
-checks (check-10, 45 min 44 s), with the layouts of 1.0 and of the spare tile equal to clean-8's.
+Release 1.4 is commit b21c774 and is signed off (clean run clean-9). It is a derivative top, `rtu_top_compact`,
+with the function of 1.3 (the sources with both patches of 1.1 and both metal patches, synthesized afresh), the
+spare tile of 1.3 unchanged and the ports of 1.0, in two columns of four tiles: column A mirrored so that the
+operand, clock, reset and scan pins of all eight tiles face the 12 um channel between the columns
+(specification, section Release 1.4). Each operand bit reaches its pins through two or three buffers at the
+mouths of the channels between the rows of tiles, each fed along its own channel, so that no channel carries
+more than 329 of the bus's wires and the global route has no edge over capacity. Clean run clean-9, one
+`make signoff` from a fresh clone at commit b21c774 with an empty home folder and an empty `build/`, exited 0
+after 140 min 26 s with SIGNOFF PASS for all nine configurations, the final DEFs of releases 1.0 to 1.3 byte
+for byte those of clean-8, the compact top's that of the development run compact-22, and every own check
+passing on the six tops. In the same clone `signoff run --release` on `signoff/rtu_top_compact.toml` gave
+SIGNOFF PASS with the release bars (31 passed), and `make handoff`
+built and read back the views of all nine levels with no failed line, the compact top's ports and pin order
+equal to 1.0's. CI (`.ci/run`, fresh clone, empty home folder) passed its 14
+steps in 19 min 5 s at cd8117e, beside the clean run. The figures are clean-9's; the release notes
+(`doc/release.rst`) have the section of 1.4.
 
-![rtu_top_compact after routing](doc/images/rtu_top_compact.png)
+<img src="doc/images/rtu_top.png" width="270" alt="rtu_top of release 1.0 after routing"> <img src="doc/images/rtu_top_compact.png" width="375" alt="rtu_top_compact of release 1.4 after routing">
 
-The picture shows the routed `rtu_top_compact` of run compact-22, drawn by `make pictures`, at the scale of the
-1.0 top above: the SRAM column on the west, the feeder, column A (`u_tile_0` to `u_tile_3`, mirrored) and column
-B (`u_tile_4` to `u_tile_7`), and the spare clusters in red. `doc/images/rtu_top_compact_congestion_2.png`
-shows the global route of the first placed floorplan (run compact-2) with its gcell edges over capacity.
+The pictures show the routed top of 1.0 (left) and `rtu_top_compact` (right) at the same scale, drawn by
+`make pictures` from the layouts of top-final-6 and compact-22, which clean-9 rebuilt byte for byte: the SRAM
+column on the west, the feeder, column A (`u_tile_0` to `u_tile_3`, mirrored) and column B (`u_tile_4` to
+`u_tile_7`), and the spare clusters in red. `doc/images/rtu_top_compact_congestion_2.png` shows the global
+route of the first placed floorplan (run compact-2) with its gcell edges over capacity.
 
-| target | limit | `rtu_top_compact` (development, compact-22) | `rtu_top` (1.0) / `rtu_top_spare` (1.3) |
-|---|---|---|---|
-| die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,570 um2 (196.94 x 596.97 um) |
-| cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% |
-| setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps |
-| hold at FF | no negative slack | +13.8 ps | 1.3: +6.8 ps |
-| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +2.8 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps |
-| earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps |
-| core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps |
-| static IR drop | 2% | 1.31% | 1.3: 1.31% |
-| power (sign-off's workload) | | 120.05 mW | 1.3: 118.92 mW |
-| placed cells | | 31,228 (8,147 hold buffers) | 1.3: 24,914 (5,328) |
-| global route overflow | none after every round of repair | 0 | 0 |
-| ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | |
-| testbench, coverage, mutants | all runs pass, bars of both draws | pass (28/30 and 15/20) | |
-| sign-off | SIGNOFF PASS | PASS (30 passed), `--release` not yet run | |
+| target | limit | `rtu_top_compact` (release 1.4) | `rtu_top` (1.0) / `rtu_top_spare` (1.3) | run |
+|---|---|---|---|---|
+| die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,566 um2 (196.938 x 596.970 um) | clean-9 |
+| cells, taps and macros over the core (`make top-utilization`) | | 71.9% | 50.2% / 50.4% | clean-9 |
+| setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps | clean-9 |
+| hold at FF | no negative slack | +13.8 ps (both modes) | 1.3: +6.8 ps | clean-9 |
+| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +2.8 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | clean-9 |
+| earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps | clean-9 |
+| core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps | clean-9 |
+| static IR drop | 2% | 1.31% | 1.3: 1.31% | clean-9 |
+| power (sign-off's workload) | | 120.05 mW | 1.3: 118.92 mW | clean-9 |
+| placed cells | | 31,228 (8,147 hold buffers, 376 spare cells) | 1.3: 24,914 (5,328, 393) | clean-9 |
+| global route overflow | none after every round of repair | 0 | 0 | clean-9 |
+| DRC and LVS | no violation | 0 | 0 | clean-9 |
+| ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | | clean-9 |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass (100% lines and branches, 28/30 and 15/20) | 1.3: same | clean-9 |
+| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` PASS | | clean-9 |
 
-What is open in release 1.4: the clean run, the `--release` run and the hand-off from one fresh clone at one
-commit, and with them the release notes' section. The compact top's hold repair added 8,147 buffers against
-1.3's 5,328 (`make hold-causes`): 1,543 more on scan links, 1,483 of them from the ECO stage's 17 ps hold
-margin, which flat timing of the west input ports needs; 455 more on the hit record's outputs, whose registers
-are clocked 41.7 ps before the ports' reference at FF; 353 more in front of flops; and 468 more on the SRAMs'
-inputs and the logic on their nets, of which 425 at `u_tri_store_3`, whose clock comes 7.9 ps later against its
-launching registers than in 1.3. The rest of the SRAMs' rise is not explained by their final skew or wire. The flat hold margin
-at FF is thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps shorter than 1.3's at
-SS. CI (`.ci/run`, fresh clone, empty home folder) passed its 14 steps in 16 min 36 s at 40e06e1; the
-commits after it add the cell accounting's class of operand taps and reword the specification.
+What is open in release 1.4: the compact top's hold repair added 8,147 buffers against 1.3's 5,328 (`make
+hold-causes`): 1,543 more on scan links, 1,483 of them from the ECO stage's 17 ps hold margin, which flat timing
+of the west input ports needs; 455 more on the hit record's outputs, whose registers are clocked 41.7 ps before
+the ports' reference at FF; 353 more in front of flops; and 468 more on the SRAMs' inputs and the logic on their
+nets, of which 425 at `u_tri_store_3`, whose clock comes 7.9 ps later against its launching registers than in
+1.3. The rest of the SRAMs' rise is not explained by their final skew or wire. The flat hold margin at FF is
+thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps shorter than 1.3's at SS, so a
+chip's tree built for an earlier top must be balanced again. The first four sign-offs of clean-9 started before
+the locked files were reachable from the clone and found no lock to compare; `signoff run --only lock` passed on
+each of them afterwards in the same clone (runs record, Clean runs of make signoff). The commits after b21c774 add
+`make hold-causes`, draw the compact top's picture at the 1.0 top's scale, and change documents; CI was not run
+again after cd8117e, whose successors change the picture's width and documents only.
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
