@@ -388,4 +388,4 @@ compact top's netlist ports, Liberty pins and bus types and its abstract's
 pin names, directions, uses, edges and order along each edge equal 1.0's;
 its hand-off SPEF is +5.0% over sign-off's. CI (``.ci/run``, another fresh clone, empty
 home folder) passed 14 steps in 19 min 5 s at commit cd8117e, beside the
-clean run. Release 1.4 is named at commit b21c774.
+clean run, and in 19 min 4 s at commit 48f2a92 alone. Release 1.4 is named at commit b21c774.

@@ -132,7 +132,8 @@ passing on the six tops. In the same clone `signoff run --release` on `signoff/r
 SIGNOFF PASS with the release bars (31 passed), and `make handoff`
 built and read back the views of all nine levels with no failed line, the compact top's ports and pin order
 equal to 1.0's. CI (`.ci/run`, fresh clone, empty home folder) passed its 14
-steps in 19 min 5 s at cd8117e, beside the clean run. The figures are clean-9's; the release notes
+steps in 19 min 5 s at cd8117e, beside the clean run, and in 19 min 4 s at 48f2a92 alone, within its 20 minutes
+but close to them. The figures are clean-9's; the release notes
 (`doc/release.rst`) have the section of 1.4.
 
 <img src="doc/images/rtu_top.png" width="270" alt="rtu_top of release 1.0 after routing"> <img src="doc/images/rtu_top_compact.png" width="375" alt="rtu_top_compact of release 1.4 after routing">
@@ -146,7 +147,7 @@ route of the first placed floorplan (run compact-2) with its gcell edges over ca
 | target | limit | `rtu_top_compact` (release 1.4) | `rtu_top` (1.0) / `rtu_top_spare` (1.3) | run |
 |---|---|---|---|---|
 | die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,566 um2 (196.938 x 596.970 um) | clean-9 |
-| cells, taps and macros over the core (`make top-utilization`) | | 71.9% | 50.2% / 50.4% | clean-9 |
+| cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% | clean-9 (sign-off's figure; `make top-utilization` gives the same) |
 | setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps | clean-9 |
 | hold at FF | no negative slack | +13.8 ps (both modes) | 1.3: +6.8 ps | clean-9 |
 | flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +2.8 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | clean-9 |
@@ -171,8 +172,8 @@ thin (+2.8 ps on a west input port). The compact top's clock tree is 20.2 ps sho
 chip's tree built for an earlier top must be balanced again. The first four sign-offs of clean-9 started before
 the locked files were reachable from the clone and found no lock to compare; `signoff run --only lock` passed on
 each of them afterwards in the same clone (runs record, Clean runs of make signoff). The commits after b21c774 add
-`make hold-causes`, draw the compact top's picture at the 1.0 top's scale, and change documents; CI was not run
-again after cd8117e, whose successors change the picture's width and documents only.
+`make hold-causes`, draw the compact top's picture at the 1.0 top's scale, and change documents; the commits
+after 48f2a92 change the README only.
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
