@@ -173,7 +173,7 @@ chip's tree built for an earlier top must be balanced again. The first four sign
 the locked files were reachable from the clone and found no lock to compare; `signoff run --only lock` passed on
 each of them afterwards in the same clone (runs record, Clean runs of make signoff). The commits after b21c774 add
 `make hold-causes`, draw the compact top's picture at the 1.0 top's scale, and change documents; the commits
-after 48f2a92 change the README only.
+after 48f2a92 change the README and the runs record only.
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
