@@ -17,6 +17,7 @@ include flow/top_spare/top_spare.mk
 include eco/metal.mk
 include flow/top_compact/top_compact.mk
 include flow/top_compact/floorplan_checks.mk
+include eco/compact.mk
 include flow/spare/spare_check.mk
 include flow/checks.mk
 include tools/equivalence/equivalence.mk
@@ -121,7 +122,7 @@ SIGNOFF_CHAINS := signoff-spare signoff-base signoff-fast
 .PHONY: $(SIGNOFF_CHAINS)
 signoff:
 	$(MAKE) --no-print-directory prerequisites
-	$(MAKE) --no-print-directory cull-sources fast-sources metal-sources
+	$(MAKE) --no-print-directory cull-sources fast-sources metal-sources compact-sources
 	$(MAKE) --no-print-directory tile-final tile-views top-final
 	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_CHAINS)
 
@@ -147,7 +148,7 @@ signoff-spare:
 	$(MAKE) --no-print-directory -j 1 metal-synth metal-final
 	$(SIGNOFF) run signoff/rtu_top_metal.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -j 1 own-checks-spare own-checks-metal
-	$(MAKE) --no-print-directory -j 1 top-compact-final
+	$(MAKE) --no-print-directory -j 1 top-compact-final compact-synth
 	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -j 1 own-checks-compact
 

@@ -1,28 +1,28 @@
 {
   "top": "rtu_top",
   "files": [
-    "build/rtu_top_metal/src/rtl/rtu_pkg.sv",
-    "build/rtu_top_metal/src/rtl/rtu_clock_gate.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma_multiply.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma_align.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma_add.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma_count.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma_round.sv",
-    "build/rtu_top_metal/src/rtl/rtu_fma.sv",
-    "build/rtu_top_metal/src/rtl/rtu_operand_buffer.sv",
-    "build/rtu_top_metal/src/rtl/rtu_tile_schedule.sv",
-    "build/rtu_top_metal/src/rtl/rtu_hit_compare.sv",
-    "build/rtu_top_metal/src/rtl/rtu_tile.sv",
-    "build/rtu_top_metal/src/rtl/rtu_sync.sv",
-    "build/rtu_top_metal/src/rtl/rtu_reset_sync.sv",
-    "build/rtu_top_metal/src/rtl/rtu_ray_store.sv",
-    "build/rtu_top_metal/src/rtl/rtu_tmax_store.sv",
-    "build/rtu_top_metal/src/rtl/rtu_tri_store.sv",
-    "build/rtu_top_metal/src/rtl/rtu_feeder.sv",
-    "build/rtu_top_metal/src/rtl/rtu_result_collect.sv",
-    "build/rtu_top_metal/src/rtl/rtu_apb_bridge.sv",
-    "build/rtu_top_metal/src/rtl/rtu_regs.sv",
-    "build/rtu_top_metal/src/rtl/rtu_top.sv"
+    "build/rtu_top_compact/src/rtl/rtu_pkg.sv",
+    "build/rtu_top_compact/src/rtl/rtu_clock_gate.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma_multiply.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma_align.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma_add.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma_count.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma_round.sv",
+    "build/rtu_top_compact/src/rtl/rtu_fma.sv",
+    "build/rtu_top_compact/src/rtl/rtu_operand_buffer.sv",
+    "build/rtu_top_compact/src/rtl/rtu_tile_schedule.sv",
+    "build/rtu_top_compact/src/rtl/rtu_hit_compare.sv",
+    "build/rtu_top_compact/src/rtl/rtu_tile.sv",
+    "build/rtu_top_compact/src/rtl/rtu_sync.sv",
+    "build/rtu_top_compact/src/rtl/rtu_reset_sync.sv",
+    "build/rtu_top_compact/src/rtl/rtu_ray_store.sv",
+    "build/rtu_top_compact/src/rtl/rtu_tmax_store.sv",
+    "build/rtu_top_compact/src/rtl/rtu_tri_store.sv",
+    "build/rtu_top_compact/src/rtl/rtu_feeder.sv",
+    "build/rtu_top_compact/src/rtl/rtu_result_collect.sv",
+    "build/rtu_top_compact/src/rtl/rtu_apb_bridge.sv",
+    "build/rtu_top_compact/src/rtl/rtu_regs.sv",
+    "build/rtu_top_compact/src/rtl/rtu_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,8 +52,8 @@
   "bench": {
     "top": "rtu_tb",
     "files": [
-      "build/rtu_top_metal/src/tb/rtu_tb_apb.sv",
-      "build/rtu_top_metal/src/tb/rtu_tb.sv"
+      "build/rtu_top_compact/src/tb/rtu_tb_apb.sv",
+      "build/rtu_top_compact/src/tb/rtu_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -5,9 +5,9 @@ design = "designs/rtu_top_compact.json"
 [vars]
 tile_views = "build/rtu_tile_spare/views"
 
-# the synthesis of the sources of release 1.3, laid out afresh in two columns of tiles
+# the synthesis of the mended sources; the layout is that of the sources of release 1.3 with the mend in metal
 [files]
-synth = "build/rtu_top_metal/synth.v"
+synth = "build/rtu_top_compact/synth.v"
 def = "build/rtu_top_compact/final.def"
 gds = "build/rtu_top_compact/final.gds"
 

@@ -150,9 +150,12 @@ set after [slacks]
 set limits_after [limit_violations]
 set endpoints {}
 foreach {name pin net_name} $metal_connections {
-  if {![string match spare_* $name] || $name eq $metal_freeze_flop && $pin eq "D"} {
+  if {![string match spare_* $name]} {
     lappend endpoints [$block findInst $name] $pin
   }
+}
+if {[info exists metal_freeze_flop]} {
+  lappend endpoints [$block findInst $metal_freeze_flop] D
 }
 set worst_setup 1e9
 set worst_hold 1e9
@@ -211,7 +214,11 @@ puts $record [format "%-28s %d before, %d after" "slew, load, fanout misses" $li
 puts $record [format "%-28s %d" "router violations" $violations]
 puts $record [format "%-28s %d" "antenna violations" $antennas]
 puts $record [format "%-28s %d s" "run time" [expr {[clock seconds] - $started}]]
-puts $record "\nfreeze register: $metal_freeze_flop"
+if {[info exists metal_freeze_flop]} {
+  puts $record "\nfreeze register: $metal_freeze_flop"
+} else {
+  puts $record ""
+}
 puts $record "spares used: [lsort [dict keys $used]]"
 close $record
 

@@ -39,14 +39,14 @@ TOP_COMPACT_BACK_SETTINGS := $(filter-out $(TILE_SLOW_LIB) $(TILE_FAST_LIB),$(TO
                           $(TILE_SPARE_FAST_LIB) $(TOP_COMPACT_SETTINGS) flow/top_compact/backend.mk flow/top_compact/global_route.tcl
 TOP_COMPACT_ECO_MODES := $(TOP_ECO_MODES)
 
-.PHONY: top-compact-floorplan top-compact-place top-compact-cts top-compact-grt top-compact-route top-compact-eco top-compact-final
+.PHONY: top-compact-floorplan top-compact-place top-compact-cts top-compact-grt top-compact-route top-compact-eco top-compact-base
 top-compact-floorplan: $(TOP_COMPACT_BUILD)/floorplan.odb
 top-compact-place: $(TOP_COMPACT_BUILD)/place.odb
 top-compact-cts: $(TOP_COMPACT_BUILD)/cts.odb
 top-compact-grt: $(TOP_COMPACT_BUILD)/grt.odb
 top-compact-route: $(TOP_COMPACT_BUILD)/route.odb
 top-compact-eco: $(TOP_COMPACT_BUILD)/eco.odb
-top-compact-final: $(TOP_COMPACT_BUILD)/final.gds
+top-compact-base: $(TOP_COMPACT_BUILD)/base.gds
 
 $(TOP_COMPACT_BUILD)/floorplan.inputs: $(TOP_COMPACT_SYNTH) $(TOP_COMPACT_SDC) $(TOP_COMPACT_SDC_BODY) $(TOP_COMPACT_SCRIPTS) $(TOP_COMPACT_TILE_LEF) $(TILE_SPARE_SLOW_LIB) $(TILE_SPARE_FAST_LIB)
 $(TOP_COMPACT_BUILD)/place.inputs: $(TOP_COMPACT_BUILD)/floorplan.def $(TOP_COMPACT_SDC) $(TOP_COMPACT_SDC_BODY) $(TOP_COMPACT_SCRIPTS) $(TILE_SPARE_SLOW_LIB) $(TILE_SPARE_FAST_LIB)
@@ -55,7 +55,7 @@ $(TOP_COMPACT_BUILD)/cts.inputs: $(TOP_COMPACT_BUILD)/place.def $(TOP_COMPACT_SD
 $(TOP_COMPACT_BUILD)/grt.inputs: $(TOP_COMPACT_BUILD)/cts.def $(TOP_COMPACT_BACK_SETTINGS)
 $(TOP_COMPACT_BUILD)/route.inputs: $(TOP_COMPACT_BUILD)/grt.def $(TOP_COMPACT_BACK_SETTINGS)
 $(TOP_COMPACT_BUILD)/eco.inputs: $(TOP_COMPACT_BUILD)/route.def $(filter %.sdc,$(TOP_COMPACT_ECO_MODES)) $(TOP_COMPACT_SDC_BODY) flow/eco.tcl $(TOP_COMPACT_BACK_SETTINGS)
-$(TOP_COMPACT_BUILD)/final.inputs: $(TOP_COMPACT_BUILD)/eco.def $(TOP_COMPACT_BACK_SETTINGS) $(TILE_SPARE_GDS) flow/gds_cells.py
+$(TOP_COMPACT_BUILD)/base.inputs: $(TOP_COMPACT_BUILD)/eco.def $(TOP_COMPACT_BACK_SETTINGS) $(TILE_SPARE_GDS) flow/gds_cells.py
 $(TOP_COMPACT_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.tmp \
@@ -116,16 +116,17 @@ $(TOP_COMPACT_BUILD)/eco.odb $(TOP_COMPACT_BUILD)/eco.def $(TOP_COMPACT_BUILD)/e
 	cp $(TOP_COMPACT_BUILD)/route.sdc $(TOP_COMPACT_BUILD)/eco.sdc
 	$(call write_def,$(TOP_COMPACT_BUILD)/eco.odb,$(TOP_COMPACT_BUILD)/eco.def)
 
-# final database, DEF, netlist, parasitics and GDS with the tiles merged in
+# base database, DEF, netlist, parasitics and GDS with the tiles merged in, on which the mend is made in metal
+# (eco/compact.mk)
 # The merge adds the tile's copies of the library cells and vias to the cells of the same name already loaded, so
 # every cell that two files define is cut back to one definition.
-$(TOP_COMPACT_BUILD)/final.gds $(TOP_COMPACT_BUILD)/final.def &: $(TOP_COMPACT_BUILD)/final.inputs
+$(TOP_COMPACT_BUILD)/base.gds $(TOP_COMPACT_BUILD)/base.def &: $(TOP_COMPACT_BUILD)/base.inputs
 	cp $(TOP_COMPACT_BUILD)/eco.odb $(TOP_COMPACT_RESULTS)/5_route.odb
 	cp $(TOP_COMPACT_BUILD)/eco.sdc $(TOP_COMPACT_RESULTS)/5_route.sdc
-	rm -f $(TOP_COMPACT_BUILD)/final.gds
+	rm -f $(TOP_COMPACT_BUILD)/base.gds
 	$(TOP_COMPACT_BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	for name in odb def v sdc spef; do cp $(TOP_COMPACT_RESULTS)/6_final.$$name $(TOP_COMPACT_BUILD)/final.$$name; done
-	$(PYTHON) flow/gds_cells.py --gds $(TOP_COMPACT_RESULTS)/6_final.gds --out $(TOP_COMPACT_BUILD)/final.gds \
+	for name in odb def v sdc spef; do cp $(TOP_COMPACT_RESULTS)/6_final.$$name $(TOP_COMPACT_BUILD)/base.$$name; done
+	$(PYTHON) flow/gds_cells.py --gds $(TOP_COMPACT_RESULTS)/6_final.gds --out $(TOP_COMPACT_BUILD)/base.gds \
 	  --platform-gds $(FLOW_HOME)/platforms/asap7/gds --block $(TILE_SPARE_GDS)
 
 
@@ -141,5 +142,5 @@ top-compact-estimate: $(TOP_COMPACT_BUILD)/cts.odb
 
 # the configuration and design checks of the compact top, which need only the sources (CI)
 .PHONY: compact-design
-compact-design: metal-sources
+compact-design: compact-sources
 	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES) --only lock,design --out build/signoff/design_rtu_top_compact
