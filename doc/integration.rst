@@ -35,7 +35,8 @@ Clocks and resets
 ``clk`` is the core clock at 1.0625 GHz (941.176 ps) and enters on the west
 edge. ``pclk`` is the APB clock at 100 MHz and enters on the north edge. The
 two need no relation of frequency or phase. In the shift mode both run at
-10 ns.
+10 ns. ``pclk`` may stop while no APB access is in progress; the core does
+not need it.
 
 The insertion delay is the mean clock arrival at the top's own registers,
 counted from the clock pin, as sign-off measures it with derates and
@@ -71,9 +72,10 @@ that the APB side ends with an error.
 =========  ======  ==================================  ==========================
 reset      domain  minimum low time                    timing at the pin
 =========  ======  ==================================  ==========================
-rst_n      clk     36 core clock cycles (33.9 ns)      at most 941.176 ps to the
-                                                       first synchronizer flop,
-                                                       no hold check
+rst_n      clk     three ``pclk`` periods plus four    at most 941.176 ps to the
+                   core cycles, rounded up to whole    first synchronizer flop,
+                   core cycles (36 at the rated        no hold check
+                   clocks, 33.9 ns)
 presetn    pclk    30 ns (three ``pclk`` periods)      as for ``rst_n``
 =========  ======  ==================================  ==========================
 

@@ -172,11 +172,13 @@ hit_u, hit_v, hit_w        32 each   the edge values U, V and W, FP32
 
 The values are carried for a miss as well. The distance of a hit is
 ``hit_t / hit_det`` and its barycentric coordinates are ``hit_u / hit_det``,
-``hit_v / hit_det`` and ``hit_w / hit_det``. The receiver does the division.
+``hit_v / hit_det`` and ``hit_w / hit_det``, the weights of v0, v1 and v2.
+The receiver does the division.
 
 A test of a slot that has not been launched, or of an index that has not
-been filled, since power-up still returns its record at the fixed cycle. The
-values and the hit flag of that record are undefined.
+been filled, since power-up still returns its record at the fixed cycle. Its
+``hit_slot`` is the request's slot and its ``hit_id`` the ID of a filled
+index; the hit flag and the other values are undefined.
 
 APB
 ===
@@ -186,9 +188,11 @@ address and 32-bit data, and without ``pprot`` or ``pstrb``. An access starts
 with a setup phase and is taken in its access phase (``psel`` and
 ``penable`` at 1). ``pready`` is 0 while the access crosses to the core
 domain and back, and is 1 for one cycle when it completes, with ``prdata``
-and ``pslverr``. With the core out of reset, ``pready`` comes within 12
-``pclk`` cycles of the first access-phase cycle, including the time the
-previous access needs to finish its handshake.
+and ``pslverr``. At the rated clocks, ``pready`` comes within 12 ``pclk``
+cycles of the first access-phase cycle, including the time the previous
+access needs to finish its handshake, also for an access that meets a core
+reset. An access that the APB reset holds waits until that reset ends
+(section Ordering and hazards).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +298,9 @@ that samples it high again.
      - The bit stays set.
    * - Read of a counter while it changes
      - The read returns the count at the edge at which the core performs
-       the read.
+       the read. A read that the core performs at edge r returns the value
+       held before that edge, so a counter includes the events up to edge
+       r-2.
    * - Transfer at edge n+1
      - It is accepted. A launch or fill is written, and a test is aborted
        without a record.
@@ -325,7 +331,8 @@ that samples it high again.
        once. A write in progress when ``rst_n`` falls has no effect after
        the reset, and a write that starts later takes effect exactly when it
        ends normally. An access that starts 32 ns or more after ``rst_n``
-       rises is performed normally.
+       rises is performed normally. An access held by the APB reset counts
+       as starting when that reset ends.
    * - APB access in progress when ``presetn`` is asserted
      - The access is abandoned, and the master must not rely on a response.
        ``pready`` may still be 1 up to the fourth ``pclk`` edge after

@@ -17,8 +17,8 @@ it is sheared so that the ray runs along z. Three edge functions in the
 sheared plane then decide the hit. Each edge function is the difference of
 two exact products rounded once, so its sign is exact. A zero edge value is
 resolved by a top-left rule that is oriented by the sign of the determinant,
-and a ray through an edge or vertex common to two or more triangles of a
-closed mesh hits exactly one of them.
+and a ray that crosses a closed mesh through an edge or vertex common to two
+or more triangles hits exactly one of them.
 
 The unit is a two-level hard macro in ASAP7 at 1.0625 GHz. The tile
 ``rtu_tile`` is hardened once and placed eight times. It holds three
@@ -180,7 +180,8 @@ Minimum lengths
 =========  ==================================================================
 reset      minimum low time
 =========  ==================================================================
-rst_n      36 core clock cycles (33.9 ns)
+rst_n      three ``pclk`` periods plus four core cycles, rounded up to whole
+           core cycles (36 at the rated clocks, 33.9 ns)
 presetn    30 ns (three ``pclk`` periods)
 =========  ==================================================================
 
@@ -188,8 +189,8 @@ The APB side sees the assertion of ``rst_n`` through its own two-flop
 synchronizer up to two core cycles and three ``pclk`` periods late, and a
 request that it raises in that time reaches the core up to three core cycles
 later. Such a request falls inside the core reset, and is never performed,
-only if ``rst_n`` stays low for 30 ns plus four core cycles (33.8 ns), which
-rounds up to 36 core cycles. This also covers the four edges that the core
+only if ``rst_n`` stays low for three ``pclk`` periods plus four core cycles
+(33.8 ns at the rated clocks), which rounds up to 36 core cycles. This also covers the four edges that the core
 needs for itself (two synchronizer stages, the ``tile_reset`` register and
 one edge of reset in the tiles) and the three ``pclk`` periods that the APB
 synchronizer needs to catch the reset at all.
@@ -271,8 +272,9 @@ SRAMs at E0+1, which comes after the write of every launch and fill accepted
 at an earlier edge and before the write of any accepted later. A test
 therefore sees every launch and fill accepted before it and none after it.
 
-A launch whose ``ray_kx``, ``ray_ky`` and ``ray_kz`` are not a permutation of
-0, 1 and 2 sets bit 0 of ``ERROR``. It is stored all the same, and tests of
+A launch accepted at edge L0 whose ``ray_kx``, ``ray_ky`` and ``ray_kz`` are
+not a permutation of 0, 1 and 2 sets bit 0 of ``ERROR`` at edge L0+1. It is
+stored all the same, and tests of
 the slot run with the selection rule of section Operations of one test.
 
 tmax update
@@ -433,9 +435,14 @@ edge C' to A'. Comparisons are IEEE comparisons, in which +0 equals -0.
 
 Only an exact zero goes to the top-left rule. A nonzero edge value that was
 flushed keeps its exact sign and is judged by it. The rule is antisymmetric
-in the direction of the edge and is oriented by the determinant, so for a
-ray through a common edge or vertex exactly one triangle of a closed mesh
-hits, whether its neighbours are wound the same way or not.
+in the direction of the edge and is oriented by the determinant. It decides
+a zero edge value as for a ray moved by a tiny fixed offset (toward +x in the
+sheared plane, toward +y on an edge parallel to x), so a ray that crosses a
+closed mesh through an edge or vertex common to several triangles hits
+exactly one of them, whether its neighbours are wound the same way or not. A
+ray that touches the mesh only at a silhouette edge or vertex, whose
+triangles lie on one side of it in the sheared plane, hits none of them or
+two, as a ray moved off it slightly would.
 
 Here cull is the operand word's flag ``op_cull``, which is the ray's cull
 flag with ``DEBUG.cull_disable`` at 0 and 0 while ``DEBUG.cull_disable`` is 1
@@ -1418,8 +1425,10 @@ Events between those two edges follow one of the two, because the access
 crosses into the core clock domain in between; each event has exactly one
 of the two outcomes, and the events that follow the old value come before
 those that follow the new. A read of a counter returns the count at the edge
-at which the core performs the read, so a read that the core performs after
-a write of 1 returns the same value until a write of 0 or a core reset.
+at which the core performs the read. A read that the core performs at edge r
+returns the value held before that edge, so a counter includes the events up
+to edge r-2, and a read that the core performs after a write of 1 returns the
+same value until a write of 0 or a core reset.
 
 An access that the APB reset abandons is performed once or not at all, as
 for ``DEBUG``. After such a reset, a read of ``COUNT_FREEZE`` gives the

@@ -3,8 +3,8 @@
 clarkia-RTU is the watertight ray-triangle intersection unit of a GPU ray-tracing core. It holds 64 rays and
 256 triangles, takes test requests from the traversal unit and returns one hit record per test at a fixed
 cycle, 54 cycles after a request that is accepted at once. Arithmetic is IEEE binary32 with the edge functions
-computed as a difference of two exact products rounded once, so a ray through an edge or vertex common to two
-triangles hits exactly one of them. It is a two-level hard macro in ASAP7 at 1.0625 GHz: the tile `rtu_tile`
+computed as a difference of two exact products rounded once, so a ray that crosses a closed mesh through an edge
+or vertex common to two triangles hits exactly one of them. It is a two-level hard macro in ASAP7 at 1.0625 GHz: the tile `rtu_tile`
 with three pipelined FMA units, placed eight times, and the top `rtu_top` with seven SRAM macros. A second
 speed grade at 1.125 GHz lays out both levels again with the same function, outline and pins. Release 1.3 adds
 spare cells to both levels and a first change of function in metal only, and release 1.4 is a derivative top,
