@@ -335,8 +335,9 @@ that samples it high again.
        as starting when that reset ends.
    * - APB access in progress when ``presetn`` is asserted
      - The access is abandoned, and the master must not rely on a response.
-       ``pready`` may still be 1 up to the fourth ``pclk`` edge after
-       ``presetn`` falls and is 0 after that. A write whose request has
+       ``pready`` is 0 from just after edge p+1 until the APB side leaves
+       its reset (p being the first ``pclk`` edge that samples ``presetn``
+       low). A write whose request has
        reached the core is performed there once, and one that has not is
        dropped, so a write in progress takes effect once or not at all. A
        read has no effect.

@@ -249,6 +249,9 @@ Known limitations
   16 to 18 of 962 to 963 flops and chain 19 of 54), so test patterns of 1.0
   need the new lengths.
 - The SRAM figures rest on typical-only views, as in 1.0.
+- This release keeps the fault of ``pready`` at the APB reset of release 1.0
+  (a response loaded at edge p+1 completes at p+2 the access that the master
+  begins after p, which is never performed); release 1.4 mends it.
 
 Release 1.2, the 1.125 GHz grade
 ================================
@@ -358,6 +361,9 @@ Known limitations
   run ``apb`` in ``pclk``'s low phase only through their count of ``clk``
   edges.
 - The SRAM figures rest on typical-only views, as in 1.0.
+- This release keeps the fault of ``pready`` at the APB reset of release 1.0
+  (a response loaded at edge p+1 completes at p+2 the access that the master
+  begins after p, which is never performed); release 1.4 mends it.
 
 Release 1.1
 ===========
@@ -500,6 +506,9 @@ Those of release 1.0 hold, except the doubled cells of the GDS. Beyond them:
   (clarkia-RTU verification notes).
 - CI runs the top's mutant draw on the sources of 1.1 alone, because both
   top draws do not fit its 20 minutes. ``make signoff`` runs both.
+- This release keeps the fault of ``pready`` at the APB reset of release 1.0
+  (a response loaded at edge p+1 completes at p+2 the access that the master
+  begins after p, which is never performed); release 1.4 mends it.
 
 Release 1.0
 ===========
@@ -591,6 +600,13 @@ Known limitations
 - The ECO stage times with the layout tool's extraction, which read the
   top's fast-corner hold 0.8 ps higher than sign-off on clean-3, so its
   8 ps hold margin leaves about 7.5 ps by sign-off.
+- The APB bridge's ``pready`` is its port register alone. A response that
+  the APB side loads at edge p+1, the last edge before its reset (p being the
+  first ``pclk`` edge that samples ``presetn`` low), completes at edge p+2
+  the access that the master begins in the cycle after p, with the abandoned
+  access's response, and that access is never performed. This release keeps
+  the fault; release 1.4 mends it (clarkia-RTU specification, section APB
+  reset).
 
 Open items
 ----------

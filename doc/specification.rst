@@ -161,6 +161,13 @@ high again, the last edge of reset is q+1. The reset leaves any access in
 progress and returns the APB side to idle. The core keeps running, and no
 core port sees the APB reset.
 
+``pready`` is the AND of its port register and the output of the APB reset
+synchronizer, as the core's ready outputs are of ``rst_sync2``. It is 0 from
+just after edge p+1 until the APB side leaves its reset, so a response that
+the APB side loads at edge p+1 completes no access. An access phase that is
+in progress at edge p+2 or later waits, and the access is taken when the
+reset ends and performed once with its own response.
+
 The held address, control and data registers of the bridge have no reset.
 They are qualified by the request level, so a request that the core side has
 already seen is performed once in the core. After its reset the APB side
@@ -1449,7 +1456,8 @@ sign-off name          level               function and start
                                            of 1.1 and of the metal-only change,
                                            ``ID`` 0x52545503), synthesized and
                                            laid out afresh at 941.176 ps on the
-                                           views of ``rtu_tile_spare``
+                                           views of ``rtu_tile_spare``, with
+                                           the APB ready mend made in metal
 =====================  ==================  ====================================
 
 The tile is ``rtu_tile_spare`` unchanged. Its abstract allows only R0, so the
@@ -1626,6 +1634,19 @@ rows where registers lie within 20 um, and pairs of clusters at the APB
 bridge, each with a flop on ``pclk``, at the registers, at the feeder's
 control and at the result collection. The compact top holds 22 clusters, 14
 on the grid and 8 in the zones, 376 cells with the two ``pclk`` flops.
+
+APB ready mend
+--------------
+
+``pready`` is the AND of the bridge's port register and the output of the APB
+reset synchronizer (section APB reset). The sources take the change as the
+patch ``eco/rtu_top_compact_rtl.patch``, applied after those of release 1.3.
+The layout takes it in metal, by the rules of section Release 1.3: both
+registers have only an inverted output, so one spare NOR2 of the two
+registers' inverted outputs (``spare_c15_nor0``, in a cluster of the bridge)
+drives the port's output buffer in place of the inverter that drove it, and
+that inverter is left without a load. No cell is added, removed, moved or
+resized, and the change keeps the base's margins on its pins.
 
 RTL freeze
 ==========
