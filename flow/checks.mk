@@ -310,12 +310,17 @@ metal-layers-bad:
 	@echo "metal-layers-bad: the check failed on the layout of release 1.0, as it must"
 
 # the own checks of the compact top of release 1.4, on its layout and its sign-off run: the earliest operand bit
-# at each tile pin is held to the 5 ps that the tile alone assumes
+# at each tile pin is held to the 5 ps that the tile alone assumes; the spares that the ready mend takes are named
+# in its patch, and the layers that it changed are read against the base
+COMPACT_USED = $(shell sed -n 's/^  {\(spare_c[0-9]*_[a-z]*[0-9]*\)} .*/\1/p' $(TOP_COMPACT_BUILD)/patch.tcl | sort -u | paste -sd, -)
 COMPACT_SPARE_CHECK = SPARE_TOP_DEF=$(TOP_COMPACT_BUILD)/final.def SPARE_TOP_SETTINGS=flow/top_compact/settings.mk \
-                      SPARE_TOP_SPARES=$(TOP_COMPACT_BUILD)/spares.txt SPARE_TOP_TILE_LEF=$(TOP_COMPACT_TILE_LEF) SPARE_TOP_LOG=_compact
+                      SPARE_TOP_SPARES=$(TOP_COMPACT_BUILD)/spares.txt SPARE_TOP_TILE_LEF=$(TOP_COMPACT_TILE_LEF) SPARE_TOP_LOG=_compact \
+                      SPARE_USED=$(COMPACT_USED)
 own-checks-compact:
 	$(PYTHON) checks/check_slvt.py $(TOP_COMPACT_BUILD)/final.def
 	$(MAKE) --no-print-directory floorplan-check-compact-final floorplan-check-compact-bad COMPACT_CHECK_DEF=$(TOP_COMPACT_BUILD)/final.def
 	$(MAKE) --no-print-directory spare-check-top $(COMPACT_SPARE_CHECK)
+	mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) checks/metal_layers.py $(TOP_COMPACT_BUILD)/base.def $(TOP_COMPACT_BUILD)/final.def | tee $(CHECKS_BUILD)/metal_layers_compact.rpt
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact xprop scan-shift-top flat-timing top-equivalence
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact tile-port-arrival ARRIVAL_EARLIEST=5
