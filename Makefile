@@ -84,7 +84,7 @@ floorplan-check: tile-floorplan-check tile-early-views
 
 # The top's draw runs on the sources of release 1.1, whose testbench keeps every case of 1.0, because both
 # top draws do not fit in CI's 20 minutes; make signoff runs both.
-CI_STEPS := test bench cull-bench fast-bench metal-bench compact-design mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
+CI_STEPS := test bench cull-bench fast-bench metal-bench compact-bench mutants-tile cull-mutants tile-place tile-place-check tile-equivalence early \
             fast-early floorplan-check
 ci: $(CI_STEPS)
 
