@@ -274,3 +274,67 @@ the clean run of the release)::
 The compact top's final DEF is byte for byte that of compact-22, and those of
 ``rtu_tile``, ``rtu_top`` and ``rtu_tile_spare`` are those of clean-8. The own
 checks gave the figures of compact-22.
+
+compact-mend-1: the APB ready mend in metal
+===========================================
+
+``pready`` was the bridge's port register alone. At edge p+1, the last edge
+before the APB side is reset, the bridge still took the acknowledge of an
+abandoned access and loaded its response, and nothing masked it, so the
+access that the master began in the cycle after p ended at p+2 with that
+response and was never performed. The mend ANDs ``pready`` with the APB
+reset synchronizer's output (``eco/rtu_top_compact_rtl.patch``). In the
+routed netlist both registers have only QN, and the port is driven by
+``output1013`` (BUFx2) from the inverter ``_11015_`` of the ready
+register's QN, so ``eco/ready_patch.py`` wires the nearest unused spare
+NOR2 of the two QN nets to the buffer's input::
+
+    ready register u_apb_bridge.pready_port_reg$_DFF_P_, QN _02918_, at 44.44 302.13 um
+    reset register u_apb_reset_sync.reset_n_out$_DFF_P_, QN _02901_, at 40.99 302.94 um
+    port buffer output1013 (BUFx2_ASAP7_75t_L) at 52.70 302.94 um, input net1013 before the change
+    spare spare_c15_nor0 (NOR2x1_ASAP7_75t_L) at 46.17 297.00 um, 5.7 um from the centre of the three
+
+The layout script of release 1.3 (``flow/metal/apply.tcl``) made the change
+on the routed base, whose final DEF is byte for byte that of compact-22::
+
+    pins of the change, worst    5801.3 ps setup, 51.7 ps hold
+    nets rerouted                5
+    cells added                  0
+    cells removed                0
+    cells moved                  0
+    cells resized                0
+    slew, load, fanout misses    0 before, 0 after
+    router violations            0
+    antenna violations           0
+
+``checks/metal_layers.py`` finds 0 components changed and 5 nets changed
+(1 new) on M1 to M5 and their vias. The first sign-off of the mended top
+failed ``levels`` and ``record`` only, because that build had not yet signed
+off ``rtu_tile_spare``, so the tile's power was missing from the top's
+(64.4 mW against 120.05 mW recorded). After the tile's sign-off the top's
+run with ``--record`` passed::
+
+    SIGNOFF PASS rtu_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==============================  ==============  ===============
+figure                          compact-22      compact-mend-1
+==============================  ==============  ===============
+setup at SS (func)              +89.0 ps        +89.0 ps
+hold at FF                      +13.8 ps        +13.8 ps
+flat hold at FF (func, shift)   +2.8, +3.3 ps   +3.0, +3.3 ps
+flat setup at SS                +33.5 ps        +33.5 ps
+power                           120.05 mW       120.05 mW
+wire length                     840,863 um      840,889 um
+cells of the synthesis          8,775           8,764
+mutants (full, control)         28/30, 15/20    28/30, 15/20
+==============================  ==============  ===============
+
+The bench's new APB reset wait sweep fails on the RTL of release 1.3 with
+nine lines at offset 4 (``make compact-bench-unmended``), for example::
+
+    fail run/test=reset_apb: BENCH FAIL cycle 5994 (5645911): APB reset wait, ID read behind an abandoned ID write, presetn 4 cycles into its access phase: pready 1 at edge p+2 in the APB reset, prdata 00000000 pslverr 1
+
+``make own-checks-compact`` passed on the mended layout, the four-state
+check (795 outputs), the equivalence proof with the mended sources and the
+20 scan chains included. The hand-off views of the mended top are left to
+the clean run.

@@ -748,6 +748,16 @@ The rows of clean runs list one figure per configuration, in the order
      - 0, 0, \-, 0, 0, 1, 0, \-, 0
      - 0
      - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148, 3,526
+   * - compact-mend-1
+     - 8497d1b
+     - APB ready mend in metal on the compact top (one spare NOR2)
+     - GDS, SIGNOFF PASS
+     - +89.0
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 3,525.6
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -776,4 +786,5 @@ Records of the runs that decided something, each under its title:
 - Release 1.3: spare base and metal-only ECO. tile-spare-1, top-spare-1 and top-spare-2, metal-1 to metal-5,
   the patch and the layers that it changed.
 - Release 1.4: the compact top. compact-1 to compact-22: the first placed floorplan and the operand bus
-  register's place, the channel of each bus, the operand taps, the hold margin, sign-off and the hold buffers.
+  register's place, the channel of each bus, the operand taps, the hold margin, sign-off and the hold buffers;
+  compact-mend-1: the APB ready mend in metal.
