@@ -640,8 +640,9 @@ release 1.0. Its views are named ``rtu_top``, in the folder
 ``build/handoff/rtu_top_compact`` (``make handoff-compact``), and the hand-off
 compares their netlist ports, Liberty pins, and the abstract's pin names,
 directions, edges and order along each edge with those of 1.0. The figures
-below are from the sign-off and own checks of run compact-22, which the clean
-run clean-9 of release 1.4 rebuilt byte for byte with the same figures.
+below are from the sign-off and own checks of run compact-mend-1, the layout
+of compact-22 with the APB ready mend made in metal, which the clean run
+clean-10 of release 1.4 rebuilt byte for byte with the same figures.
 
 =============================  ==========================  ==========================
 figure                         ``rtu_top_compact``         ``rtu_top_spare`` (1.3)
@@ -692,7 +693,8 @@ channel between the rows of tiles (y 152.8 um).
 Clocks and port arrivals
 ------------------------
 
-The insertion delays come from the sign-off of compact-22, and the tree from
+The insertion delays come from the sign-off of compact-22, which the mend in
+metal leaves unchanged (clean-10 gives the same), and the tree from
 ``make clock-tree-top CHECK_TOP=rtu_top_compact``.
 
 =======  ===================  ===================  =======================

@@ -5,12 +5,21 @@ clarkia-RTU release notes
 Release 1.4, the compact top
 ============================
 
-Release 1.4 of clarkia-RTU is commit b21c774. It is a derivative top,
+Release 1.4 of clarkia-RTU is commit 364c1f2. It is a derivative top,
 ``rtu_top_compact``, with the function of release 1.3's metal-only change
-(``COUNT_FREEZE`` at 0x020, ``ID`` 0x52545503) and the ports of release 1.0,
-in two columns of four tiles: 93,630 um2 against 117,566 um2 for the top of
-1.0, 20.4% smaller (clarkia-RTU specification, section Release 1.4). Releases
-1.0 to 1.3 stay built and signed off beside it by the same ``make signoff``.
+(``COUNT_FREEZE`` at 0x020, ``ID`` 0x52545503), the APB ready mend and the
+ports of release 1.0, in two columns of four tiles: 93,630 um2 against
+117,566 um2 for the top of 1.0, 20.4% smaller (clarkia-RTU specification,
+section Release 1.4). Releases 1.0 to 1.3 stay built and signed off beside it
+by the same ``make signoff``.
+
+With the mend, ``pready`` is 0 from just after the second ``pclk`` edge that
+samples ``presetn`` low until the APB side leaves its reset, so an access
+that the master begins meanwhile waits and is performed after the reset with
+its own response (specification, section APB reset). Releases 1.0 to 1.3,
+and commit b21c774, which was named release 1.4 before the mend, keep the
+fault: there a response loaded at that edge completes the next access at
+once, and that access is never performed. ``ID`` still reads 0x52545503.
 
 Contents
 --------
@@ -21,7 +30,10 @@ level      sign-off configuration            sources and start
 top        ``signoff/rtu_top_compact.toml``  the sources of 1.3 (the patches of 1.1 and
                                              both metal patches), synthesized afresh and
                                              laid out on the spare tile of 1.3, with 22
-                                             spare clusters (376 cells)
+                                             spare clusters (376 cells); the mend's
+                                             patches ``eco/rtu_top_compact_rtl.patch``
+                                             and ``eco/rtu_top_compact_tb.patch``, made
+                                             in metal on the routed layout
 =========  ================================  =========================================
 
 Column A (``u_tile_0`` to ``u_tile_3``) is mirrored and column B
@@ -33,49 +45,50 @@ allows the mirror. The ports, their edges and their order along each edge
 are 1.0's, the outline and the place of each pin are new. Latency (55
 cycles) and throughput (1,249 cycles for 1,000 tests) are those of 1.0.
 
+The mend takes one spare NOR2 (``spare_c15_nor0``) of the bridge's cluster,
+which drives the ``pready`` port buffer from the inverted outputs of the
+ready register and of the APB reset synchronizer. No cell is added, removed,
+moved or resized; five nets are rerouted on M1 to M5, and the inverter that
+drove the buffer is left without a load (runs record, compact-mend-1).
+
 Sign-off
 --------
 
-The clean run clean-9, one ``make signoff`` from a fresh clone at commit
-b21c774 with an empty home folder and an empty ``build/``, built and signed
+The clean run clean-10, one ``make signoff`` from a fresh clone at commit
+364c1f2 with an empty home folder and an empty ``build/``, built and signed
 off all nine configurations and ran every own check on the six tops. It
-exited 0 after 140 min 26 s:
+exited 0 after 138 min 39 s:
 
 .. code-block:: text
 
-   SIGNOFF PASS rtu_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   SIGNOFF PASS rtu_tile_spare: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
-   SIGNOFF PASS rtu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
-   SIGNOFF PASS rtu_top_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS rtu_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
    PASS flat rtu_top_compact func slow at 941.176 ps: setup WNS 33.5 ps ..., hold WNS 24.2 ps ...
-   PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.5 ps ..., hold WNS 2.8 ps ...
+   PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.7 ps ..., hold WNS 3.0 ps ...
    PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps ...
-   u_tile_6    558 op_* pins: earliest   30.0 ps after the mean (u_tile_6/op_start), 0 below 5.0 ps
-   rtu_top: EQUIVALENT (exit 0) in 3.9 s, build/rtu_top_compact/final.v
-   SPARE CHECK PASS
-   top floorplan: PASS
+   rtu_top: EQUIVALENT (exit 0) in 2.9 s, build/rtu_top_compact/final.v
+   METAL LAYERS PASS: only nets differ
+   compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must
 
-The lock check found no locked copy to compare in the first four sign-offs,
-which started before the locked files were reachable from the clone; run
-alone in the same clone (``signoff run --only lock``, an output folder of
-its own for each) it passed on all four, and it passed inside the other five
-sign-offs. The final DEFs of the eight configurations of releases 1.0 to 1.3
-are byte for byte those of clean-8, and the compact top's is that of the
-development run compact-22; the record check passed in all nine.
+The lock check passed inside every sign-off, and the record check in all
+nine. The final DEFs of ``rtu_tile``, ``rtu_top``, ``rtu_tile_spare`` and
+``rtu_top_compact`` (and the compact top's base before the mend, that of
+compact-22) are byte for byte those of the development build of the same
+scripts; the final DEFs of clean-9 were not kept, so the other five were not
+compared with an earlier run.
 
 In the same clone, ``signoff run --release`` on
 ``signoff/rtu_top_compact.toml``, with eight threads and an output folder of
-its own, gave SIGNOFF PASS with the release bars (31 passed, 22 min). ``make handoff`` in the same clone, after it, built and read back
-the views of all nine levels (exit 0, no failed line, 67 min 32 s). The LEF,
-pins and ports of every later level of 1.0's outline equal 1.0's, and the
-compact top's netlist ports, Liberty pins and bus types and its abstract's
-pin names, directions, uses, edges and order along each edge equal 1.0's;
-its hand-off SPEF is +5.0% over sign-off's.
+its own, gave SIGNOFF PASS with the release bars (31 passed, 19 min 55 s).
+``make handoff`` in the same clone had not ended when this was written, so
+the hand-off views of the mended top are open.
 
 Figures
 -------
@@ -90,7 +103,7 @@ cells, taps and macros over the core           71.9%                 50.4% (1.0:
 setup slack at 941.176 ps                      +89.0 ps              +105.0 ps
 hold slack at FF                               +13.8 ps              +6.8 ps
 shift mode, setup (SS) / hold (FF)             +485.0 / +13.8 ps     +380.7 / +6.8 ps
-flat timing in func, setup / hold FF (ps)      +33.5 / +2.8          +33.6 / +6.8
+flat timing in func, setup / hold FF (ps)      +33.5 / +3.0          +33.6 / +6.8
 flat timing in shift, hold FF / SS (ps)        +3.3 / +24.8          +6.8 / +25.8
 earliest operand bit at a tile pin, FF         30.0 ps               5.0 ps
 core clock insertion delay                     383.5 ps              403.7 ps
@@ -107,7 +120,8 @@ through the grid of release 1.0 in 80% of the area, and the static IR drop
 stays at 1.31%. The earliest operand bit reaches a tile 30.0 ps after the
 tiles' mean clock at FF, against the tile's 5 ps minimum budget, and the
 latest 578.1 ps at SS (591.1 ps in 1.3). The compact top has 22 spare
-clusters (376 cells), with the APB spare flops on chain 19 beside the bridge.
+clusters (376 cells), with the APB spare flops on chain 19 beside the bridge;
+the mend uses one of them.
 
 Known limitations
 -----------------
@@ -120,13 +134,21 @@ Known limitations
   7.9 ps later against its launching registers than in 1.3 (``make
   hold-causes``). The rest of the SRAMs' rise is not explained by their final
   skew or wire.
-- Flat hold at FF is thin: +2.8 ps in func on a west input port, +3.3 ps in
-  shift.
+- Flat hold at FF is thin: +3.0 ps in func on a west input port (+2.8 ps
+  before the mend; the 0.2 ps move was not traced), +3.3 ps in shift.
 - The core clock tree is 20.2 ps shorter at SS than 1.3's (383.5 against
   403.7 ps), so a chip's tree built for an earlier top must be balanced
   again; the outline and every pin's place differ from 1.0's, while the
   ports, their edges and their order along each edge do not (integration
   notes, Release 1.4).
+- ``ID`` is 0x52545503 with and without the mend, so software cannot tell
+  this top from commit b21c774 by its registers.
+- No mutant of the draw lands on the mend; the bench's run ``reset_apb``
+  fails on the RTL of 1.3, which shows that it sees the mend's removal. The
+  bench shows that a ``DEBUG`` write held by the APB reset is not lost, not
+  that it takes effect only once, and only one offset of its sweep loads the
+  abandoned response at the edge that the mend covers (verification notes,
+  Release 1.4).
 - The spare tile's one gcell edge one track over the router's adjusted
   capacity (release 1.3) is in each of the eight tiles, unchanged.
 - The SRAM figures rest on typical-only views, as in 1.0.

@@ -389,3 +389,48 @@ pin names, directions, uses, edges and order along each edge equal 1.0's;
 its hand-off SPEF is +5.0% over sign-off's. CI (``.ci/run``, another fresh clone, empty
 home folder) passed 14 steps in 19 min 5 s at commit cd8117e, beside the
 clean run, and in 19 min 4 s at commit 48f2a92 alone. Release 1.4 is named at commit b21c774.
+
+clean-10
+--------
+
+The tenth clean run was made at commit 364c1f2 in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder. It is the
+first with the APB ready mend: the compact top is laid out as in clean-9 up
+to its base, then mended in metal, signed off and checked, and its own
+checks end with the compact bench on the RTL of release 1.3. It exited 0
+after 138 min 39 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.7 ps ..., hold WNS 3.0 ps ...
+   PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps ...
+   rtu_top: EQUIVALENT (exit 0) in 2.9 s, build/rtu_top_compact/final.v
+   compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must
+   apb-start-probe-bad: the probe failed on the bench without the APB patch, as it must
+
+Every sign-off compared the lock and passed it, and the record check passed
+in all nine. The final DEFs of ``rtu_tile``, ``rtu_top``,
+``rtu_tile_spare`` and ``rtu_top_compact``, and the compact top's base
+before the mend, are byte for byte those of the development build of this
+work (compact-mend-1); those of clean-9 were not kept, so the other five
+configurations were not compared with an earlier run. The own checks of all
+six tops passed, the compact top's with the spare that the mend takes
+allowed its connections and the layers of the mend read against the base
+(0 components changed, 5 nets on M1 to M5). CI (``.ci/run``, another fresh
+clone, empty home folder) passed 14 steps in 24 min 4 s at commit e568391,
+beside the clean run.
+
+In the same clone, ``signoff run --release`` on
+``signoff/rtu_top_compact.toml`` (eight threads, an output folder of its
+own) started when ``make signoff`` ended and gave SIGNOFF PASS with the
+release bars (31 passed) in 19 min 55 s. ``make handoff`` started after it.
+Release 1.4 is named at commit 364c1f2.

@@ -329,6 +329,10 @@ cells of the synthesis          8,775           8,764
 mutants (full, control)         28/30, 15/20    28/30, 15/20
 ==============================  ==============  ===============
 
+The flat hold at FF in func moved by 0.2 ps at the west input register
+``u_feeder.tri_v1_x_port_reg[23]``, far from the five nets of the mend at
+the bridge; the cause was not traced.
+
 The bench's new APB reset wait sweep fails on the RTL of release 1.3 with
 nine lines at offset 4 (``make compact-bench-unmended``), for example::
 

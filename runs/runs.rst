@@ -758,6 +758,16 @@ The rows of clean runs list one figure per configuration, in the order
      - 0
      - 0
      - 3,525.6
+   * - clean-10
+     - 364c1f2
+     - all nine configurations, fresh clone
+     - GDS, SIGNOFF PASS at all nine
+     - +39.0, +110.2, +111.7, +42.5, +78.4, +33.5, +105.0, +52.4, +89.0
+     - 0
+     - +8.9, +7.5, +7.6, +8.7, +6.2, +9.2, +6.8, +6.9, +13.8
+     - 0, 0, \-, 0, 0, 1, 0, \-, 0
+     - 0
+     - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148, 3,526
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -779,7 +789,7 @@ Records of the runs that decided something, each under its title:
   clock tree.
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
-- Clean runs of make signoff. clean-1 to clean-9.
+- Clean runs of make signoff. clean-1 to clean-10.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
 - Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-6, top-fast-1 to top-fast-5, the tile's port budgets,
   the bench's miss in run apb and its locked fix, and the fast tile's global route.
