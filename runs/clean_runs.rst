@@ -427,7 +427,8 @@ six tops passed, the compact top's with the spare that the mend takes
 allowed its connections and the layers of the mend read against the base
 (0 components changed, 5 nets on M1 to M5). CI (``.ci/run``, another fresh
 clone, empty home folder) passed 14 steps in 24 min 4 s at commit e568391,
-beside the clean run.
+beside the clean run, and in 16 min 33 s at commit 721d23e, beside the
+hand-off.
 
 In the same clone, ``signoff run --release`` on
 ``signoff/rtu_top_compact.toml`` (eight threads, an output folder of its

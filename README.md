@@ -136,8 +136,8 @@ checks passing in every one, and every own check passing on the six tops, among 
 failing on the RTL of 1.3 in run `reset_apb`, as it must. In the same clone `signoff run --release` on `signoff/rtu_top_compact.toml` gave SIGNOFF PASS with the release
 bars (31 passed, 19 min 55 s); `make handoff` in that clone had not ended when this was written, so the
 hand-off views of the mended top are open. CI (`.ci/run`, fresh clone,
-empty home folder) passed its 14 steps in 24 min 4 s at e568391, beside the clean run, over its aim of 20
-minutes. The figures are clean-10's; the release notes (`doc/release.rst`) have the section of 1.4.
+empty home folder) passed its 14 steps in 24 min 4 s at e568391 beside the clean run, over its aim of 20
+minutes, and in 16 min 33 s at 721d23e beside the hand-off. The figures are clean-10's; the release notes (`doc/release.rst`) have the section of 1.4.
 
 <img src="doc/images/rtu_top.png" width="270" alt="rtu_top of release 1.0 after routing"> <img src="doc/images/rtu_top_compact.png" width="375" alt="rtu_top_compact of release 1.4 after routing">
 
@@ -177,7 +177,7 @@ thin (+3.0 ps on a west input register; +2.8 ps before the mend, and the 0.2 ps 
 compact top's clock tree is 20.2 ps shorter than 1.3's at SS, so a chip's tree built for an earlier top must be
 balanced again. `ID` reads 0x52545503 with and without the mend. No mutant lands on the mend, and the bench shows
 that a `DEBUG` write held by the APB reset is not lost but not that it takes effect only once (verification
-notes, Release 1.4). CI took 24 min 4 s beside the clean run. The commits after 364c1f2 change documents and
+notes, Release 1.4). CI took 24 min 4 s beside the clean run (16 min 33 s beside the hand-off). The commits after 364c1f2 change documents and
 the runs record only.
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
