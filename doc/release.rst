@@ -87,8 +87,12 @@ compared with an earlier run.
 In the same clone, ``signoff run --release`` on
 ``signoff/rtu_top_compact.toml``, with eight threads and an output folder of
 its own, gave SIGNOFF PASS with the release bars (31 passed, 19 min 55 s).
-``make handoff`` in the same clone had not ended when this was written, so
-the hand-off views of the mended top are open.
+``make handoff`` in the same clone, after it, built and read back the views
+of all nine levels (exit 0, no failed line, 44 min 6 s). The LEF, pins and
+ports of every later level of 1.0's outline equal 1.0's, and the compact
+top's netlist ports, Liberty pins and bus types and its abstract's pin
+names, directions, uses, edges and order along each edge equal 1.0's; its
+hand-off SPEF is +5.0% over sign-off's.
 
 Figures
 -------

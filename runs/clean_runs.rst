@@ -433,5 +433,9 @@ hand-off.
 In the same clone, ``signoff run --release`` on
 ``signoff/rtu_top_compact.toml`` (eight threads, an output folder of its
 own) started when ``make signoff`` ended and gave SIGNOFF PASS with the
-release bars (31 passed) in 19 min 55 s. ``make handoff`` started after it.
-Release 1.4 is named at commit 364c1f2.
+release bars (31 passed) in 19 min 55 s. ``make handoff`` in the same clone,
+after it, built and read back the views of all nine levels (exit 0, no
+failed line, 44 min 6 s); the compact top's netlist ports, Liberty pins and
+bus types and its abstract's pins, edges and order along each edge equal
+1.0's, and its hand-off SPEF is +5.0% over sign-off's (167.8 against
+159.7 pF). Release 1.4 is named at commit 364c1f2.

@@ -340,5 +340,6 @@ nine lines at offset 4 (``make compact-bench-unmended``), for example::
 
 ``make own-checks-compact`` passed on the mended layout, the four-state
 check (795 outputs), the equivalence proof with the mended sources and the
-20 scan chains included. The hand-off views of the mended top are left to
-the clean run.
+20 scan chains included. The clean run clean-10 rebuilt the base and the
+mended top byte for byte and built their hand-off views (runs record, Clean
+runs of make signoff).

@@ -134,8 +134,9 @@ Clean run clean-10, one `make signoff` from a fresh clone at commit 364c1f2 with
 empty `build/`, exited 0 after 138 min 39 s with SIGNOFF PASS for all nine configurations, the lock and record
 checks passing in every one, and every own check passing on the six tops, among them the compact top's bench
 failing on the RTL of 1.3 in run `reset_apb`, as it must. In the same clone `signoff run --release` on `signoff/rtu_top_compact.toml` gave SIGNOFF PASS with the release
-bars (31 passed, 19 min 55 s); `make handoff` in that clone had not ended when this was written, so the
-hand-off views of the mended top are open. CI (`.ci/run`, fresh clone,
+bars (31 passed, 19 min 55 s), and `make handoff` built and read back the views of all nine levels (exit 0,
+no failed line, 44 min 6 s), the compact top's ports and pin order equal to 1.0's and its hand-off SPEF +5.0%
+over sign-off's. CI (`.ci/run`, fresh clone,
 empty home folder) passed its 14 steps in 24 min 4 s at e568391 beside the clean run, over its aim of 20
 minutes, and in 16 min 33 s at 721d23e beside the hand-off. The figures are clean-10's; the release notes (`doc/release.rst`) have the section of 1.4.
 
