@@ -8,7 +8,8 @@ or vertex common to two triangles hits exactly one of them. It is a two-level ha
 with three pipelined FMA units, placed eight times, and the top `rtu_top` with seven SRAM macros. A second
 speed grade at 1.125 GHz lays out both levels again with the same function, outline and pins. Release 1.3 adds
 spare cells to both levels and a first change of function in metal only, and release 1.4 is a derivative top,
-`rtu_top_compact`, with the function of 1.3 and the ports of 1.0 in two columns of four tiles, 20.4% smaller.
+`rtu_top_compact`, with the function of 1.3, a mend of `pready` at the APB reset and the ports of 1.0 in two
+columns of four tiles, 20.4% smaller.
 
 ![rtu_top after routing](doc/images/rtu_top.png)
 
