@@ -5,7 +5,7 @@ COMPACT_SRC := $(TOP_COMPACT_BUILD)/src
 COMPACT_PATCHES := eco/rtu_top_compact_rtl.patch $(wildcard eco/rtu_top_compact_tb.patch)
 COMPACT_RTL := $(patsubst %,$(COMPACT_SRC)/%,$(TOP_RTL))
 
-.PHONY: compact-sources compact-bench compact-bench-unmended compact-mutants compact-synth
+.PHONY: compact-sources compact-bench compact-bench-unmended compact-bench-output-stage compact-mutants compact-synth
 compact-sources: $(COMPACT_SRC)/applied
 
 $(TOP_COMPACT_BUILD)/sources.inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(METAL_PATCHES) $(COMPACT_PATCHES) FORCE
@@ -30,25 +30,34 @@ compact-bench: compact-sources
 compact-mutants: compact-sources
 	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_top_compact
 
-# The bench of the mend must fail on the RTL of release 1.3 in run reset_apb. A copy of the sources takes every
-# patch but the mend's RTL, and a copy of the configuration points at it.
-COMPACT_UNMENDED := $(TOP_COMPACT_BUILD)/unmended
-COMPACT_UNMENDED_BENCH := build/signoff/bench_rtu_top_compact_unmended
+# The bench of the mend must fail in run reset_apb on the RTL of release 1.3 and on the first mend of release 1.4,
+# which masked pready with the synchronizer's output stage alone. Each copy of the sources takes every patch but
+# the mend's RTL patch, plus the fault's own, and a copy of the configuration points at it.
+COMPACT_FAULT_READY := checks/pready_output_stage.patch
+COMPACT_OTHER_PATCHES = $(CULL_PATCHES) $(METAL_PATCHES) $(filter-out eco/rtu_top_compact_rtl.patch,$(COMPACT_PATCHES))
+
+# $(1) name, $(2) RTL patches after the others, $(3) what the sources are
+define compact_bench_fault
+	rm -rf $(TOP_COMPACT_BUILD)/$(1)
+	mkdir -p $(TOP_COMPACT_BUILD)/$(1)/src
+	cp -r rtl tb $(TOP_COMPACT_BUILD)/$(1)/src/
+	for patch_file in $(COMPACT_OTHER_PATCHES) $(2); do patch -s -p1 -d $(TOP_COMPACT_BUILD)/$(1)/src < $$$$patch_file || exit 1; done
+	! cmp -s $(TOP_COMPACT_BUILD)/$(1)/src/rtl/rtu_apb_bridge.sv $(COMPACT_SRC)/rtl/rtu_apb_bridge.sv
+	sed 's|$(COMPACT_SRC)/|$(TOP_COMPACT_BUILD)/$(1)/src/|' designs/rtu_top_compact.json > $(TOP_COMPACT_BUILD)/$(1)/design.json
+	! grep -q '$(COMPACT_SRC)/' $(TOP_COMPACT_BUILD)/$(1)/design.json
+	sed 's|^design = .*|design = "$(TOP_COMPACT_BUILD)/$(1)/design.json"|' signoff/rtu_top_compact.toml > $(TOP_COMPACT_BUILD)/$(1)/rtu_top_compact_$(1).toml
+	$(SIGNOFF) run $(TOP_COMPACT_BUILD)/$(1)/rtu_top_compact_$(1).toml -j $(SIGNOFF_CORES) --only bench \
+	  --out build/signoff/bench_rtu_top_compact_$(1) > $(TOP_COMPACT_BUILD)/$(1)/bench.log 2>&1; status=$$$$?; \
+	  tail -n 3 $(TOP_COMPACT_BUILD)/$(1)/bench.log; \
+	  test $$$$status -eq 1 && grep -q "FAIL" build/signoff/bench_rtu_top_compact_$(1)/bench/run.test=reset_apb*.log \
+	    && echo "compact-bench-$(1): run reset_apb failed on $(3), as it must"
+endef
 
 compact-bench-unmended: $(COMPACT_SRC)/applied
-	rm -rf $(COMPACT_UNMENDED)
-	mkdir -p $(COMPACT_UNMENDED)/src
-	cp -r rtl tb $(COMPACT_UNMENDED)/src/
-	for patch_file in $(CULL_PATCHES) $(METAL_PATCHES) $(filter-out eco/rtu_top_compact_rtl.patch,$(COMPACT_PATCHES)); do \
-	  patch -s -p1 -d $(COMPACT_UNMENDED)/src < $$patch_file || exit 1; done
-	! cmp -s $(COMPACT_UNMENDED)/src/rtl/rtu_apb_bridge.sv $(COMPACT_SRC)/rtl/rtu_apb_bridge.sv
-	sed 's|$(COMPACT_SRC)/|$(COMPACT_UNMENDED)/src/|' designs/rtu_top_compact.json > $(COMPACT_UNMENDED)/design.json
-	! grep -q '$(COMPACT_SRC)/' $(COMPACT_UNMENDED)/design.json
-	sed 's|^design = .*|design = "$(COMPACT_UNMENDED)/design.json"|' signoff/rtu_top_compact.toml > $(COMPACT_UNMENDED)/rtu_top_compact_unmended.toml
-	$(SIGNOFF) run $(COMPACT_UNMENDED)/rtu_top_compact_unmended.toml -j $(SIGNOFF_CORES) --only bench \
-	  --out $(COMPACT_UNMENDED_BENCH) > $(COMPACT_UNMENDED)/bench.log 2>&1; status=$$?; tail -n 3 $(COMPACT_UNMENDED)/bench.log; \
-	  test $$status -eq 1 && grep -q "FAIL" $(COMPACT_UNMENDED_BENCH)/bench/run.test=reset_apb*.log \
-	    && echo "compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must"
+	$(call compact_bench_fault,unmended,,the RTL of release 1.3)
+
+compact-bench-output-stage: $(COMPACT_SRC)/applied
+	$(call compact_bench_fault,output_stage,eco/rtu_top_compact_rtl.patch $(COMPACT_FAULT_READY),the first mend of release 1.4)
 
 # synthesis of the mended sources, as the spare top is synthesized; the equivalence check compares the mended
 # layout with it
@@ -62,9 +71,10 @@ $(TOP_COMPACT_BUILD)/synth.v: $(TOP_COMPACT_BUILD)/synth.inputs
 
 compact-synth: $(TOP_COMPACT_BUILD)/synth.v
 
-# The mend is made in metal on the routed base, as the metal-only change of release 1.3: one spare NOR2 of the two
-# registers' inverted outputs drives the port buffer. Its design reads the base's routed netlist; the layout
-# script changes only pin connections and reroutes the nets that they touch.
+# The mend is made in metal on the routed base, as the metal-only change of release 1.3: two spare NOR2 and a
+# spare inverter combine the ready register and both stages of the APB reset synchronizer and drive the port
+# buffer. Its design reads the base's routed netlist; the layout script changes only pin connections and reroutes
+# the nets that they touch.
 COMPACT_MEND_RESULTS := $(TOP_COMPACT_WORK)/results/asap7/rtu_top/compact_mend
 COMPACT_MEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top_compact/backend.mk) \
                     WORK_HOME=$(abspath $(TOP_COMPACT_WORK)) FLOW_VARIANT=compact_mend NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' \
