@@ -5,13 +5,13 @@ COMPACT_SRC := $(TOP_COMPACT_BUILD)/src
 COMPACT_PATCHES := eco/rtu_top_compact_rtl.patch $(wildcard eco/rtu_top_compact_tb.patch)
 COMPACT_RTL := $(patsubst %,$(COMPACT_SRC)/%,$(TOP_RTL))
 
-.PHONY: compact-sources compact-bench compact-bench-unmended compact-bench-output-stage compact-mutants compact-synth
+.PHONY: compact-sources compact-bench compact-bench-unmended compact-bench-first-mend compact-mutants compact-synth
 compact-sources: $(COMPACT_SRC)/applied
 
 $(TOP_COMPACT_BUILD)/sources.inputs: $(CULL_BASE_SOURCES) $(CULL_PATCHES) $(METAL_PATCHES) $(COMPACT_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.$$$$ \
-	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$ \
+	  && if cmp -s $@.$$ $@; then rm $@.$$; else mv $@.$$ $@; fi
 
 $(COMPACT_SRC)/applied: $(TOP_COMPACT_BUILD)/sources.inputs
 	rm -rf $(COMPACT_SRC)
@@ -31,9 +31,9 @@ compact-mutants: compact-sources
 	$(SIGNOFF) run signoff/rtu_top_compact.toml -j $(SIGNOFF_CORES) --only coverage,mutants --out build/signoff/mutants_rtu_top_compact
 
 # The bench of the mend must fail in run reset_apb on the RTL of release 1.3 and on the first mend of release 1.4,
-# which masked pready with the synchronizer's output stage alone. Each copy of the sources takes every patch but
-# the mend's RTL patch, plus the fault's own, and a copy of the configuration points at it.
-COMPACT_FAULT_READY := checks/pready_output_stage.patch
+# which loaded the ready register whether or not the master still held the access phase. Each copy of the sources
+# takes every patch but the mend's RTL patch, plus the fault's own, and a copy of the configuration points at it.
+COMPACT_FAULT_READY := checks/pready_first_mend.patch
 COMPACT_OTHER_PATCHES = $(CULL_PATCHES) $(METAL_PATCHES) $(filter-out eco/rtu_top_compact_rtl.patch,$(COMPACT_PATCHES))
 
 # $(1) name, $(2) RTL patches after the others, $(3) what the sources are
@@ -41,40 +41,40 @@ define compact_bench_fault
 	rm -rf $(TOP_COMPACT_BUILD)/$(1)
 	mkdir -p $(TOP_COMPACT_BUILD)/$(1)/src
 	cp -r rtl tb $(TOP_COMPACT_BUILD)/$(1)/src/
-	for patch_file in $(COMPACT_OTHER_PATCHES) $(2); do patch -s -p1 -d $(TOP_COMPACT_BUILD)/$(1)/src < $$$$patch_file || exit 1; done
+	for patch_file in $(COMPACT_OTHER_PATCHES) $(2); do patch -s -p1 -d $(TOP_COMPACT_BUILD)/$(1)/src < $$patch_file || exit 1; done
 	! cmp -s $(TOP_COMPACT_BUILD)/$(1)/src/rtl/rtu_apb_bridge.sv $(COMPACT_SRC)/rtl/rtu_apb_bridge.sv
 	sed 's|$(COMPACT_SRC)/|$(TOP_COMPACT_BUILD)/$(1)/src/|' designs/rtu_top_compact.json > $(TOP_COMPACT_BUILD)/$(1)/design.json
 	! grep -q '$(COMPACT_SRC)/' $(TOP_COMPACT_BUILD)/$(1)/design.json
 	sed 's|^design = .*|design = "$(TOP_COMPACT_BUILD)/$(1)/design.json"|' signoff/rtu_top_compact.toml > $(TOP_COMPACT_BUILD)/$(1)/rtu_top_compact_$(1).toml
 	$(SIGNOFF) run $(TOP_COMPACT_BUILD)/$(1)/rtu_top_compact_$(1).toml -j $(SIGNOFF_CORES) --only bench \
-	  --out build/signoff/bench_rtu_top_compact_$(1) > $(TOP_COMPACT_BUILD)/$(1)/bench.log 2>&1; status=$$$$?; \
+	  --out build/signoff/bench_rtu_top_compact_$(1) > $(TOP_COMPACT_BUILD)/$(1)/bench.log 2>&1; status=$$?; \
 	  tail -n 3 $(TOP_COMPACT_BUILD)/$(1)/bench.log; \
-	  test $$$$status -eq 1 && grep -q "FAIL" build/signoff/bench_rtu_top_compact_$(1)/bench/run.test=reset_apb*.log \
-	    && echo "compact-bench-$(1): run reset_apb failed on $(3), as it must"
+	  test $$status -eq 1 && grep -q "FAIL" build/signoff/bench_rtu_top_compact_$(1)/bench/run.test=reset_apb*.log \
+	    && echo "compact-bench-$(subst _,-,$(1)): run reset_apb failed on $(3), as it must"
 endef
 
 compact-bench-unmended: $(COMPACT_SRC)/applied
 	$(call compact_bench_fault,unmended,,the RTL of release 1.3)
 
-compact-bench-output-stage: $(COMPACT_SRC)/applied
-	$(call compact_bench_fault,output_stage,eco/rtu_top_compact_rtl.patch $(COMPACT_FAULT_READY),the first mend of release 1.4)
+compact-bench-first-mend: $(COMPACT_SRC)/applied
+	$(call compact_bench_fault,first_mend,eco/rtu_top_compact_rtl.patch $(COMPACT_FAULT_READY),the first mend of release 1.4)
 
 # synthesis of the mended sources, as the spare top is synthesized; the equivalence check compares the mended
 # layout with it
 $(TOP_COMPACT_BUILD)/synth.inputs: $(COMPACT_SRC)/applied $(TOP_SDC) $(TOP_SDC_BODY) $(TILE_SPARE_SLOW_LIB) tools/synth_top.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(COMPACT_RTL) > $@.$$$$ \
-	  && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@sha256sum $(filter-out FORCE,$^) $(COMPACT_RTL) > $@.$$ \
+	  && if cmp -s $@.$$ $@; then rm $@.$$; else mv $@.$$ $@; fi
 
 $(TOP_COMPACT_BUILD)/synth.v: $(TOP_COMPACT_BUILD)/synth.inputs
 	$(call synthesize_top,rtu_top,$(TOP_SDC),$(TOP_COMPACT_BUILD),$(TILE_SPARE_SLOW_LIB),$(COMPACT_RTL))
 
 compact-synth: $(TOP_COMPACT_BUILD)/synth.v
 
-# The mend is made in metal on the routed base, as the metal-only change of release 1.3: two spare NOR2 and a
-# spare inverter combine the ready register and both stages of the APB reset synchronizer and drive the port
-# buffer. Its design reads the base's routed netlist; the layout script changes only pin connections and reroutes
-# the nets that they touch.
+# The mend is made in metal on the routed base, as the metal-only change of release 1.3: four spare gates of the
+# bridge's cluster qualify the ready register's next state with psel and penable and mask the port with the APB
+# reset synchronizer's output. Its design reads the base's routed netlist; the layout script changes only pin
+# connections and reroutes the nets that they touch.
 COMPACT_MEND_RESULTS := $(TOP_COMPACT_WORK)/results/asap7/rtu_top/compact_mend
 COMPACT_MEND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top_compact/backend.mk) \
                     WORK_HOME=$(abspath $(TOP_COMPACT_WORK)) FLOW_VARIANT=compact_mend NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' \

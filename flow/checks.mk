@@ -324,4 +324,4 @@ own-checks-compact:
 	$(PYTHON) checks/metal_layers.py $(TOP_COMPACT_BUILD)/base.def $(TOP_COMPACT_BUILD)/final.def | tee $(CHECKS_BUILD)/metal_layers_compact.rpt
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact xprop scan-shift-top flat-timing top-equivalence
 	$(MAKE) --no-print-directory CHECK_TOP=rtu_top_compact tile-port-arrival ARRIVAL_EARLIEST=5
-	$(MAKE) --no-print-directory compact-bench-unmended compact-bench-output-stage
+	$(MAKE) --no-print-directory compact-bench-unmended compact-bench-first-mend
