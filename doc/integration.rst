@@ -675,10 +675,12 @@ unit finds the east pins centred about 152.8 um above the macro's lower edge.
 The chip's clock tree must be balanced to the compact top's insertion delay,
 and a tester's scan patterns need its chain lengths. The register map, the
 driver's view and the interface timing are those of release 1.3, except at
-an APB reset: ``pready`` is 0 from just after the second ``pclk`` edge that
-samples ``presetn`` low until the APB side leaves its reset, so an access
-that the master begins meanwhile is taken after the reset (clarkia-RTU
-interface specification, section Ordering and hazards).
+an APB reset. There a response is presented only to an access whose access
+phase the master holds when the response is loaded, and ``pready`` is 0 from
+just after the second ``pclk`` edge that samples ``presetn`` low until the
+APB side leaves its reset, so an access that the master begins at or after
+the first edge that samples ``presetn`` low is taken after the reset
+(clarkia-RTU interface specification, section Ordering and hazards).
 
 Pins
 ----

@@ -335,12 +335,14 @@ that samples it high again.
        as starting when that reset ends.
    * - APB access in progress when ``presetn`` is asserted
      - The access is abandoned, and the master must not rely on a response.
-       ``pready`` is 0 from just after edge p+1 until the APB side leaves
-       its reset (p being the first ``pclk`` edge that samples ``presetn``
-       low). A write whose request has
-       reached the core is performed there once, and one that has not is
-       dropped, so a write in progress takes effect once or not at all. A
-       read has no effect.
+       With p the first ``pclk`` edge that samples ``presetn`` low, a
+       response loaded at edge p or earlier is presented only if the master
+       holds the access phase at that edge, and ``pready`` is 0 from just
+       after edge p+1 until the APB side leaves its reset. An access that
+       the master begins at edge p or later therefore waits and is taken
+       after the reset. A write whose request has reached the core is
+       performed there once, and one that has not is dropped, so a write in
+       progress takes effect once or not at all. A read has no effect.
    * - Tests around a write of ``DEBUG`` (release 1.1)
      - A test accepted at or before the ``pclk`` edge that begins the
        write's access phase is judged with the old value of

@@ -13,13 +13,17 @@ ports of release 1.0, in two columns of four tiles: 93,630 um2 against
 section Release 1.4). Releases 1.0 to 1.3 stay built and signed off beside it
 by the same ``make signoff``.
 
-With the mend, ``pready`` is 0 from just after the second ``pclk`` edge that
-samples ``presetn`` low until the APB side leaves its reset, so an access
-that the master begins meanwhile waits and is performed after the reset with
-its own response (specification, section APB reset). Releases 1.0 to 1.3,
-and commit b21c774, which was named release 1.4 before the mend, keep the
-fault: there a response loaded at that edge completes the next access at
-once, and that access is never performed. ``ID`` still reads 0x52545503.
+With the mend, the APB bridge presents a response only to an access whose
+access phase the master holds when the response is loaded, and ``pready`` is
+0 from just after the second ``pclk`` edge that samples ``presetn`` low until
+the APB side leaves its reset. An access that the master begins at or after
+the first edge that samples ``presetn`` low therefore waits and is performed
+after the reset with its own response (specification, section APB reset).
+Releases 1.0 to 1.3, and commits b21c774 and 364c1f2, which were named
+release 1.4 before, keep a fault there: a response loaded at the first or the
+second of those edges (364c1f2: at the first) completes at the next edge an
+access that the master begins at the first edge or after, and that access is
+never performed. ``ID`` still reads 0x52545503.
 
 Contents
 --------
@@ -45,11 +49,13 @@ allows the mirror. The ports, their edges and their order along each edge
 are 1.0's, the outline and the place of each pin are new. Latency (55
 cycles) and throughput (1,249 cycles for 1,000 tests) are those of 1.0.
 
-The mend takes one spare NOR2 (``spare_c15_nor0``) of the bridge's cluster,
-which drives the ``pready`` port buffer from the inverted outputs of the
-ready register and of the APB reset synchronizer. No cell is added, removed,
-moved or resized; five nets are rerouted on M1 to M5, and the inverter that
-drove the buffer is left without a load (runs record, compact-mend-1).
+The mend takes four spare gates of the bridge's cluster: a NAND2 of ``psel``
+and ``penable``, an inverter and a NOR2 that qualify the ready register's
+next state with them, and a NOR2 of the inverted outputs of the ready
+register and of the APB reset synchronizer that drives the ``pready`` port
+buffer. No cell is added, removed, moved or resized; 12 nets are rerouted,
+and the inverter that drove the buffer is left without a load (runs record,
+compact-mend-3).
 
 Sign-off
 --------
@@ -276,8 +282,9 @@ Known limitations
   need the new lengths.
 - The SRAM figures rest on typical-only views, as in 1.0.
 - This release keeps the fault of ``pready`` at the APB reset of release 1.0
-  (a response loaded at edge p+1 completes at p+2 the access that the master
-  begins after p, which is never performed); release 1.4 mends it.
+  (a response loaded at edge p or p+1 completes at the next edge an access
+  that the master begins at p or after, which is never performed); release
+  1.4 mends it.
 
 Release 1.2, the 1.125 GHz grade
 ================================
@@ -388,8 +395,9 @@ Known limitations
   edges.
 - The SRAM figures rest on typical-only views, as in 1.0.
 - This release keeps the fault of ``pready`` at the APB reset of release 1.0
-  (a response loaded at edge p+1 completes at p+2 the access that the master
-  begins after p, which is never performed); release 1.4 mends it.
+  (a response loaded at edge p or p+1 completes at the next edge an access
+  that the master begins at p or after, which is never performed); release
+  1.4 mends it.
 
 Release 1.1
 ===========
@@ -533,8 +541,9 @@ Those of release 1.0 hold, except the doubled cells of the GDS. Beyond them:
 - CI runs the top's mutant draw on the sources of 1.1 alone, because both
   top draws do not fit its 20 minutes. ``make signoff`` runs both.
 - This release keeps the fault of ``pready`` at the APB reset of release 1.0
-  (a response loaded at edge p+1 completes at p+2 the access that the master
-  begins after p, which is never performed); release 1.4 mends it.
+  (a response loaded at edge p or p+1 completes at the next edge an access
+  that the master begins at p or after, which is never performed); release
+  1.4 mends it.
 
 Release 1.0
 ===========
@@ -626,13 +635,14 @@ Known limitations
 - The ECO stage times with the layout tool's extraction, which read the
   top's fast-corner hold 0.8 ps higher than sign-off on clean-3, so its
   8 ps hold margin leaves about 7.5 ps by sign-off.
-- The APB bridge's ``pready`` is its port register alone. A response that
-  the APB side loads at edge p+1, the last edge before its reset (p being the
-  first ``pclk`` edge that samples ``presetn`` low), completes at edge p+2
-  the access that the master begins in the cycle after p, with the abandoned
-  access's response, and that access is never performed. This release keeps
-  the fault; release 1.4 mends it (clarkia-RTU specification, section APB
-  reset).
+- The APB bridge's ``pready`` is its port register alone, loaded whether or
+  not the master still holds the access phase. A response that the APB side
+  loads at edge p or p+1 (p being the first ``pclk`` edge that samples
+  ``presetn`` low, p+1 the last edge before the APB side is reset) completes
+  at the next edge an access that the master begins at p or after, with the
+  abandoned access's response, and that access is never performed. This
+  release keeps the fault; release 1.4 mends it (clarkia-RTU specification,
+  section APB reset).
 
 Open items
 ----------

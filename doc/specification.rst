@@ -161,12 +161,26 @@ high again, the last edge of reset is q+1. The reset leaves any access in
 progress and returns the APB side to idle. The core keeps running, and no
 core port sees the APB reset.
 
-``pready`` is the AND of its port register and the output of the APB reset
-synchronizer, as the core's ready outputs are of ``rst_sync2``. It is 0 from
-just after edge p+1 until the APB side leaves its reset, so a response that
-the APB side loads at edge p+1 completes no access. An access phase that is
-in progress at edge p+2 or later waits, and the access is taken when the
-reset ends and performed once with its own response.
+The APB reset synchronizer has two flops in the ``pclk`` domain. The first
+samples ``presetn`` at edge p and the second, whose output resets the APB
+side, follows at edge p+1. Because the master samples ``presetn`` with its
+own flops, it can see the reset one edge before the macro does, leave its
+access and set up the next one while the APB side still runs. Two rules keep
+such an access from ending with the response of the one that it replaced:
+
+* The bridge sets its ready register only at an edge at which the master
+  holds the access phase (``psel`` and ``penable`` at 1), so a response that
+  it loads at edge p or earlier is presented only to an access that is still
+  in its access phase at that edge.
+* ``pready`` is the AND of the ready register and the synchronizer's output,
+  as the core's ready outputs are of ``rst_sync2``. It is 0 from just after
+  edge p+1 until the APB side leaves its reset, so a response loaded at edge
+  p+1 completes no access.
+
+An access that the master begins at edge p or later (its setup phase sampled
+at p or later) waits with ``pready`` at 0, and is taken when the reset ends
+and performed once with its own response. Neither rule needs the
+synchronizer's first flop, which feeds only the second.
 
 The held address, control and data registers of the bridge have no reset.
 They are qualified by the request level, so a request that the core side has
@@ -1638,15 +1652,28 @@ on the grid and 8 in the zones, 376 cells with the two ``pclk`` flops.
 APB ready mend
 --------------
 
-``pready`` is the AND of the bridge's port register and the output of the APB
+The bridge's ready register is set only while the master holds the access
+phase, and ``pready`` is the AND of that register and the output of the APB
 reset synchronizer (section APB reset). The sources take the change as the
 patch ``eco/rtu_top_compact_rtl.patch``, applied after those of release 1.3.
-The layout takes it in metal, by the rules of section Release 1.3: both
-registers have only an inverted output, so one spare NOR2 of the two
-registers' inverted outputs (``spare_c15_nor0``, in a cluster of the bridge)
-drives the port's output buffer in place of the inverter that drove it, and
-that inverter is left without a load. No cell is added, removed, moved or
-resized, and the change keeps the base's margins on its pins.
+The layout takes it in metal, by the rules of section Release 1.3, with four
+spare gates of the bridge's cluster (``spare_c15``):
+
+==================  ======  ==================================================
+spare               cell    function
+==================  ======  ==================================================
+``nand3``           NAND2   ``psel`` and ``penable`` from their input buffers
+``inv0``            INV     the ready register's old next state
+``nor1``            NOR2    of the two, the register's new next state
+``nor0``            NOR2    of the inverted outputs of the ready register and
+                            of the synchronizer's output flop, into the
+                            ``pready`` port buffer
+==================  ======  ==================================================
+
+The inverter that drove the port buffer is left without a load, and the old
+next state keeps its other load. No cell is added, removed, moved or resized,
+and every pin of the change keeps the ECO stage's margins (8 ps for hold,
+5 ps for setup).
 
 RTL freeze
 ==========

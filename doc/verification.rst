@@ -674,40 +674,58 @@ APB reset wait sweep
 
 Run ``reset_apb`` ends with a sweep of the rule of section APB reset of the
 specification. An abandoned access (a write of ``ID``, a read of
-``TEST_COUNT`` or a write of ``CTRL``) is cut by ``presetn``, which falls with
-``psel`` 1, 2 and more ``pclk`` cycles into its access phase, up to the
-offset at which the access would have ended first (6 in every case). The
-next access is set up at edge p+1 and held in its access phase from p+2: in
-turn a read of ``ID`` and a write of 1 to ``DEBUG``, with ``DEBUG`` at 0
-before. ``presetn`` stays low for three ``pclk`` periods. The step fails when
-``pready`` is not 0 at an edge from p+2 to q+1, when the access does not end
-after q+1 within 12 cycles with its own response (``ID`` 0x52545503, or
-``prdata`` 0 for the write, with ``pslverr`` 0), or when ``DEBUG`` does not
-read 1 afterwards. The testbench drives the APB pins itself for these steps,
-because its transfer task gives up at ``presetn``.
+``TEST_COUNT`` or a write of ``CTRL``) is cut by ``presetn``, which falls 1,
+2 and more ``pclk`` cycles into its access phase, up to the offset at which
+the access would have ended first (6 in every case), so that its response is
+loaded at p-1, p and p+1 in turn. The master leaves the abandoned access in
+the step in which ``presetn`` falls and begins the next access with its setup
+phase at edge p or at edge p+1: in turn a read of ``ID`` and a write of 1 to
+``DEBUG``, with ``DEBUG`` at 0 before. ``presetn`` stays low for three
+``pclk`` periods. The step fails when ``pready`` is not 0 at an edge from p+1
+to q+1, when the access does not end after q+1 within 12 cycles with its own
+response (``ID`` 0x52545503, or ``prdata`` 0 for the write, with ``pslverr``
+0), or when ``DEBUG`` does not read 1 afterwards. The testbench drives the
+APB pins itself for these steps, because its transfer task gives up at
+``presetn``.
 
-On the RTL of release 1.3, ``make compact-bench-unmended`` sees run
-``reset_apb`` fail with nine lines, all at offset 4, where the abandoned
-response is loaded at edge p+1, for example::
+The sweep fails on two faulty sources, each built by its own make target
+from the mended sources' patches:
 
-    ID read behind an abandoned ID write, presetn 4 cycles into its access phase: pready 1 at edge p+2 in the APB reset, prdata 00000000 pslverr 1
-    DEBUG write behind an abandoned TEST_COUNT read, presetn 4 cycles into its access phase: DEBUG reads 00000000 with pslverr 0 afterwards, expected 00000001
+==================================  ==============================  ================================
+sources                             make target                     run ``reset_apb``
+==================================  ==============================  ================================
+RTL of release 1.3                  ``compact-bench-unmended``      21 lines at offsets 4 and 5,
+                                                                    both setup edges
+first mend of release 1.4 (ready    ``compact-bench-first-mend``    16 lines at offset 5, both
+register loaded as before)                                          setup edges
+==================================  ==============================  ================================
+
+For example, on the first mend::
+
+    ID read set up at p behind an abandoned ID write, presetn 5 cycles into its access phase: pready 1 at edge p+1 in the APB reset, which ends the access, prdata 00000000 pslverr 1
+    DEBUG write set up at p behind an abandoned ID write, presetn 5 cycles into its access phase: DEBUG reads 00000000 with pslverr 0 afterwards, expected 00000001
 
 On the mended sources every run passes and each new access ends by edge q+8.
-The sweep adds 10 us of simulated time to run ``reset_apb`` (0.35 s against
-0.14 s of wall time). Coverage stays at 680 of 680 lines and 182 of 182
-branches, and the mutant draw catches 28 of 30 and 15 of 20, with the
-survivors of release 1.1.
+Run ``reset_apb`` simulates 26 us (0.40 s of wall time). Coverage stays at
+680 of 680 lines and 182 of 182 branches, and the mutant draw catches 28 of
+30 and 15 of 20, with the survivors of release 1.1.
 
 The sweep leaves these gaps:
 
-- No mutant lands on the mend itself. Only the run on the RTL of 1.3 shows
-  that the test sees its removal.
+- No mutant lands on the mend itself. Only the two faulty sources show that
+  the test sees its removal.
 - ``DEBUG`` bit 0 reads 1 after one write of 1 or after two, so the ports
   show that the write was not lost, not that it took effect only once.
-- At this run's ``pclk`` phase only offset 4 loads the abandoned response at
-  p+1. Behind the ``CTRL`` write that response equals the one before it, so
-  the sweep's own count of where responses landed shows none there.
+- At this run's ``pclk`` phase each landing edge of the abandoned response is
+  reached at one offset only. Behind the ``CTRL`` write the response equals
+  the one before it, so the sweep's own count of where responses landed
+  shows none at p and p+1 there.
+- ``presetn`` changes between ``pclk`` edges and stays low for exactly three
+  periods. The abandoned access is never a write of ``DEBUG`` or
+  ``COUNT_FREEZE``, and the next access is never a write of ``CTRL`` or
+  ``COUNT_FREEZE``.
+- The master of the sweep always leaves the abandoned access's access phase
+  at edge p. A master that still holds it at edge p is not tried.
 - The core is idle during the sweep, which runs after the command stream,
   and the abandoned access's response and effect are not judged, as the
   specification allows.
@@ -725,8 +743,8 @@ Own checks of release 1.4
   cell or row within 2 um of a macro or in the centre channel beside a tile),
   and the same check on eight bad copies of that layout, each of which must
   fail with its own line (``make floorplan-check-compact-bad``);
-- the spare check with the compact top's settings and spares, with the spare
-  that the ready mend takes (``spare_c15_nor0``) allowed its connections;
+- the spare check with the compact top's settings and spares, with the four
+  spares that the ready mend takes allowed their connections;
 - the layers that the ready mend changed, read from the base's and the mended
   DEF (``checks/metal_layers.py``), which must show no component changed;
 - the four-state check with ``ID`` 0x52545503;
@@ -737,8 +755,9 @@ Own checks of release 1.4
 - the earliest operand arrival at every pin of every tile, which must be at
   least 5 ps after the tiles' mean clock at the fast corner
   (``make tile-port-arrival CHECK_TOP=rtu_top_compact ARRIVAL_EARLIEST=5``);
-- the compact top's bench on the RTL of release 1.3, whose run ``reset_apb``
-  must fail (``make compact-bench-unmended``).
+- the compact top's bench on the RTL of release 1.3 and on the first mend of
+  release 1.4, whose run ``reset_apb`` must fail on both (``make
+  compact-bench-unmended compact-bench-first-mend``).
 
 ``make handoff-compact`` compares the hand-off views with those of 1.0 by
 ports and pin order only, and ``make handoff-compare-bad`` sees that

@@ -343,3 +343,68 @@ check (795 outputs), the equivalence proof with the mended sources and the
 20 scan chains included. The clean run clean-10 rebuilt the base and the
 mended top byte for byte and built their hand-off views (runs record, Clean
 runs of make signoff).
+
+compact-mend-2: ``pready`` from the synchronizer's first flop
+=============================================================
+
+A master that samples ``presetn`` with its own flop can see the reset at
+edge p-1, leave its access and set up the next one at p. The APB side still
+ran at p, loaded the abandoned access's response there, and that response
+completed the new access at p+1, which the mend of compact-mend-1 masked
+only from just after p+1. The first try ANDed ``pready`` also with the APB
+reset synchronizer's first flop (a new output ``reset_n_first`` of
+``rtu_reset_sync``), which falls just after p. The layout took it from two
+spare NOR2 and a spare inverter (8 nets rerouted, no cell added, removed,
+moved or resized), equivalence and the bench passed, and the sign-off failed
+in ``crossings``::
+
+    fail reset/presetn: presetn to u_apb_reset_sync.stage1: stage 1 of 2 (u_apb_reset_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds pready, u_apb_reset_sync.reset_n_out
+
+The check is right: a metastable first stage would reach a port that the
+master samples. Any flop that changes just after p samples ``presetn`` at p,
+so no mend that makes ``pready`` 0 from just after p keeps the first flop to
+the second alone. The run was stopped, and its design (commit 972b567) was
+replaced by that of compact-mend-3.
+
+compact-mend-3: the ready register loaded only in the access phase
+==================================================================
+
+The bridge now loads its ready register only at an edge at which ``psel``
+and ``penable`` are 1, and ``pready`` stays the AND of that register and the
+synchronizer's output. A master that has left its access at edge p is not in
+an access phase there, so the response loaded at p is not presented, and the
+output flop covers a response loaded at p+1. ``eco/ready_patch.py`` designs
+both parts on the base and checks both cones by truth table::
+
+    ready register u_apb_bridge.pready_port_reg$_DFF_P_, QN _02918_, D _09649_, at 44.44 302.13 um
+    reset register u_apb_reset_sync.reset_n_out$_DFF_P_, QN _02901_, at 40.99 302.94 um
+    psel buffer input140 (BUFx2_ASAP7_75t_L), net net140, at 40.18 302.94 um
+    penable buffer input138 (BUFx2_ASAP7_75t_L), net net138, at 40.72 302.94 um
+    spare spare_c15_nand3 (NAND2x1_ASAP7_75t_L) at 45.20 297.27 um, 5.5 um from the centre
+    spare spare_c15_inv0 (INVx1_ASAP7_75t_L) at 46.22 297.27 um, 5.4 um from the centre
+    spare spare_c15_nor1 (NOR2x1_ASAP7_75t_L) at 45.52 297.00 um, 5.7 um from the centre
+    spare spare_c15_nor0 (NOR2x1_ASAP7_75t_L) at 46.17 297.00 um, 5.7 um from the centre
+
+The layout script made the change on the routed base of compact-22::
+
+    pins of the change, worst    5800.8 ps setup, 10.4 ps hold
+    nets rerouted                12
+    cells added                  0
+    cells removed                0
+    cells moved                  0
+    cells resized                0
+    slew, load, fanout misses    0 before, 0 after
+    router violations            0
+    antenna violations           0
+
+The worst hold of the change, 10.4 ps at FF by the layout tool, is on the
+register's new next state from the ``penable`` input buffer, above the
+stage's 8 ps margin. Sign-off finds the same path the worst of the top at FF,
++9.9 ps (0.0 ps of input delay at the fast corner, then the input buffer and
+the two spares)::
+
+    Startpoint: penable (input port clocked by apb_clk)
+    Endpoint: u_apb_bridge.pready_port_reg$_DFF_P_
+         1    0.7354    0.0075    0.0067    0.0928 ^ spare_c15_nand3/Y (NAND2x1_ASAP7_75t_L)
+         1    1.5579    0.0098    0.0070    0.0997 v spare_c15_nor1/Y (NOR2x1_ASAP7_75t_L)
+                                            0.0099   slack (MET)

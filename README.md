@@ -239,7 +239,7 @@ and the four tools named in `tools/README.rst`, which lists their versions and t
 | `make metal-sources`, `make metal-bench`, `make metal-mutants`, `make metal-synth` | the sources of the metal-only change (the patches of 1.1, then `eco/rtu_top_metal_rtl.patch` and `eco/rtu_top_metal_tb.patch`), its testbench, its coverage and mutants, and the synthesis that its equivalence is checked against |
 | `make top-compact-final`, `make own-checks-compact`, `make handoff-compact` | the compact top of release 1.4 stage by stage under `build/rtu_top_compact` on the spare tile's views and the synthesis of the sources of 1.3 up to `make top-compact-base`, then the APB ready mend in metal (`make compact-patch` designs it, `make compact-mend` applies it), its own checks (with `make floorplan-check-compact-bad`, `make tile-port-arrival CHECK_TOP=rtu_top_compact ARRIVAL_EARLIEST=5`), and its hand-off views compared with 1.0's by ports and pin order (with `make handoff-compare-bad`) |
 | `make top-utilization`, `make compact-design` | cells, taps and macros over the core of the tops of 1.0, 1.3 and 1.4, and the compact top's configuration and design checks |
-| `make compact-sources`, `make compact-bench`, `make compact-bench-unmended`, `make compact-mutants`, `make compact-synth` | the mended sources of 1.4 (the patches of 1.3, then `eco/rtu_top_compact_rtl.patch` and `eco/rtu_top_compact_tb.patch`), their testbench (CI), the same bench on the RTL of 1.3, whose run `reset_apb` must fail, coverage and mutants, and the synthesis that the mended layout's equivalence is checked against |
+| `make compact-sources`, `make compact-bench`, `make compact-bench-unmended`, `make compact-bench-first-mend`, `make compact-mutants`, `make compact-synth` | the mended sources of 1.4 (the patches of 1.3, then `eco/rtu_top_compact_rtl.patch` and `eco/rtu_top_compact_tb.patch`), their testbench (CI), the same bench on the RTL of 1.3 and on the first mend of 1.4 (the fault `checks/pready_first_mend.patch`), whose run `reset_apb` must fail on both, coverage and mutants, and the synthesis that the mended layout's equivalence is checked against |
 | `make own-checks-spare`, `make own-checks-metal` | the own checks of the spare base (with `make spare-check-tile spare-check-top spare-check-bad`) and of the metal-only change (with `make metal-layers metal-layers-bad`, the layers that it changed) |
 | `make tile-fast-final tile-fast-views`, `make top-fast-final` | the levels of the 1.125 GHz grade stage by stage under `build/rtu_tile_fast` and `build/rtu_top_fast` |
 | `make fast-sources`, `make fast-bench`, `make fast-early` | the sources of the fast levels (with the bench's 38-cycle reset and its CTRL write of run `apb` on a falling `pclk` edge, the two locked patches of the grade), their testbench with the read-back of period and reset length, and the early sign-off of the placed fast tile |
