@@ -408,3 +408,33 @@ the two spares)::
          1    0.7354    0.0075    0.0067    0.0928 ^ spare_c15_nand3/Y (NAND2x1_ASAP7_75t_L)
          1    1.5579    0.0098    0.0070    0.0997 v spare_c15_nor1/Y (NOR2x1_ASAP7_75t_L)
                                             0.0099   slack (MET)
+
+The sign-off of the development build passed::
+
+    PASS  crossings    9 of 9 items passed, 95 s
+    PASS  mutants      2 of 2 items passed, 1677 s
+    SIGNOFF PASS rtu_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make own-checks-compact`` passed: flat timing, the four-state check, the
+20 scan chains, the equivalence proof with the mended sources, the spare
+check with the four spares, and ``checks/metal_layers.py``, which finds 0
+components changed and 12 nets changed (4 new) on M1 to M6 and their vias.
+The bench fails on both faulty sources (verification notes, APB reset wait
+sweep)::
+
+    compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must
+    compact-bench-first-mend: run reset_apb failed on the first mend of release 1.4, as it must
+
+==============================  ===============  ===============
+figure                          compact-mend-1   compact-mend-3
+==============================  ===============  ===============
+setup at SS (func)              +89.0 ps         +89.0 ps
+hold at FF                      +13.8 ps         +9.9 ps
+flat hold at FF (func, shift)   +3.0, +3.3 ps    +3.0, +3.3 ps
+flat setup at SS                +33.5 ps         +33.5 ps
+power                           120.05 mW        120.05 mW
+wire length                     840,889 um       840,920 um
+cells of the synthesis          8,764            8,757
+spares used, nets rerouted      1, 5             4, 12
+mutants (full, control)         28/30, 15/20     28/30, 15/20
+==============================  ===============  ===============
