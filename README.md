@@ -119,33 +119,34 @@ clusters of the top in red.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass (tile 30/30 and 19/20, top 28/30 and 15/20) | pass (28/30 and 15/20, the survivors of 1.1) | clean-8 |
 | sign-off | SIGNOFF PASS | PASS, `--release` PASS on both | PASS, `--release` PASS | clean-8 |
 
-Release 1.4 is commit 364c1f2 and is signed off (clean run clean-10). It is a derivative top, `rtu_top_compact`,
-with the function of 1.3 (the sources with both patches of 1.1 and both metal patches, synthesized afresh), the
-spare tile of 1.3 unchanged and the ports of 1.0, in two columns of four tiles: column A mirrored so that the
-operand, clock, reset and scan pins of all eight tiles face the 12 um channel between the columns
-(specification, section Release 1.4). Each operand bit reaches its pins through two or three buffers at the
-mouths of the channels between the rows of tiles, each fed along its own channel, so that no channel carries
-more than 329 of the bus's wires and the global route has no edge over capacity. It also carries the APB ready
-mend: `pready` is 0 from just after the second `pclk` edge that samples `presetn` low until the APB side leaves
-its reset, so an access begun meanwhile waits and is performed after the reset with its own response. The mend
-is a patch of the sources applied after those of 1.3 and is made in metal on the routed layout of compact-22:
-one spare NOR2 drives the `pready` port buffer, with no cell added, removed, moved or resized (run
-compact-mend-1). Releases 1.0 to 1.3, and commit b21c774, which was named 1.4 before the mend, keep the fault.
-Clean run clean-10, one `make signoff` from a fresh clone at commit 364c1f2 with an empty home folder and an
-empty `build/`, exited 0 after 138 min 39 s with SIGNOFF PASS for all nine configurations, the lock and record
-checks passing in every one, and every own check passing on the six tops, among them the compact top's bench
-failing on the RTL of 1.3 in run `reset_apb`, as it must. In the same clone `signoff run --release` on `signoff/rtu_top_compact.toml` gave SIGNOFF PASS with the release
-bars (31 passed, 19 min 55 s), and `make handoff` built and read back the views of all nine levels (exit 0,
-no failed line, 44 min 6 s), the compact top's ports and pin order equal to 1.0's and its hand-off SPEF +5.0%
-over sign-off's. CI (`.ci/run`, fresh clone,
-empty home folder) passed its 14 steps in 24 min 4 s at e568391 beside the clean run, over its aim of 20
-minutes, and in 16 min 33 s at 721d23e beside the hand-off. The figures are clean-10's; the release notes (`doc/release.rst`) have the section of 1.4.
+Release 1.4 is `rtu_top_compact`, a derivative top with the function of 1.3 (the sources with both patches of
+1.1 and both metal patches, synthesized afresh), the spare tile of 1.3 unchanged and the ports of 1.0, in two
+columns of four tiles: column A mirrored so that the operand, clock, reset and scan pins of all eight tiles face
+the 12 um channel between the columns (specification, section Release 1.4). Each operand bit reaches its pins
+through two or three buffers at the mouths of the channels between the rows of tiles, each fed along its own
+channel, so that no channel carries more than 329 of the bus's wires and the global route has no edge over
+capacity. It also carries the APB ready mend: the bridge presents a response only to an access whose access
+phase the master holds when the response is loaded, and `pready` is 0 from just after the second `pclk` edge that
+samples `presetn` low until the APB side leaves its reset, so an access that the master begins at or after the
+first such edge waits and is performed after the reset with its own response. The mend is a patch of the sources
+applied after those of 1.3 and is made in metal on the routed layout of compact-22 from four spare gates of the
+bridge's cluster, with no cell added, removed, moved or resized (run compact-mend-3). Releases 1.0 to 1.3, and
+commits b21c774 and 364c1f2, which were named 1.4 before, keep a fault there (release notes). The design scripts
+and RTL patches of the earlier mends stay in `eco/retired/`, outside the build and CI, each in a folder named by
+the commit at which it runs: 364c1f2, and 972b567, whose mask from the synchronizer's first flop failed the
+sign-off's crossings check (runs record, compact-mend-2).
+
+The mended design at commit ea8dfb8 passed sign-off (SIGNOFF PASS, 31 passed) and every own check in the
+development build (run compact-mend-3); the clean run clean-11 of all nine configurations from a fresh clone at
+ea8dfb8, `--release` on the compact top and the hand-off are in progress, so release 1.4 is not yet named again.
+The figures below are those of compact-mend-3, and where the mend does not change them, of clean-10 (commit
+364c1f2), whose layout differs only by the mend's spares and nets.
 
 <img src="doc/images/rtu_top.png" width="270" alt="rtu_top of release 1.0 after routing"> <img src="doc/images/rtu_top_compact.png" width="375" alt="rtu_top_compact of release 1.4 after routing">
 
 The pictures show the routed top of 1.0 (left) and `rtu_top_compact` (right) at the same scale, drawn by
-`make pictures` from the layouts of top-final-6 and compact-22; the mended layout of compact-mend-1, which
-clean-10 rebuilt byte for byte, draws the same picture: the SRAM
+`make pictures` from the layouts of top-final-6 and compact-22; the mended layout of compact-mend-3 draws the
+same picture, byte for byte: the SRAM
 column on the west, the feeder, column A (`u_tile_0` to `u_tile_3`, mirrored) and column B (`u_tile_4` to
 `u_tile_7`), and the spare clusters in red. `doc/images/rtu_top_compact_congestion_2.png` shows the global
 route of the first placed floorplan (run compact-2) with its gcell edges over capacity.
@@ -155,8 +156,8 @@ route of the first placed floorplan (run compact-2) with its gcell edges over ca
 | die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,566 um2 (196.938 x 596.970 um) | clean-10 |
 | cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% | clean-10 (sign-off's figure; `make top-utilization` gives the same) |
 | setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps | clean-10 |
-| hold at FF | no negative slack | +13.8 ps (both modes) | 1.3: +6.8 ps | clean-10 |
-| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +3.0 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | clean-10 |
+| hold at FF | no negative slack | +9.9 ps (both modes, `penable` into the ready register through the mend's spares) | 1.3: +6.8 ps | compact-mend-3 |
+| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +3.0 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | compact-mend-3 |
 | earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps | clean-10 |
 | core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps | clean-10 |
 | static IR drop | 2% | 1.31% | 1.3: 1.31% | clean-10 |
@@ -165,9 +166,9 @@ route of the first placed floorplan (run compact-2) with its gcell edges over ca
 | global route overflow | none after every round of repair | 0 | 0 | clean-10 |
 | DRC and LVS | no violation | 0 | 0 | clean-10 |
 | ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | | clean-10 |
-| testbench, coverage, mutants | all runs pass, bars of both draws | pass (100% lines and branches, 28/30 and 15/20), run `reset_apb` failing on the RTL of 1.3 | 1.3: same | clean-10 |
-| APB ready mend in metal | no cell added, removed, moved or resized | 0, 0, 0, 0; 5 nets rerouted on M1 to M5, 1 spare used | | clean-10 |
-| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` PASS | | clean-10 |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass (100% lines and branches, 28/30 and 15/20), run `reset_apb` failing on the RTL of 1.3 and on the first mend of 1.4 | 1.3: same | compact-mend-3 |
+| APB ready mend in metal | no cell added, removed, moved or resized | 0, 0, 0, 0; 12 nets rerouted on M1 to M6, 4 spares used | | compact-mend-3 |
+| sign-off | SIGNOFF PASS | PASS (31 passed); `--release` in progress | | compact-mend-3 |
 
 What is open in release 1.4: the compact top's hold repair added 8,147 buffers against 1.3's 5,328 (`make
 hold-causes`): 1,543 more on scan links, 1,483 of them from the ECO stage's 17 ps hold margin, which flat timing
@@ -175,12 +176,15 @@ of the west input ports needs; 455 more on the hit record's outputs, whose regis
 the ports' reference at FF; 353 more in front of flops; and 468 more on the SRAMs' inputs and the logic on their
 nets, of which 425 at `u_tri_store_3`, whose clock comes 7.9 ps later against its launching registers than in
 1.3. The rest of the SRAMs' rise is not explained by their final skew or wire. The flat hold margin at FF is
-thin (+3.0 ps on a west input register; +2.8 ps before the mend, and the 0.2 ps move was not traced). The
-compact top's clock tree is 20.2 ps shorter than 1.3's at SS, so a chip's tree built for an earlier top must be
-balanced again. `ID` reads 0x52545503 with and without the mend. No mutant lands on the mend, and the bench shows
-that a `DEBUG` write held by the APB reset is not lost but not that it takes effect only once (verification
-notes, Release 1.4). CI took 24 min 4 s beside the clean run (16 min 33 s beside the hand-off). The commits after 364c1f2 change documents and
-the runs record only.
+thin (+3.0 ps on a west input register). The compact top's clock tree is 20.2 ps shorter than 1.3's at SS, so a
+chip's tree built for an earlier top must be balanced again. The mend lowers the top's hold at FF from +13.8 ps
+to +9.9 ps, on `penable` into the ready register through two of its spares. `ID` reads 0x52545503 in every
+version of 1.4, so software cannot tell the mended top from commits b21c774 and 364c1f2. No mutant lands on the
+mend; the bench shows that a `DEBUG` write held by the APB reset is not lost but not that it takes effect only
+once, and its master always leaves the abandoned access at the first edge that samples `presetn` low (verification
+notes, Release 1.4). The interface specification states that `pready` is 0 from just after the second such edge,
+and before it only for an access that the master has left, because a mask from the synchronizer's first flop
+fails the sign-off's crossings check (runs record, compact-mend-2).
 
 What is open in release 1.3: the spare tile's global route ends with one gcell edge one track over the router's
 adjusted capacity (free tracks left, detailed routing clean), which three changes of global placement did not
