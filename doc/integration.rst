@@ -640,9 +640,8 @@ release 1.0. Its views are named ``rtu_top``, in the folder
 ``build/handoff/rtu_top_compact`` (``make handoff-compact``), and the hand-off
 compares their netlist ports, Liberty pins, and the abstract's pin names,
 directions, edges and order along each edge with those of 1.0. The figures
-below are from the sign-off and own checks of run compact-mend-1, the layout
-of compact-22 with the APB ready mend made in metal, which the clean run
-clean-10 of release 1.4 rebuilt byte for byte with the same figures.
+below are from the sign-off and own checks of run compact-mend-3, the layout
+of compact-22 with the APB ready mend made in metal.
 
 =============================  ==========================  ==========================
 figure                         ``rtu_top_compact``         ``rtu_top_spare`` (1.3)
@@ -651,7 +650,7 @@ die                            306.342 x 305.640 um,       196.938 x 596.970 um,
                                93,630 um2                  117,566 um2
 cells, taps and macros over    71.9%                       50.4% (1.0: 50.2%)
 the core
-setup at SS, hold at FF        +89.0 ps, +13.8 ps          +105.0 ps, +6.8 ps
+setup at SS, hold at FF        +89.0 ps, +9.9 ps           +105.0 ps, +6.8 ps
 power (sign-off workload)      120.05 mW                   118.92 mW
 static IR drop                 1.31%                       1.31%
 placed cells                   31,228                      24,914
