@@ -439,3 +439,41 @@ failed line, 44 min 6 s); the compact top's netlist ports, Liberty pins and
 bus types and its abstract's pins, edges and order along each edge equal
 1.0's, and its hand-off SPEF is +5.0% over sign-off's (167.8 against
 159.7 pF). Release 1.4 is named at commit 364c1f2.
+
+clean-11
+--------
+
+The eleventh clean run was made at commit ea8dfb8 in a fresh clone whose
+``build/`` pointed at an empty folder, with an empty home folder. It is the
+first with the APB ready mend of run compact-mend-3, and the compact top's
+own checks end with its bench on the RTL of release 1.3 and on the first mend
+of release 1.4. It exited 0 after 138 min 39 s (log written from 02:16:18 to
+04:34:57), the same time as clean-10 to the second.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_tile_spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_cull: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_tile_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rtu_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rtu_top_fast: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.7 ps ..., hold WNS 3.0 ps ...
+   PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps ...
+   rtu_top: EQUIVALENT (exit 0) in 2.3 s, build/rtu_top_compact/final.v
+   compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must
+   compact-bench-first-mend: run reset_apb failed on the first mend of release 1.4, as it must
+   apb-start-probe-bad: the probe failed on the bench without the APB patch, as it must
+
+Every sign-off compared the lock and passed it, and the record check passed
+in all nine. The final DEFs of the eight configurations of releases 1.0 to
+1.3 and the compact top's base before the mend are byte for byte those of
+clean-10, and the compact top's final DEF is that of the development build
+(compact-mend-3). The own checks of all six tops passed, the compact top's
+with the four spares of the mend allowed their connections and the layers of
+the mend read against the base (0 components changed, 12 nets on M1 to M6).
+The compact top's sign-off gave hold +9.9 ps at FF in both modes and setup
++89.0 ps at SS, 840,919 um of wire and 120.05 mW.
