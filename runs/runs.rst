@@ -768,6 +768,36 @@ The rows of clean runs list one figure per configuration, in the order
      - 0, 0, \-, 0, 0, 1, 0, \-, 0
      - 0
      - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148, 3,526
+   * - compact-mend-2
+     - 972b567
+     - APB ready mend from the synchronizer's first flop (two spare NOR2, an inverter)
+     - GDS, sign-off FAIL in crossings
+     - +89.0
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 3,525.6
+   * - compact-mend-3
+     - ea8dfb8
+     - APB ready mend: ready register set only in the access phase (four spares)
+     - GDS, SIGNOFF PASS
+     - +89.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,525.6
+   * - clean-11
+     - ea8dfb8
+     - all nine configurations, fresh clone
+     - GDS, SIGNOFF PASS at all nine
+     - +39.0, +110.2, +111.7, +42.5, +78.4, +33.5, +105.0, +52.4, +89.0
+     - 0
+     - +8.9, +7.5, +7.6, +8.7, +6.2, +9.2, +6.8, +6.9, +9.9
+     - 0, 0, \-, 0, 0, 1, 0, \-, 0
+     - 0
+     - 3,517, 2,941, 2,944, 3,520, 3,013, 3,528, 3,148, 3,148, 3,526
 
 The project's own checks on tile-final-5 and top-final-6, run by clean-3 at
 commit 76302d6: the flat timing of the top with the eight tiles gave +38.9 ps
@@ -789,7 +819,7 @@ Records of the runs that decided something, each under its title:
   clock tree.
 - Top: first sign-off runs. The top's first sign-off.
 - Closure of both levels. Overflow, the grid over the SRAMs, the tile's hold budgets and the ECO stage.
-- Clean runs of make signoff. clean-1 to clean-10.
+- Clean runs of make signoff. clean-1 to clean-11.
 - Top: the ECO of release 1.1. cull-1, the changed registers, the patch and its sign-off.
 - Closure of the 1.125 GHz grade. tile-fast-1 to tile-fast-6, top-fast-1 to top-fast-5, the tile's port budgets,
   the bench's miss in run apb and its locked fix, and the fast tile's global route.
@@ -797,4 +827,5 @@ Records of the runs that decided something, each under its title:
   the patch and the layers that it changed.
 - Release 1.4: the compact top. compact-1 to compact-22: the first placed floorplan and the operand bus
   register's place, the channel of each bus, the operand taps, the hold margin, sign-off and the hold buffers;
-  compact-mend-1: the APB ready mend in metal.
+  compact-mend-1 to compact-mend-3: the APB ready mend in metal, the first flop that the crossings check
+  rejected, and the ready register set only in the access phase.
