@@ -64,15 +64,15 @@ rtu_top_compact,core_area_um2,80380.1
 rtu_top_compact,die_area_um2,93630.4
 rtu_top_compact,excepted_endpoints,376
 rtu_top_compact,exceptions,22
-rtu_top_compact,hold_slack_ns,0.013774
+rtu_top_compact,hold_slack_ns,0.009936
 rtu_top_compact,max_delays_ns,0.941176
 rtu_top_compact,multicycles,19
 rtu_top_compact,period_ns,0.941176
 rtu_top_compact,power_mw,120.047
 rtu_top_compact,setup_slack_ns,0.08904
-rtu_top_compact,synth_cells,8764
+rtu_top_compact,synth_cells,8757
 rtu_top_compact,timed_endpoints,22540
-rtu_top_compact,wire_length_um,840889
+rtu_top_compact,wire_length_um,840919
 rtu_top_cull,bench_kilotest_cycles,1249
 rtu_top_cull,bench_latency_cycles,55
 rtu_top_cull,cell_area_um2,2943.98
