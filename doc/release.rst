@@ -5,7 +5,7 @@ clarkia-RTU release notes
 Release 1.4, the compact top
 ============================
 
-Release 1.4 of clarkia-RTU is commit 364c1f2. It is a derivative top,
+Release 1.4 of clarkia-RTU is commit ea8dfb8. It is a derivative top,
 ``rtu_top_compact``, with the function of release 1.3's metal-only change
 (``COUNT_FREEZE`` at 0x020, ``ID`` 0x52545503), the APB ready mend and the
 ports of release 1.0, in two columns of four tiles: 93,630 um2 against
@@ -60,8 +60,8 @@ compact-mend-3).
 Sign-off
 --------
 
-The clean run clean-10, one ``make signoff`` from a fresh clone at commit
-364c1f2 with an empty home folder and an empty ``build/``, built and signed
+The clean run clean-11, one ``make signoff`` from a fresh clone at commit
+ea8dfb8 with an empty home folder and an empty ``build/``, built and signed
 off all nine configurations and ran every own check on the six tops. It
 exited 0 after 138 min 39 s:
 
@@ -79,22 +79,22 @@ exited 0 after 138 min 39 s:
    PASS flat rtu_top_compact func slow at 941.176 ps: setup WNS 33.5 ps ..., hold WNS 24.2 ps ...
    PASS flat rtu_top_compact func fast at 941.176 ps: setup WNS 259.7 ps ..., hold WNS 3.0 ps ...
    PASS flat rtu_top_compact shift fast at 10000.000 ps: setup WNS 683.5 ps ..., hold WNS 3.3 ps ...
-   rtu_top: EQUIVALENT (exit 0) in 2.9 s, build/rtu_top_compact/final.v
+   rtu_top: EQUIVALENT (exit 0) in 2.3 s, build/rtu_top_compact/final.v
    METAL LAYERS PASS: only nets differ
    compact-bench-unmended: run reset_apb failed on the RTL of release 1.3, as it must
+   compact-bench-first-mend: run reset_apb failed on the first mend of release 1.4, as it must
 
 The lock check passed inside every sign-off, and the record check in all
-nine. The final DEFs of ``rtu_tile``, ``rtu_top``, ``rtu_tile_spare`` and
-``rtu_top_compact`` (and the compact top's base before the mend, that of
-compact-22) are byte for byte those of the development build of the same
-scripts; the final DEFs of clean-9 were not kept, so the other five were not
-compared with an earlier run.
+nine. The final DEFs of the eight configurations of releases 1.0 to 1.3 and
+the compact top's base before the mend (that of compact-22) are byte for
+byte those of clean-10, and the compact top's final DEF is that of the
+development build (compact-mend-3).
 
 In the same clone, ``signoff run --release`` on
 ``signoff/rtu_top_compact.toml``, with eight threads and an output folder of
-its own, gave SIGNOFF PASS with the release bars (31 passed, 19 min 55 s).
+its own, gave SIGNOFF PASS with the release bars (31 passed, 19 min 33 s).
 ``make handoff`` in the same clone, after it, built and read back the views
-of all nine levels (exit 0, no failed line, 44 min 6 s). The LEF, pins and
+of all nine levels (exit 0, no failed line, 49 min 55 s). The LEF, pins and
 ports of every later level of 1.0's outline equal 1.0's, and the compact
 top's netlist ports, Liberty pins and bus types and its abstract's pin
 names, directions, uses, edges and order along each edge equal 1.0's; its
@@ -111,8 +111,8 @@ die                                            306.342 x 305.640     196.938 x 5
                                                um, 93,630 um2        um, 117,566 um2
 cells, taps and macros over the core           71.9%                 50.4% (1.0: 50.2%)
 setup slack at 941.176 ps                      +89.0 ps              +105.0 ps
-hold slack at FF                               +13.8 ps              +6.8 ps
-shift mode, setup (SS) / hold (FF)             +485.0 / +13.8 ps     +380.7 / +6.8 ps
+hold slack at FF                               +9.9 ps               +6.8 ps
+shift mode, setup (SS) / hold (FF)             +485.0 / +9.9 ps      +380.7 / +6.8 ps
 flat timing in func, setup / hold FF (ps)      +33.5 / +3.0          +33.6 / +6.8
 flat timing in shift, hold FF / SS (ps)        +3.3 / +24.8          +6.8 / +25.8
 earliest operand bit at a tile pin, FF         30.0 ps               5.0 ps
@@ -131,7 +131,7 @@ stays at 1.31%. The earliest operand bit reaches a tile 30.0 ps after the
 tiles' mean clock at FF, against the tile's 5 ps minimum budget, and the
 latest 578.1 ps at SS (591.1 ps in 1.3). The compact top has 22 spare
 clusters (376 cells), with the APB spare flops on chain 19 beside the bridge;
-the mend uses one of them.
+the mend uses four gates of the bridge's cluster.
 
 Known limitations
 -----------------
@@ -144,21 +144,28 @@ Known limitations
   7.9 ps later against its launching registers than in 1.3 (``make
   hold-causes``). The rest of the SRAMs' rise is not explained by their final
   skew or wire.
-- Flat hold at FF is thin: +3.0 ps in func on a west input port (+2.8 ps
-  before the mend; the 0.2 ps move was not traced), +3.3 ps in shift.
+- Flat hold at FF is thin: +3.0 ps in func on a west input port, +3.3 ps in
+  shift. The top's own hold at FF is +9.9 ps, on ``penable`` into the ready
+  register through two of the mend's spares (+13.8 ps without the mend).
 - The core clock tree is 20.2 ps shorter at SS than 1.3's (383.5 against
   403.7 ps), so a chip's tree built for an earlier top must be balanced
   again; the outline and every pin's place differ from 1.0's, while the
   ports, their edges and their order along each edge do not (integration
   notes, Release 1.4).
-- ``ID`` is 0x52545503 with and without the mend, so software cannot tell
-  this top from commit b21c774 by its registers.
+- ``ID`` is 0x52545503 in every version of 1.4, so software cannot tell this
+  top from commits b21c774 and 364c1f2 by its registers.
+- ``pready`` is 0 from just after the second ``pclk`` edge that samples
+  ``presetn`` low. Before that edge it can still be 1 for the access that the
+  master holds when the response is loaded, which then completes with its
+  own response. A mask from the first edge would need the synchronizer's
+  first flop, which the sign-off's crossings check allows to feed only the
+  second (runs record, compact-mend-2).
 - No mutant of the draw lands on the mend; the bench's run ``reset_apb``
-  fails on the RTL of 1.3, which shows that it sees the mend's removal. The
-  bench shows that a ``DEBUG`` write held by the APB reset is not lost, not
-  that it takes effect only once, and only one offset of its sweep loads the
-  abandoned response at the edge that the mend covers (verification notes,
-  Release 1.4).
+  fails on the RTL of 1.3 and on the first mend of 1.4, which shows that it
+  sees the mend's removal. The bench shows that a ``DEBUG`` write held by the
+  APB reset is not lost, not that it takes effect only once, and its master
+  always leaves the abandoned access at the first edge that samples
+  ``presetn`` low (verification notes, Release 1.4).
 - The spare tile's one gcell edge one track over the router's adjusted
   capacity (release 1.3) is in each of the eight tiles, unchanged.
 - The SRAM figures rest on typical-only views, as in 1.0.

@@ -477,3 +477,15 @@ with the four spares of the mend allowed their connections and the layers of
 the mend read against the base (0 components changed, 12 nets on M1 to M6).
 The compact top's sign-off gave hold +9.9 ps at FF in both modes and setup
 +89.0 ps at SS, 840,919 um of wire and 120.05 mW.
+
+In the same clone, ``signoff run --release`` on
+``signoff/rtu_top_compact.toml`` (eight threads, an output folder of its
+own) started when ``make signoff`` ended and gave SIGNOFF PASS with the
+release bars (31 passed) in 19 min 33 s. ``make handoff`` in the same clone,
+after it, built and read back the views of all nine levels (exit 0, no
+failed line, 49 min 55 s); the compact top's netlist ports, Liberty pins and
+bus types and its abstract's pins, edges and order along each edge equal
+1.0's, and its hand-off SPEF is +5.0% over sign-off's (167.8 against
+159.7 pF). CI (``.ci/run``, another fresh clone, empty home folder) passed
+14 steps in 17 min 41 s at commit 25b9351, beside the ``--release`` run.
+Release 1.4 is named at commit ea8dfb8.

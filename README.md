@@ -119,7 +119,7 @@ clusters of the top in red.
 | testbench, coverage, mutants | all runs pass, bars of both draws | pass (tile 30/30 and 19/20, top 28/30 and 15/20) | pass (28/30 and 15/20, the survivors of 1.1) | clean-8 |
 | sign-off | SIGNOFF PASS | PASS, `--release` PASS on both | PASS, `--release` PASS | clean-8 |
 
-Release 1.4 is `rtu_top_compact`, a derivative top with the function of 1.3 (the sources with both patches of
+Release 1.4 is commit ea8dfb8 and is signed off (clean run clean-11). It is `rtu_top_compact`, a derivative top with the function of 1.3 (the sources with both patches of
 1.1 and both metal patches, synthesized afresh), the spare tile of 1.3 unchanged and the ports of 1.0, in two
 columns of four tiles: column A mirrored so that the operand, clock, reset and scan pins of all eight tiles face
 the 12 um channel between the columns (specification, section Release 1.4). Each operand bit reaches its pins
@@ -136,11 +136,18 @@ and RTL patches of the earlier mends stay in `eco/retired/`, outside the build a
 the commit at which it runs: 364c1f2, and 972b567, whose mask from the synchronizer's first flop failed the
 sign-off's crossings check (runs record, compact-mend-2).
 
-The mended design at commit ea8dfb8 passed sign-off (SIGNOFF PASS, 31 passed) and every own check in the
-development build (run compact-mend-3); the clean run clean-11 of all nine configurations from a fresh clone at
-ea8dfb8, `--release` on the compact top and the hand-off are in progress, so release 1.4 is not yet named again.
-The figures below are those of compact-mend-3, and where the mend does not change them, of clean-10 (commit
-364c1f2), whose layout differs only by the mend's spares and nets.
+Clean run clean-11, one `make signoff` from a fresh clone at commit ea8dfb8 with an empty home folder and an
+empty `build/`, exited 0 after 138 min 39 s with SIGNOFF PASS for all nine configurations, the lock and record
+checks passing in every one, the final DEFs of releases 1.0 to 1.3 and of the compact top's base byte-identical
+to clean-10's, and every own check passing on the six tops, among them the compact top's bench failing in run
+`reset_apb` on the RTL of 1.3 and on the first mend of 1.4, as it must. In the same clone `signoff run --release`
+on `signoff/rtu_top_compact.toml` gave SIGNOFF PASS with the release bars (31 passed, 19 min 33 s), and `make
+handoff` built and read back the views of all nine levels (exit 0, no failed line, 49 min 55 s), the compact
+top's ports and pin order equal to 1.0's and its hand-off SPEF +5.0% over sign-off's. CI (`.ci/run`, fresh
+clone, empty home folder) passed its 14 steps in 17 min 41 s at 25b9351, beside `--release`. The figures are
+clean-11's, equal to those of the development run compact-mend-3; the release notes (`doc/release.rst`) have
+the section of 1.4. The commits after ea8dfb8 change documents, the runs record, the sign-off record of the
+compact top's figures and `eco/retired/` only.
 
 <img src="doc/images/rtu_top.png" width="270" alt="rtu_top of release 1.0 after routing"> <img src="doc/images/rtu_top_compact.png" width="375" alt="rtu_top_compact of release 1.4 after routing">
 
@@ -153,22 +160,22 @@ route of the first placed floorplan (run compact-2) with its gcell edges over ca
 
 | target | limit | `rtu_top_compact` (release 1.4) | `rtu_top` (1.0) / `rtu_top_spare` (1.3) | run |
 |---|---|---|---|---|
-| die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,566 um2 (196.938 x 596.970 um) | clean-10 |
-| cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% | clean-10 (sign-off's figure; `make top-utilization` gives the same) |
-| setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps | clean-10 |
-| hold at FF | no negative slack | +9.9 ps (both modes, `penable` into the ready register through the mend's spares) | 1.3: +6.8 ps | compact-mend-3 |
-| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +3.0 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | compact-mend-3 |
-| earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps | clean-10 |
-| core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps | clean-10 |
-| static IR drop | 2% | 1.31% | 1.3: 1.31% | clean-10 |
-| power (sign-off's workload) | | 120.05 mW | 1.3: 118.92 mW | clean-10 |
-| placed cells | | 31,228 (8,147 hold buffers, 376 spare cells) | 1.3: 24,914 (5,328, 393) | clean-10 |
-| global route overflow | none after every round of repair | 0 | 0 | clean-10 |
-| DRC and LVS | no violation | 0 | 0 | clean-10 |
-| ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | | clean-10 |
-| testbench, coverage, mutants | all runs pass, bars of both draws | pass (100% lines and branches, 28/30 and 15/20), run `reset_apb` failing on the RTL of 1.3 and on the first mend of 1.4 | 1.3: same | compact-mend-3 |
-| APB ready mend in metal | no cell added, removed, moved or resized | 0, 0, 0, 0; 12 nets rerouted on M1 to M6, 4 spares used | | compact-mend-3 |
-| sign-off | SIGNOFF PASS | PASS (31 passed); `--release` in progress | | compact-mend-3 |
+| die area | at most 94,500 um2 | 93,630 um2 (306.342 x 305.640 um) | 117,566 um2 (196.938 x 596.970 um) | clean-11 |
+| cells, taps and macros over the core | | 71.9% | 50.2% / 50.4% | clean-11 (sign-off's figure; `make top-utilization` gives the same) |
+| setup at SS, 941.176 ps | no negative slack | +89.0 ps (func), +485.0 ps (shift) | 1.3: +105.0 ps | clean-11 |
+| hold at FF | no negative slack | +9.9 ps (both modes, `penable` into the ready register through the mend's spares) | 1.3: +6.8 ps | clean-11 |
+| flat timing with eight spare tiles | no negative slack | setup +33.5 ps; hold +3.0 ps (FF, func), +3.3 ps (FF, shift), +24.2 ps (SS) | 1.3: +33.6 ps, +6.8 ps | clean-11 |
+| earliest operand bit at a tile pin, FF | at least 5 ps | 30.0 ps, every pin of every tile | 1.3: 5.0 ps | clean-11 |
+| core clock insertion delay at SS | | 383.5 ps | 1.3: 403.7 ps | clean-11 |
+| static IR drop | 2% | 1.31% | 1.3: 1.31% | clean-11 |
+| power (sign-off's workload) | | 120.05 mW | 1.3: 118.92 mW | clean-11 |
+| placed cells | | 31,228 (8,147 hold buffers, 376 spare cells) | 1.3: 24,914 (5,328, 393) | clean-11 |
+| global route overflow | none after every round of repair | 0 | 0 | clean-11 |
+| DRC and LVS | no violation | 0 | 0 | clean-11 |
+| ports and pin order against 1.0 | unchanged | frozen 2/2 (`ports`, `pin_order`), hand-off comparison PASS | | clean-11 |
+| testbench, coverage, mutants | all runs pass, bars of both draws | pass (100% lines and branches, 28/30 and 15/20), run `reset_apb` failing on the RTL of 1.3 and on the first mend of 1.4 | 1.3: same | clean-11 |
+| APB ready mend in metal | no cell added, removed, moved or resized | 0, 0, 0, 0; 12 nets rerouted on M1 to M6, 4 spares used | | clean-11 |
+| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` PASS | | clean-11 |
 
 What is open in release 1.4: the compact top's hold repair added 8,147 buffers against 1.3's 5,328 (`make
 hold-causes`): 1,543 more on scan links, 1,483 of them from the ECO stage's 17 ps hold margin, which flat timing
