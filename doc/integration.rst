@@ -696,7 +696,7 @@ Clocks and port arrivals
 ------------------------
 
 The insertion delays come from the sign-off of compact-22, which the mend in
-metal leaves unchanged (clean-10 gives the same), and the tree from
+metal leaves unchanged (clean-11 gives the same), and the tree from
 ``make clock-tree-top CHECK_TOP=rtu_top_compact``.
 
 =======  ===================  ===================  =======================
