@@ -487,5 +487,6 @@ failed line, 49 min 55 s); the compact top's netlist ports, Liberty pins and
 bus types and its abstract's pins, edges and order along each edge equal
 1.0's, and its hand-off SPEF is +5.0% over sign-off's (167.8 against
 159.7 pF). CI (``.ci/run``, another fresh clone, empty home folder) passed
-14 steps in 17 min 41 s at commit 25b9351, beside the ``--release`` run.
+14 steps in 17 min 41 s at commit 25b9351, beside the ``--release`` run,
+and in 18 min 0 s at commit ff48b6c, alone.
 Release 1.4 is named at commit ea8dfb8.

@@ -144,7 +144,8 @@ to clean-10's, and every own check passing on the six tops, among them the compa
 on `signoff/rtu_top_compact.toml` gave SIGNOFF PASS with the release bars (31 passed, 19 min 33 s), and `make
 handoff` built and read back the views of all nine levels (exit 0, no failed line, 49 min 55 s), the compact
 top's ports and pin order equal to 1.0's and its hand-off SPEF +5.0% over sign-off's. CI (`.ci/run`, fresh
-clone, empty home folder) passed its 14 steps in 17 min 41 s at 25b9351, beside `--release`. The figures are
+clone, empty home folder) passed its 14 steps in 17 min 41 s at 25b9351, beside `--release`, and in 18 min 0 s
+at ff48b6c, alone. The figures are
 clean-11's, equal to those of the development run compact-mend-3; the release notes (`doc/release.rst`) have
 the section of 1.4. The commits after ea8dfb8 change documents, the runs record, the sign-off record of the
 compact top's figures and `eco/retired/` only.
